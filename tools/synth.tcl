@@ -1,0 +1,38 @@
+# Synthesis of one level from the views file that the set-up stage writes
+
+set build_dir $::env(FLOW_BUILD)
+source $build_dir/views.tcl
+set_thread_count $::env(THREADS)
+
+# Libraries: the kit's cells first, since the first file sets the units
+read_liberty -dont_use $dont_use {*}$lib_files(slow)
+read_lef $tech_lef $cell_lef {*}$macro_lefs
+
+# Registers as written
+# Registers keep their names and polarity, so that equivalence and sign-off
+# can pair them, and constant or equal ones stay for the layout to see.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Wrappers that later stages find by name
+set_keep_hierarchy clock_gate* sync_cell*
+
+set read_options [list -top $top]
+foreach dir $include_dirs { lappend read_options -include $dir }
+foreach block $hardened { lappend read_options -blackbox $block }
+read_rtl {*}$read_options {*}$rtl_files
+
+# A clock gate that is always enabled would otherwise be removed
+set wrappers [get_cells -hierarchical -quiet -filter "ref_name == clock_gate || ref_name == sync_cell"]
+if {[llength $wrappers]} { set_dont_touch $wrappers }
+
+read_sdc -read_dir /opt/signoff $sdc_file
+synthesize
+
+file mkdir $build_dir/reports
+report_results > $build_dir/reports/synth_results.txt
+report_cell_usage > $build_dir/reports/synth_cells.txt
+report_estimate > $build_dir/reports/synth_estimate.txt
+report_checks -path_count 10 > $build_dir/reports/synth_paths.txt
+write_netlist $build_dir/synth.v
