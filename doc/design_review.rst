@@ -1,0 +1,188 @@
+Balaguer-RTE design review
+==========================
+
+The plan of Balaguer-RTE was reviewed before any design work, by reviewers who
+had no part in the plan and worked from the requirements and the plan alone.
+They worked concrete cases through the plan step by step, recomputed its
+budgets from the kit's SRAM and cell data, and reported only faults they could
+show with a failing case. Findings that were reached separately more than once
+are merged. Each fix below is part of the Balaguer-RTE specification and, where
+it shows at the ports, of the Balaguer-RTE interface specification.
+
+Each finding has a test or run that shows it closed. Testbench runs are named
+by their plusargs (``+test=...``), and the protocol models are the Murphi models
+run by ``make model``. The Result column gives the run that passed, and reads
+"not yet run" until then.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 27 20 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - high
+     - A nibble lasts 4.70 cycles, so at four instructions per nibble only
+       5.6 cycles per 32-bit word may be lost. With context switches costing
+       two cycles in and out (4 per word) and a second shared-memory store
+       waiting up to 4 cycles for its slot, an ordinary 20-instruction RX
+       handler with an 8-instruction background loop retires 3.68
+       instructions per nibble.
+     - A switch on an event redirects fetch without a flush and costs no
+       cycle, ``ctx.wait`` costs one, and the ``shm_`` port has a two-entry
+       request queue so that stores post. The per-word budget is stated for
+       firmware.
+     - ``+test=workload`` with RX and TX handlers and a background loop at
+       minimum frame spacing, ``FIGURE instructions_per_nibble`` at least 4.0
+       (locked goal).
+     - not yet run
+   * - R2
+     - high
+     - With the doorbell registers in the host domain behind the cores'
+       fixed-latency window, four cores acknowledging in slots n to n+3 find
+       the crossing handshake still busy (2.2 to 4.4 cycles per word), and
+       three acknowledges are lost. A core reading back one frame after its
+       store gets old or new data depending on clock phase. A core store
+       during ``host_rst_n`` is taken into logic that is in reset.
+     - Doorbells are single-owner bits. The host toggles request bits in
+       ``reg_port``, each core toggles its acknowledge bit in the core-domain
+       register window, and each bit crosses as a level through its own
+       synchronizer. The copy delay is stated, writes by the other side are
+       ignored, and either reset clears both bits of a pair.
+     - ``+test=doorbell`` (the host rings all four cores in one write, each
+       acknowledges and reads back at once, the host reads four
+       acknowledges, and a core acknowledges during ``host_rst_n``) and the
+       shared-memory protocol model.
+     - not yet run
+   * - R3
+     - high
+     - The asynchronous AXI FIFOs were reset one side at a time. With the W
+       FIFO full during a 256-beat burst, ``host_rst_n`` clears only the write
+       pointer, and the core side pops 11 entries and writes three stale beats
+       into the shared memory. With ``core_rst_n``, the host side replays R
+       beats for which no AR was issued.
+     - Each FIFO and the bridge's core-side engine are reset as a whole by
+       either reset, both resets are synchronized into both clocks, release
+       waits until both domains are out of reset, and AXI ready follows a
+       synchronized running flag.
+     - ``+test=host_reset`` (``host_rst_n`` with the W FIFO full, an AXI
+       protocol checker, all 2048 words compared with the model, an access in
+       the first cycle after release), ``+test=core_reset`` for
+       ``core_rst_n`` with R beats queued, and the shared-memory protocol
+       model.
+     - not yet run
+   * - R4
+     - high
+     - A 256-beat write is cut by ``core_rst_n`` after beat 100. AXI allows no
+       B response before WLAST, so the planned SLVERR cannot be sent and the
+       master hangs with WVALID high. After release, beats 101 to 256 enter the
+       FIFO without an AW and shift the data of every later burst.
+     - The host-domain slave counts the remaining beats, finishes a cut read
+       with SLVERR beats through RLAST, takes and discards the rest of a cut
+       write and answers it with SLVERR, and accepts no new address until the
+       core domain runs. The behaviour is stated in the interface
+       specification.
+     - ``+test=core_reset`` (``core_rst_n`` after beat 100 of 256-beat writes
+       and reads, then a 4-beat write in the first cycle after release, with
+       the protocol checker and the model).
+     - not yet run
+   * - R5
+     - high
+     - The first partition outline (620 x 1,250 um) holds 404,210 um2 of cells
+       and macros, already 52.2% before layout growth. The clock tree and
+       repairs add 15 to 20% on IHP and the SRAM hold cells about 2,400 um2,
+       so the routed partition lands at 58 to 60%. An outline taken from a
+       netlist before the scan swap is smaller still.
+     - The 52% is held on the routed partition, and the outline is sized from
+       the scan-inserted cell area plus 18%. That gives about 0.89 mm2
+       (665 x 1,340 um) for the partition and about 3,070 x 1,920 um for the
+       top, with the hops rechecked at up to about 1.5 mm.
+     - The floorplan check in CI on the placed partition, and the utilization
+       script on the routed partition in the first full sign-off run.
+     - not yet run
+   * - R6
+     - high
+     - The data RAM was read in W straight into the register file. The
+       derated SRAM output at 5.53 ns, the load alignment at 1.15 ns, the
+       write-source mux at 0.30 ns and the fanout to 30 register-file flops at
+       0.61 ns come, with setup and uncertainty, to about 8.5 ns against
+       8.51 ns before any clock skew.
+     - The aligned load goes into one load register. The register file takes
+       it one cycle later through a second write port, which shared-memory
+       returns share, and X bypasses from the load register, so load-use
+       stays at one cycle.
+     - The slow-corner setup report from the data RAM clock pin on the placed
+       partition, and ``+test=isa`` (a data RAM load followed at once by its
+       user).
+     - not yet run
+   * - R7
+     - medium
+     - Context 1 issues a shared-memory load and then ``ctx.wait``. Context 0
+       is in X at c4, and at c6 it reads its own x10 while the return register
+       holds context 1's x10. The register numbers match, so the bypass
+       delivers the other context's data.
+     - Each load in flight and its return carry the context number, pending
+       bits are kept per context, and bypass and stall match both context and
+       register.
+     - ``+test=contexts`` (the resumed context reads the same register number
+       0 to 6 cycles after the return, checked against the model) and the
+       access-pipeline model.
+     - not yet run
+   * - R8
+     - medium
+     - ``core_rst_n`` asserting asynchronously 0.3 ns before the edge that ends
+       a store's c2 drops A_MEN and A_WEN inside their setup window of 0.31 to
+       0.46 ns. The write is then undefined and a word can tear, although the
+       contents must survive resets.
+     - Flops that drive SRAM pins have no asynchronous reset, and the valid
+       and enable flops of each memory request take a reset whose assertion is
+       synchronized to ``core_clk``. The interface specification goes further
+       and synchronizes the assertion of ``core_rst_n`` for the whole core
+       domain.
+     - ``+test=core_reset`` (``core_rst_n`` in the c2 cycle of stores, all
+       2048 words compared with the model), and a netlist script that lists
+       each flop driving an SRAM pin with its reset pin tied off.
+     - not yet run
+   * - R9
+     - medium
+     - A core reads the 64-bit timer as two 32-bit halves five cycles apart.
+       Around a carry out of the low half the assembled value is off by 2^32
+       cycles (36.6 s). A compare register written in two stores holds a mixed
+       value for five cycles.
+     - Reading a low half latches the high half into a shadow register for
+       that source, and a compare register loads both halves when its high
+       half is written.
+     - ``+test=timer`` (the counter loaded near 2^32 - 3 and read from each
+       core and the host, compares written in both orders around the count,
+       checked against the model).
+     - not yet run
+
+Found sound
+-----------
+
+The review checked these parts of the plan and found no fault:
+
+* the bank map, with word address bits [10:9] selecting the bank, 4 KB per
+  bank and each byte at its old address
+* the c0 to c6 register chain, with the 512x64 bank read at 6.48 ns plus
+  0.26 ns against 8.51 ns, and the cycle for the read mux freed by the old
+  2048x64 macro's 9.05 ns access
+* the slot order of a core store and a host load of the same word
+* byte writes through the SRAM bit masks
+* the partition macro area of 129,210 um2
+* the 22 scan chains
+* about 208 north-edge pins per partition on Metal2 and Metal4, and 548 pins
+  on the top's south edge
+* hold into the SRAMs at the fast corner (0.34 to 0.41 ns, one or two delay
+  cells per pin)
+* the split of the static IR drop into 2% in the partition and 1% at the top
+
+A later change to the architecture is reviewed in the same way, and its
+findings are added to this table.

@@ -1,0 +1,858 @@
+Balaguer-RTE specification
+==========================
+
+Balaguer-RTE is the real-time Ethernet engine of the SoC. Four packet cores run
+EtherCAT and PROFINET on two 100 Mb/s ports, with one core on the receive side
+and one on the transmit side of each port. The cores share a 16 KB frame and
+process-data memory with the host, which reaches it through a 64-bit AXI4
+slave. The block is built in IHP SG13G2 and runs at 117.5 MHz.
+
+This release rebanks the shared memory. The previous design kept it in one
+RM_IHPSG13_1P_2048x64_c2_bm_bist macro, which the current SG13G2 SRAM release
+no longer offers. The memory is now made of four RM_IHPSG13_1P_512x64_c2_bm_bist
+banks. Firmware sees no change. The address map is the same, and a
+shared-memory load whose slot is free still returns six cycles after issue.
+The technology set-up leaves the 2048x64 macro out of its macro list, so a
+forgotten instance of it stops the build.
+
+Ports, address maps, registers, the instruction set and the behaviour under
+reset are specified in the Balaguer-RTE interface specification and are not
+repeated here.
+
+Hierarchy
+---------
+
+The block has two levels. The partition ``packet_core`` holds one packet core
+with its instruction RAM and data RAM. It is hardened once and placed four
+times without change, as ``u_core0`` (port 0 RX), ``u_core1`` (port 0 TX),
+``u_core2`` (port 1 RX) and ``u_core3`` (port 1 TX), west to east. The top,
+``balaguer_rte``, holds the shared memory with its crossbar, the AXI slave and
+bridge, the cycle timer, the event router and the register port.
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+
+   * - Macro
+     - Wrapper
+     - Use
+     - Count
+     - Size (um)
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - ``sram_512x32``
+     - instruction RAM, one per core
+     - 4
+     - 416.64 x 191.34
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - ``sram_256x32``
+     - data RAM, one per core
+     - 4
+     - 416.64 x 118.78
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``sram_512x64``
+     - shared-memory bank, at the top
+     - 4
+     - 784.48 x 191.34
+
+Each wrapper ties the BIST inputs off and A_DLY to 1. The host loads the
+instruction and data RAMs over AXI while the core is halted.
+
+Packet core
+-----------
+
+Pipeline
+~~~~~~~~
+
+Each core is an RV32E pipeline with three stages, fetch (F), execute (X) and
+write-back (W).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F
+     - The instruction RAM reads the address that X presented at the end of the
+       previous cycle. Its output goes straight into the instruction register.
+   * - X
+     - Decode, register read from the running context's bank, bypass, ALU,
+       bit-field unit, branch resolution. The next PC goes to the instruction
+       RAM address pins, and load and store addresses go to the data RAM or to
+       the shared-memory request queue.
+   * - W
+     - Register write. A data RAM load is read, aligned and captured in the
+       load register.
+
+The SRAMs set this shape. The table gives their clock-to-output delay at the
+slow corner (1.08 V, 125 C) from the kit's Liberty, and with the 5% on-chip
+variation derate that sign-off applies.
+
+.. list-table:: SRAM read timing, slow corner
+   :header-rows: 1
+
+   * - Macro
+     - Clock to output (ns)
+     - With 5% OCV (ns)
+     - Left of 8.51 ns after 0.4 ns setup and 0.26 ns uncertainty (ns)
+   * - Instruction RAM, 512x32
+     - 6.45
+     - 6.77
+     - 1.08
+   * - Data RAM, 256x32
+     - 5.2 to 5.26, by load
+     - 5.46 to 5.53
+     - 2.32
+   * - Shared-memory bank, 512x64
+     - 6.48
+     - 6.80
+     - 1.05
+   * - Withdrawn 2048x64 macro
+     - 9.05
+     - 9.50
+     - none
+
+The 1.08 ns left after the instruction RAM covers only the wire to the
+instruction register, so F contains no logic. The address side is easier. The
+SRAMs' address setup is negative (about -0.6 ns at the slow corner), which is
+what lets the branch target computed in X reach the instruction RAM in the same
+cycle. A taken branch therefore costs one cycle.
+
+The load path
+~~~~~~~~~~~~~
+
+The data RAM leaves more time, but the load alignment (byte and halfword
+select, sign or zero extension) has to fit behind it. The first plan wrote the
+aligned load straight into the register file, and the design review showed that
+this path does not close (finding R6). The worked budget below is for that
+first plan.
+
+.. list-table:: Data RAM to register file, first plan, slow corner
+   :header-rows: 1
+
+   * - Step
+     - ns
+   * - Data RAM clock to output, with 5% OCV
+     - 5.53
+   * - Load alignment
+     - 1.15
+   * - Write-source mux of the register file
+     - 0.30
+   * - Fanout to 30 register-file flops
+     - 0.61
+   * - Setup of a register-file flop, with the slow data slew after that fanout
+     - 0.5 to 0.7
+   * - Setup uncertainty
+     - 0.26
+   * - Total, against 8.51
+     - 8.35 to 8.55
+
+There is no margin left for clock skew or wire, so we split the path. The
+aligned load goes into one load register and nothing else. That path is 5.53 +
+1.15 + 0.4 + 0.26 = 7.34 ns, which leaves 1.17 ns for wire and skew. In the
+next cycle the register file takes the load register through a second write
+port, which costs about 0.65 + 0.30 + 0.61 + 0.6 + 0.26 = 2.42 ns. Shared-memory
+returns use the same second port. X bypasses from the load register as it does
+from the W register, so a data RAM load followed at once by its user still
+costs one cycle. When a data RAM load and a shared-memory return would write
+the second port in the same cycle, the data RAM load waits one cycle.
+
+Longest path
+~~~~~~~~~~~~
+
+An X result reaches the next instruction through a bypass from the W register
+in the same cycle. The bit-field unit (``bfext``, ``bfexts``, ``bfins``) sits
+in that loop and makes it the core's longest path: register read, bypass mux,
+shifter, mask and sign fill, result mux and W register. Our first estimate from
+the slow-corner cell delays is about 6.4 ns including setup and uncertainty,
+which leaves about 2 ns for wire and skew. The SRAMs block Metal1 to Metal4
+over their whole area, so the datapath is placed in one piece and the loop
+does not route over an SRAM. The placed partition's timing replaces this
+estimate.
+
+Events and contexts
+~~~~~~~~~~~~~~~~~~~
+
+The event unit holds ``NUM_CONTEXTS`` hardware contexts, set in the core
+package. Two are planned and the architecture accepts one to three. Each
+context has its own register bank, PC and event mask, so a switch saves
+nothing. The event sources are the broadside port, the 16 wire event lines,
+the four timer compares and the host doorbell, numbered as the interface
+specification lists them (section Hardware contexts and events).
+
+Context 0 is the background task and is always ready. At each instruction
+boundary the highest-numbered ready context runs. The event unit chooses the
+next context from a registered ready set and redirects fetch to that context's
+PC without a flush. The instructions already fetched for the old context
+complete, so a switch on an event costs no cycle. ``ctx.wait`` resolves in X
+and costs one. With one context the events act as interrupts, and firmware
+saves the registers that its handler uses.
+
+The throughput target leaves little room. A nibble lasts 40 ns, or 4.70
+cycles, so four instructions per nibble allow 0.70 lost cycles per nibble, or
+5.6 in the 37.6 cycles between two 32-bit words. That is why switches are free
+and why shared-memory stores are posted to a two-entry request queue instead
+of stalling X. A shared-memory load marks its destination register pending in
+the issuing context, and X stalls only on an instruction of that context that
+reads or writes a pending register, or on a shared-memory access when the
+queue is full. Each load carries its context number, and the bypass and stall
+logic match both context and register, so a return cannot be bypassed to
+another context's instruction (finding R7). The return writes the issuing
+context's bank even after a switch.
+
+Sizing
+~~~~~~
+
+The number of contexts moves the partition's size more than anything else.
+A third context adds a register bank of 15 x 32 = 480 flops with its share of
+the two read multiplexers, and a PC and an event mask. We estimate this at
+about 850 cells and 37,000 um2 of scan-inserted cell area. Going down to one
+context removes the register bank but keeps a PC and a mask for the interrupt
+task, about 800 cells and 35,000 um2. The tables below follow from the plan's
+first estimate of 16,000 cells with two contexts.
+
+.. list-table:: First synthesis: cells per partition and top, NUM_CONTEXTS chosen
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - ``NUM_CONTEXTS``
+     - 2
+     - planned
+   * - Cells per partition
+     - 16,000
+     - plan's estimate, to be replaced by the first synthesis
+   * - Scan flops per partition
+     - 1,800
+     - plan's estimate, to be replaced by the first synthesis
+   * - Standard-cell area per partition, after scan insertion
+     - 275,000 um2
+     - plan's estimate, to be replaced by the first synthesis
+   * - Cells at the top, outside the partitions
+     - 13,000
+     - plan's estimate, to be replaced by the first synthesis
+   * - Unique cells (one partition and the top)
+     - 29,000
+     - plan's estimate, to be replaced by the first synthesis
+   * - Placed cells (four partitions and the top)
+     - 77,000
+     - plan's estimate, to be replaced by the first synthesis
+
+.. list-table:: Partition size against NUM_CONTEXTS (estimates)
+   :header-rows: 1
+
+   * - ``NUM_CONTEXTS``
+     - Cells
+     - Standard-cell area (um2)
+     - Core area at 52% routed (mm2)
+   * - 1
+     - about 15,200
+     - about 240,000
+     - 0.79
+   * - 2
+     - about 16,000
+     - about 275,000
+     - 0.87
+   * - 3
+     - about 16,850
+     - about 312,000
+     - 0.96
+
+The core area column uses the outline rule of the Floorplan section. We keep
+two contexts unless the first synthesis and the workload run argue otherwise.
+We drop to one if the partition cannot be held at 52% in an outline that keeps
+the top within its limits, and we go to three if the workload run with two
+falls short of four instructions per nibble. In either case the outline is
+recomputed from that synthesis. The cell ceilings in the locked limits are
+twice the plan's estimates (32,000 per partition and 26,000 at the top).
+
+Shared memory
+-------------
+
+Banks and slots
+~~~~~~~~~~~~~~~
+
+The memory holds 2048 words of 64 bits in four banks of 512 words. Word address
+bits [10:9] select the bank and bits [8:0] the row, so bank b holds bytes
+4096 b to 4096 b + 4095 and each byte keeps the address it had in the single
+macro. Byte masks come from the cores' byte strobes or the AXI write strobes.
+
+Access follows a fixed schedule of five slots (core 0, core 1, core 2, core 3,
+host), as in the engines of "Hardware Implementation of an OPC UA Server for
+Industrial Field Devices", section II.C, whose fair and deterministic schedule
+is the basis of their real-time guarantees. Firmware counts cycles, so a fixed
+schedule suits it. The slot counter starts when the core domain leaves reset.
+One access goes to the memory per cycle, to the one bank that its address
+selects, so the timing that firmware sees is that of the single macro. The
+ordering rules and collision outcomes are in the interface specification
+(section Ordering and collisions).
+
+Load timing per hop
+~~~~~~~~~~~~~~~~~~~
+
+A load is timed from the cycle in which it is in X (c0), and its value is used
+in c6. Each hop has one register and at most about 1.5 mm of wire. The
+withdrawn macro gave its data 9.05 ns after the clock, more than a period, so
+its read took two cycles. A 512x64 bank reads in one (6.48 ns plus 0.26 ns
+uncertainty is 6.74 ns against 8.51 ns), and the cycle it frees carries the
+64-bit bank mux and the five-way crossbar. The latency firmware sees stays at
+six cycles.
+
+The budget below uses these slow-corner figures, with the 5% derate included:
+0.65 ns clock to output and 0.4 ns setup for a flop, 0.26 ns uncertainty and
+1.0 ns per mm of wire. A buffered route on Metal4 (about 0.63 ohm and 0.17 fF
+per um in the kit's routing RC set) comes to about 0.6 ns per mm, so the wire
+allowance has margin for detours. All figures are estimates until the placed design is timed.
+
+.. list-table:: Shared-memory load, budget per hop (estimates, slow corner)
+   :header-rows: 1
+
+   * - Cycle
+     - From, to
+     - Logic (ns)
+     - Wire
+     - Path, setup and uncertainty (ns)
+     - Slack (ns)
+   * - c0
+     - X stage to the head of the request queue, in the core
+     - address add, queue write
+     - inside the partition
+     - inside the X loop
+     - see Longest path
+   * - c1
+     - queue head to the crossbar request register
+     - partition output 0.3, five-way request mux 0.9
+     - up to 1.5 mm, 1.5
+     - 4.01
+     - 4.50
+   * - c2
+     - crossbar request register to the bank pins
+     - bank decode and fanout 0.5, A_MEN and A_WEN setup 0.46
+     - up to 0.8 mm, 0.8
+     - 2.67
+     - 5.84
+   * - c3
+     - bank clock to the bank read register
+     - bank read 6.80
+     - beside the pins, 0.1
+     - 7.56
+     - 0.95
+   * - c4
+     - bank read registers to the return register
+     - read mux over four banks and the register window 0.9, lane select 0.35
+     - up to 0.8 mm, 0.8
+     - 3.36
+     - 5.15
+   * - c5
+     - return register to the partition's return register
+     - partition input 0.3, byte alignment 1.15
+     - up to 1.5 mm, 1.5
+     - 4.26
+     - 4.25
+   * - c6
+     - partition return register to X
+     - bypass mux, as from the W register
+     - inside the partition
+     - inside the X loop
+     - see Longest path
+
+The bank read in c3 is the tight hop, and it has no logic. Its read register is
+placed at the bank's output pins, and the clock tree balances the bank's clock
+pin against that register. At the fast corner the banks need 0.34 to 0.41 ns of
+hold on their inputs, which one or two delay cells per pin provide.
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Work
+   * - ``shm_crossbar`` with four ``sram_512x64``
+     - core
+     - slot counter, request mux, bank decode, bank read registers, read mux,
+       return registers
+   * - ``axi_slave``
+     - host
+     - AXI4 front end, bursts, responses in order, beat counting under reset
+   * - ``axi_bridge``
+     - both
+     - asynchronous FIFOs for AW, W and AR towards the core domain and R and B
+       towards the host, and the engine that uses the host slot
+   * - ``cycle_timer``
+     - core
+     - 64-bit counter, four captures, four compares, shadow and staging
+       registers, ``evt_out``
+   * - ``event_router``
+     - core
+     - registers ``evt_in``, detects edges, strobes captures, sends events to
+       the cores
+   * - ``reg_port``
+     - host
+     - doorbell requests, run control, interrupt to the host
+
+The cores reach the timer, capture, compare and doorbell registers through the
+register window behind the shared memory, in their slots and with the same
+latency. A read of a 64-bit register's low half latches its high half into a
+shadow register for that source, and a compare register takes both halves when
+its high half is written. The counter therefore cannot be seen torn (finding
+R9).
+
+Clock crossings and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All crossings are at the top and go through ``sync_cell``, a two-stage
+synchronizer wrapper. The partitions have only ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Method
+   * - AXI AW, W and AR
+     - host to core
+     - asynchronous FIFO with Gray-coded pointers
+   * - AXI R and B
+     - core to host
+     - asynchronous FIFO with Gray-coded pointers
+   * - Doorbell request bits
+     - host to core
+     - one level per bit, each bit through a synchronizer
+   * - Doorbell acknowledge bits
+     - core to host
+     - one level per bit, each bit through a synchronizer
+   * - Run control and halted state
+     - both
+     - request and acknowledge handshake
+   * - Core-domain running flag
+     - core to host
+     - synchronized level that gates the slave's address ready
+   * - ``core_rst_n``, ``host_rst_n``
+     - both
+     - each reset synchronized into both clocks
+
+Each crossing path is bounded by a maximum delay of 8.51 ns, the shorter
+period, and its hold check is removed. Each such exception carries its reason
+in the constraints.
+
+Inside the core domain ``core_rst_n`` is synchronized on both edges, as the
+interface specification states (section Clocks and resets). A core-domain
+flop therefore sees its reset change just after a clock edge, and no SRAM pin
+can move between edges (finding R8). Flops that drive SRAM pins have no reset
+at all. ``host_rst_n`` is asserted asynchronously in the host domain and
+released through a synchronizer.
+
+A reset of one domain leaves the other running. Each AXI FIFO and the bridge's
+core-side engine are reset as a whole when either domain is reset, and leave
+reset only when both domains have, so no entry written before a reset can be
+replayed after it (finding R3). While the core domain is in reset, the
+host-domain slave counts the remaining beats of the bursts it has accepted and
+finishes them with SLVERR (finding R4). Doorbell bits have one owner each, and
+both bits of a pair clear when either domain is reset (finding R2). The
+interface specification gives the complete behaviour at the ports (section
+Reset of one domain alone). Shared-memory contents survive both resets.
+
+Clocks and constraints
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 117.5 MHz
+     - 8.51 ns
+     - 0.26 ns
+     - 50 ps
+   * - ``host_clk``, asynchronous to ``core_clk``
+     - 100 MHz
+     - 10.0 ns
+     - 0.30 ns
+     - 50 ps
+   * - both clocks in mode ``shift``
+     - 25 MHz
+     - 40 ns
+     - 0.30 ns at the top, 0.26 ns in the partition
+     - 50 ps
+
+The block has two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0,
+and in ``shift`` both are 1. Setup and hold are checked at the slow corner
+(1.08 V, 125 C) and at the fast corner (1.32 V, -40 C for the cells, with the
+SRAMs' fast views), with extracted parasitics and a 5% OCV derate, early and
+late.
+
+Port budgets at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are the external delays at the top's ports. The time left inside
+is the period minus the budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in and out
+     - Left inside
+   * - ``p0rx_``, ``p0tx_``, ``p1rx_``, ``p1tx_``, ``evt_`` (abutted)
+     - ``core_clk``
+     - 3.0 ns
+     - 5.25 ns
+   * - ``axi_`` (abutted)
+     - ``host_clk``
+     - 5.0 ns
+     - 4.70 ns
+   * - ``reg_``
+     - ``host_clk``
+     - 5.5 ns
+     - 4.20 ns
+   * - other ports on ``core_clk``
+     - ``core_clk``
+     - 25% of the period, 2.13 ns
+     - 6.12 ns
+   * - other ports on ``host_clk``
+     - ``host_clk``
+     - 25% of the period, 2.5 ns
+     - 7.20 ns
+   * - all ports in ``shift``
+     - 40 ns
+     - 25% of the period, 10 ns
+     - 29.7 ns
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Partition inputs other than clock and scan are registered inside, and the
+outputs come from registers. The partition's external delays are derived from
+the path outside it at the top, with the wire allowance of 1.0 ns per mm. For
+the MAC groups the top's 3.0 ns is passed down, plus 0.5 ns for the short
+drop from the top's south-edge pins to the partition's south edge. The longest
+route between a top unit and a partition, from the event router in the east
+region to ``u_core0``, is taken as 3.5 mm.
+
+.. list-table:: ``packet_core`` port budgets against ``core_clk``
+   :header-rows: 1
+
+   * - Ports
+     - Path outside the partition
+     - External delay
+     - Left inside
+   * - ``mac_`` in and out
+     - top budget 3.0 ns, drop to the partition 0.5 ns
+     - 3.5 ns
+     - 4.75 ns
+   * - ``shm_req_*`` out
+     - 1.5 mm of wire, five-way request mux 0.9 ns, setup 0.4 ns
+     - 2.8 ns
+     - 5.45 ns
+   * - ``shm_grant``, ``shm_rsp_*`` in
+     - top register 0.65 ns, 1.5 mm of wire
+     - 2.15 ns
+     - 6.10 ns
+   * - ``evt_in``, ``host_req``, ``host_write``, ``host_addr``, ``host_wdata``,
+       ``host_strb``, ``host_run``, ``core_rst_n`` in
+     - top register 0.65 ns, up to 3.5 mm of wire
+     - 4.15 ns
+     - 4.10 ns
+   * - ``host_rvalid``, ``host_rdata``, ``host_halted`` out
+     - up to 3.5 mm of wire, four-way select 0.5 ns, setup 0.4 ns
+     - 4.4 ns
+     - 3.85 ns
+   * - scan ports in ``shift``
+     - as at the top
+     - 10 ns
+     - 29.74 ns
+
+Flat timing across the hierarchy, run by a project script on the routed top
+with the partitions' parasitics, checks that these shares add up.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle whose standard cells (without fill) and macros
+fill 52% of its core on the routed layout. We size it from the scan-inserted
+cell area plus 18%, because the clock tree, timing repair and the SRAM hold
+cells grow an IHP block by 15 to 20% between synthesis and routing. An outline
+taken from the netlist before the scan swap, or before that growth, comes out
+too small (finding R5).
+
+.. list-table:: Partition outline from the plan's first estimate
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Area (um2)
+   * - Scan flops
+     - 1,800 x 66
+     - 118,800
+   * - Other cells
+     - 14,200 x about 11
+     - 156,200
+   * - Standard cells after scan insertion
+     -
+     - about 275,000
+   * - Standard cells on the routed layout
+     - 275,000 x 1.18
+     - about 325,000
+   * - Macros
+     - 416.64 x 191.34 + 416.64 x 118.78
+     - 129,210
+   * - Cells and macros, routed
+     -
+     - about 454,000
+   * - Core at 52%
+     - 454,000 / 0.52
+     - about 873,000
+   * - Outline chosen
+     - 665 x 1,340 um
+     - 891,100
+
+The chosen outline puts the routed partition at about 51%, a little under the
+52% target. All of these figures are the plan's estimates. The outline is
+recomputed from the first synthesis and frozen at RTL freeze.
+
+The instruction RAM sits in the north-west corner in R0, with its pins facing
+south. The data RAM sits in the south-west corner in MX, so its pins face
+north. The datapath lies between the two and along their east side in one
+piece, so the bypass loop does not cross an SRAM. Macros stay in R0 or MX
+because their supply pins run upright on Metal4.
+
+The partition's pins sit on the part of each edge east of the SRAMs, on the
+vertical layers Metal2 and Metal4. Signals route on Metal1 to Metal5.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - Edge
+     - Groups
+     - Pins
+   * - south, east part
+     - ``mac_``
+     - 75
+   * - north, east part
+     - ``shm_`` 85, ``host_`` 83, ``evt_`` 21, clock, reset and scan 12
+     - 201
+
+Top
+~~~
+
+The data flow sets the top's floorplan. The four partitions stand in a row
+along the south edge, in the order of their MAC groups, so each broadside bus
+drops straight from its pins into its partition. East of them a region about
+300 um wide holds the AXI host side and the event router above their pins. A
+strip along the north edge holds the shared memory. The four banks form a 2x2
+block with the lower pair flipped, so all bank pins face a horizontal channel
+in the middle, and a vertical gap separates the two pairs. The crossbar sits
+where the two channels cross, and each bank's read register sits in the
+channel at that bank's pins. The partitions' ``shm_`` buses rise through the
+vertical gap and beside the block. The timer, the core side of the AXI bridge
+and the register port fill the strip beside the banks.
+
+.. list-table:: Top outline, plan's estimate
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - Four partitions
+     - 4 x 665 = 2,660
+     - 1,340
+   * - Three channels of 20 um (limit 25 um)
+     - 60
+     -
+   * - East region
+     - 300
+     -
+   * - North strip
+     -
+     - 520
+   * - Sum
+     - 3,020
+     - 1,860
+   * - Die (1.6:1)
+     - 3,070
+     - 1,920
+   * - Left for the die-edge margins and the channel under the strip
+     - 50
+     - 60
+
+In the strip the banks take 2 x 784.48 = 1,569 um of width and 2 x 191.34 =
+383 um of height, which leaves about 137 um for the horizontal channel and the
+bank halos. With the block centred over the channel between ``u_core1`` and
+``u_core2``, the longest ``shm_`` hop runs from the north-edge pins of
+``u_core3`` to the crossbar and comes to about 1.5 mm. The shorter hops are
+about 0.4 mm (``u_core1``), 0.8 mm (``u_core2``) and 1.1 mm (``u_core0``).
+
+The top's south edge carries 548 pins, west to east in the order that the
+abutting MAC and fabric bridge fixes: ``p0rx_``, ``p0tx_``, ``p1rx_``,
+``p1tx_``, ``evt_``, AXI write, AXI read. Each MAC group of 75 pins lies below
+its partition. The 20 event pins and the 228 AXI pins share the 300 um of the
+east region, about 1.2 um per pin, so they alternate between Metal2 and Metal4.
+The clocks, resets, scan ports and the register port sit on the north edge.
+The top routes signals up to TopMetal1.
+
+Power
+-----
+
+The static IR drop limit is 3% of the supply on each rail. A cell inside a
+partition sees the drop inside the partition on top of the top's drop to the
+partition's pins, so the limit is shared, 2% inside the partition and 1% at the
+top. At the nominal 1.2 V that is 24 mV and 12 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Use
+   * - partition
+     - Metal1
+     - followpin rails along the rows
+   * - partition
+     - Metal5
+     - straps across the rows, which also cross the SRAMs' Metal4 supply pins
+   * - partition
+     - TopMetal1
+     - straps, which are the partition's supply pins
+   * - top
+     - TopMetal2
+     - straps that join the partitions' TopMetal1 pins
+   * - top
+     - TopMetal1, Metal5
+     - straps over the top's cells and the banks
+
+Clock tree and clock gating
+---------------------------
+
+``core_clk`` enters on the north edge. Each partition has its own tree, and
+its insertion delay is part of its timing abstract. The top's tree drives the
+four partitions' clock pins and balances the top's registers and the bank
+clock pins against that insertion delay. ``host_clk`` has a tree at the top
+only.
+
+Register file words and idle units are gated through ``clock_gate``, a wrapper
+of sg13g2_slgcp_1. Its test enable follows ``scan_en``, so the gated flops are
+clocked during shift.
+
+Scan
+----
+
+Mux-D scan flops are swapped in after the floorplan, and the chains are
+stitched by location after the first global placement. No chain mixes clocks,
+so no lockup latches are needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Clock
+   * - 4 per partition, 16 in all
+     - ``u_core0`` to ``u_core3``
+     - ``core_clk``
+   * - 4
+     - top
+     - ``core_clk``
+   * - 2
+     - top
+     - ``host_clk``
+
+Each of the 22 chains has a port pair at the top (``scan_in[21:0]``,
+``scan_out[21:0]``). With the plan's 1,800 scan flops, a partition chain is
+about 450 flops long. In ``shift`` the SRAMs are disabled and both resets come
+straight from their pins.
+
+Verification
+------------
+
+The reference model and this specification come before the RTL. The model runs
+the ISA with the custom instructions, the slot schedule, the bank map and the
+timer. The self-checking testbench at the top must be written from the two
+specifications by an engineer other than the RTL's author. It runs firmware
+assembled with the GNU RISC-V assembler and compares the shared memory and
+the ports against the model. Its runs are listed below. The sign-off command
+allows twelve runs, and all of them together must finish within 40 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=workload``
+     - Both ports at line rate with minimum frame spacing, ordinary RX and TX
+       handlers and a background loop that is always ready. Prints
+       ``FIGURE instructions_per_nibble`` for the slowest core, which must be
+       at least 4.0. Its activity is used for power.
+   * - ``+test=latency``
+     - Slot-aligned loads from each core and the host to each bank and the
+       register window. Prints ``FIGURE shm_load_latency_cycles``, the worst
+       case, which must be at most 6. Checks that each byte has the same
+       address from all sources.
+   * - ``+test=collide``
+     - Accesses from several sources to one word in one slot frame, against
+       the ordering rules.
+   * - ``+test=core_reset``
+     - ``core_rst_n`` alone in mid-traffic, after beat 100 of 256-beat AXI
+       bursts, with R beats queued and in the c2 cycle of stores, then an
+       access in the first cycle after release. All 2048 words are compared
+       with the model.
+   * - ``+test=host_reset``
+     - ``host_rst_n`` alone with the W FIFO full and with R beats queued, and
+       a core acknowledge during the reset, then an access in the first cycle
+       after release.
+   * - ``+test=axi``
+     - Burst types, sizes, strobes, response codes and order, under an AXI
+       protocol checker.
+   * - ``+test=isa``
+     - RV32E, Zicsr and the bit-field instructions, unsupported encodings, and
+       the pipeline costs, including a data RAM load followed at once by its
+       user.
+   * - ``+test=contexts``
+     - Switches, priorities, ``ctx.wait``, and a resumed context reading the
+       register number of an outstanding load 0 to 6 cycles after its return.
+   * - ``+test=doorbell``
+     - The host rings all four cores in one write, each core acknowledges and
+       reads back at once, and the host reads four acknowledges.
+   * - ``+test=timer``
+     - The counter loaded near 2^32 - 3 and read from each core and the host,
+       and compares written in both orders around the count.
+   * - ``+test=control``
+     - Run control, halt and restart, RAM loading over AXI, the register port.
+
+Two small Murphi models are checked before the RTL they describe is written,
+and ``make model`` runs both outside CI. The shared-memory protocol model
+covers the slots, ordering, the doorbells and the AXI bridge with both resets.
+The access-pipeline model follows the core cycle by cycle through the request
+queue, the pending bits, the context tags and the return bypass, with only the
+stalls and bypasses stated here. Both check ownership, data, order and
+deadlock at the smallest size at which requests collide. Each counterexample
+becomes a testbench case. A model that runs longer than five minutes is cut
+down, and what it then leaves out is stated in this section.
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS and runs the
+sign-off command on each. The project's own scripts cover what that command
+does not measure:
+
+* partition utilization on the routed layout
+* channel widths between the partitions
+* the top's aspect ratio
+* pin order on the top's south edge
+* scan shift through each of the 22 chains
+* no control output unknown after reset, in a four-state simulation
+* flat timing across the hierarchy
+
+CI runs the lock, design and bench checks, the flow through global placement
+of the partition with equivalence checking of its netlist, the early sign-off
+checks, and a script that holds the placed design to the floorplan and scan
+targets of this document (utilization, keep-outs, pin sides, macro
+orientation, chains, routing layers). The design review's findings and the run
+that covers each of them are listed in the Balaguer-RTE design review.
