@@ -80,8 +80,8 @@ While ``host_rst_n`` holds the host domain in reset:
 * every AXI and register-port output is 0 (no valid, no ready, no ack, no irq);
 * the host slot of the shared memory goes unused;
 * a host access already in the core pipeline completes, and its answer is dropped;
-* the cores keep running, and the run bits of the register port read 0, so the
-  cores are halted at their next instruction boundary (see Run control);
+* the cores keep running, because their run bits are held in the core domain
+  (see Run control);
 * both bits of every doorbell pair are cleared.
 
 Each asynchronous FIFO of the AXI bridge, and the bridge's core-side engine,
@@ -125,7 +125,8 @@ core 3. Every group has the same signals, all timed against ``core_clk``.
      - The MAC takes the word at a rising edge where ``_out_valid`` and ``_out_ready`` are both high.
 
 At 100 Mb/s a word of eight nibbles arrives every 320 ns, or 37.6 core
-cycles. 
+cycles.
+
 Wire events and timer outputs
 -----------------------------
 
@@ -212,7 +213,7 @@ one access takes two cycles. Outside the ack cycle ``reg_rdata`` is 0.
      - RUN
      - RW
      - 0
-     - Bit n lets core n run.
+     - Bit n lets core n run. The bits are held in the core domain. A write is carried there by a handshake, and its ack comes once the core domain has taken it. A read returns the core domain's bits.
    * - 0x14
      - RUN_STATUS
      - RO
@@ -713,7 +714,11 @@ and high again.
 Run control
 ~~~~~~~~~~~
 
-A core runs while its RUN bit in the register port is set. When the bit is
+A core runs while its RUN bit is set. The run bits are held in the core
+domain, so a reset of the host domain leaves them, and the cores, running. A
+reset of the core domain clears them, so every core is halted when the core
+domain leaves reset until the host sets its bit again. A write to RUN while the
+core domain is in reset is acknowledged at once and dropped. When a core's bit is
 cleared, the core completes the instruction in X, lets its shared-memory queue
 and outstanding loads drain, and then halts. When the bit is set again, the
 core starts from reset state: context 0 at PC 0, every other context waiting
