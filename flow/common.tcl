@@ -1,0 +1,99 @@
+# Set-up shared by the place-and-route stage scripts
+
+set level $::env(FLOW_LEVEL)
+set build_dir $::env(FLOW_BUILD)
+source flow/project.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/$level.tcl
+}
+source $build_dir/views.tcl
+file mkdir $build_dir/reports
+
+proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOK_DIR)]} return
+    set path $::env(FLOW_HOOK_DIR)/$name.tcl
+    if {[file exists $path]} { uplevel #0 [list source $path] }
+}
+
+proc read_timing_views {{corners {slow fast}}} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach path $::lib_files($corner) { read_liberty -corner $corner $path }
+    }
+}
+
+proc read_constraints {} {
+    read_sdc $::sdc_file
+    source $::rc_script
+    set_dont_use $::dont_use
+    run_hook constraints
+}
+
+proc load_stage {stage {corners {slow fast}}} {
+    read_timing_views $corners
+    read_db $::build_dir/$stage.odb
+    read_constraints
+    set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
+}
+
+proc save_stage {stage} {
+    write_db $::build_dir/$stage.odb
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db] getDbuPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db] getDbuPerMicron])}
+}
+
+proc report_timing_summary {stage} {
+    set path $::build_dir/reports/${stage}_timing.txt
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 3 > $path
+    report_tns -digits 3 >> $path
+    report_checks -path_delay max -group_count 10 -format end >> $path
+    report_checks -path_delay max -group_count 10 -fields {slew cap fanout} -digits 3 >> $path
+}
+
+# Instances of one kept module, by the name that synthesis gave them
+proc wrapper_instances {module} {
+    set found {}
+    set channel [open $::build_dir/synth.v]
+    set text [read $channel]
+    close $channel
+    foreach {match name} [regexp -all -inline -line "^\\s*$module\\s+(\\S+)\\s*\\(" $text] {
+        lappend found [string trimleft $name \\]
+    }
+    return $found
+}
+
+proc plain_name {name} {
+    string map {\\ {}} $name
+}
+
+# Source port of a clock pin, followed back through buffers, inverters and clock gates
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [plain_name [$bterm getName]] }
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq "NULL"} return
+        set inst [$driver getInst]
+        set next NULL
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            if {[[$input getMTerm] getName] in {CLK A}} { set next $input }
+        }
+        if {$next eq "NULL"} return
+        set net [$next getNet]
+    }
+}

@@ -1,0 +1,110 @@
+# Implementation flow: one target per stage and level, redone only when the
+# content of a stage's inputs changes
+#
+#   make flow-packet_core-place_global     one stage and those before it
+#   make flow-packet_core                  the partition through detailed placement
+#   make flow-balaguer_rte                 the top, after the partition's views
+#   make flow-ci                           the partition through placement, with its checks
+
+FLOW_ROOT := build/flow
+FLOW_LEVELS := packet_core balaguer_rte
+FLOW_PARTITION := packet_core
+FLOW_STAGES := setup synth floorplan scan_swap pdn place_global scan_stitch place_detail
+LAYOUT_VIEWER ?= openroad
+PYTHON ?= python3
+
+flow_sources = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+flow_common = flow/project.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).sdc $(wildcard tools/hooks/*.tcl)
+
+# Each stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so the stage's own output is judged against the stamp's date.
+define update_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# $(call run_logged,level,name,command)
+define run_logged
+	@mkdir -p $(FLOW_ROOT)/$(1)/logs
+	@echo "flow: $(1) $(2)"
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_ROOT)/$(1) $(3) > $(FLOW_ROOT)/$(1)/logs/$(2).log 2>&1 \
+		|| { tail -n 30 $(FLOW_ROOT)/$(1)/logs/$(2).log; echo "flow: $(1) $(2) failed, see $(FLOW_ROOT)/$(1)/logs/$(2).log"; exit 1; }
+endef
+
+# $(call pnr_stage,level,stage,previous stage)
+define pnr_stage
+$(FLOW_ROOT)/$(1)/stamps/$(2).hash: FORCE $(FLOW_ROOT)/$(1)/$(3).odb
+	$$(call update_stamp,flow/$(2).tcl $(call flow_common,$(1)) $(FLOW_ROOT)/$(1)/views.tcl $(FLOW_ROOT)/$(1)/$(3).odb)
+
+$(FLOW_ROOT)/$(1)/$(2).odb: $(FLOW_ROOT)/$(1)/stamps/$(2).hash
+	$$(call run_logged,$(1),$(2),$(PNR) flow/$(2).tcl)
+
+flow-$(1)-$(2): $(FLOW_ROOT)/$(1)/$(2).odb
+endef
+
+define flow_level
+$(FLOW_ROOT)/$(1)/stamps/setup.hash: FORCE $(if $(filter-out $(FLOW_PARTITION),$(1)),$(FLOW_ROOT)/$(FLOW_PARTITION)/abstract/views.done)
+	$$(call update_stamp,flow/setup.tcl flow/project.tcl flow/$(1).tcl designs/$(1).json \
+		$(if $(filter-out $(FLOW_PARTITION),$(1)),$(wildcard $(FLOW_ROOT)/$(FLOW_PARTITION)/abstract/$(FLOW_PARTITION)*)))
+
+$(FLOW_ROOT)/$(1)/views.tcl: $(FLOW_ROOT)/$(1)/stamps/setup.hash
+	$$(call run_logged,$(1),setup,tclsh flow/setup.tcl)
+
+$(FLOW_ROOT)/$(1)/stamps/synth.hash: FORCE $(FLOW_ROOT)/$(1)/views.tcl
+	$$(call update_stamp,tools/synth.tcl tools/tools.mk constraints/$(1).sdc $(FLOW_ROOT)/$(1)/views.tcl $$(call flow_sources,$(1)))
+
+$(FLOW_ROOT)/$(1)/synth.v: $(FLOW_ROOT)/$(1)/stamps/synth.hash
+	$$(call run_logged,$(1),synth,$(SYNTH))
+
+$(FLOW_ROOT)/$(1)/stamps/floorplan.hash: FORCE $(FLOW_ROOT)/$(1)/synth.v
+	$$(call update_stamp,flow/floorplan.tcl $(call flow_common,$(1)) $(FLOW_ROOT)/$(1)/views.tcl $(FLOW_ROOT)/$(1)/synth.v)
+
+$(FLOW_ROOT)/$(1)/floorplan.odb: $(FLOW_ROOT)/$(1)/stamps/floorplan.hash
+	$$(call run_logged,$(1),floorplan,$(PNR) flow/floorplan.tcl)
+
+$(eval $(call pnr_stage,$(1),scan_swap,floorplan))
+$(eval $(call pnr_stage,$(1),pdn,scan_swap))
+$(eval $(call pnr_stage,$(1),place_global,pdn))
+$(eval $(call pnr_stage,$(1),scan_stitch,place_global))
+$(eval $(call pnr_stage,$(1),place_detail,scan_stitch))
+
+$(FLOW_ROOT)/$(1)/placed.png: $(FLOW_ROOT)/$(1)/place_detail.odb flow/picture.tcl
+	$$(call run_logged,$(1),picture,QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/picture.tcl)
+
+flow-$(1)-setup: $(FLOW_ROOT)/$(1)/views.tcl
+flow-$(1)-synth: $(FLOW_ROOT)/$(1)/synth.v
+flow-$(1)-floorplan: $(FLOW_ROOT)/$(1)/floorplan.odb
+flow-$(1)-picture: $(FLOW_ROOT)/$(1)/placed.png
+flow-$(1): $(FLOW_ROOT)/$(1)/place_detail.odb $(FLOW_ROOT)/$(1)/placed.png
+
+.PHONY: $(foreach stage,$(FLOW_STAGES) picture,flow-$(1)-$(stage)) flow-$(1)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# Partition views for the top, each corner in a session of its own
+FLOW_ABSTRACT_DIR := $(FLOW_ROOT)/$(FLOW_PARTITION)/abstract
+$(FLOW_ROOT)/$(FLOW_PARTITION)/stamps/abstract.hash: FORCE $(FLOW_ROOT)/$(FLOW_PARTITION)/place_detail.odb
+	$(call update_stamp,flow/abstract.tcl $(call flow_common,$(FLOW_PARTITION)) $(FLOW_ROOT)/$(FLOW_PARTITION)/views.tcl $(FLOW_ROOT)/$(FLOW_PARTITION)/place_detail.odb)
+
+$(FLOW_ABSTRACT_DIR)/views.done: $(FLOW_ROOT)/$(FLOW_PARTITION)/stamps/abstract.hash
+	$(call run_logged,$(FLOW_PARTITION),abstract_lef,FLOW_VIEW=lef $(PNR) flow/abstract.tcl)
+	$(call run_logged,$(FLOW_PARTITION),abstract_slow,FLOW_VIEW=slow FLOW_ABSTRACT=1 $(PNR) flow/abstract.tcl)
+	$(call run_logged,$(FLOW_PARTITION),abstract_typ,FLOW_VIEW=typ FLOW_ABSTRACT=1 $(PNR) flow/abstract.tcl)
+	$(call run_logged,$(FLOW_PARTITION),abstract_fast,FLOW_VIEW=fast FLOW_ABSTRACT=1 $(PNR) flow/abstract.tcl)
+	@touch $@
+
+flow-$(FLOW_PARTITION)-abstract: $(FLOW_ABSTRACT_DIR)/views.done
+
+# CI: the partition through placement, then its checks
+flow-ci: $(FLOW_ROOT)/$(FLOW_PARTITION)/place_detail.odb
+	$(call run_logged,$(FLOW_PARTITION),check,CHECK_STAGE=place_detail $(PNR) flow/check.tcl)
+	@if grep -E '$(PNR_NO_MATCH)' $(FLOW_ROOT)/$(FLOW_PARTITION)/logs/check.log; then \
+		echo "flow: a constraint of $(FLOW_PARTITION) names nothing"; exit 1; fi
+	$(call run_logged,$(FLOW_PARTITION),floorplan_check,CHECK_STAGE=place_detail $(PNR) checks/floorplan_check.tcl)
+	@echo "flow: $(FLOW_PARTITION) checks passed"
+
+.PHONY: flow-ci flow-$(FLOW_PARTITION)-abstract FORCE
+.SECONDARY:
+FORCE:

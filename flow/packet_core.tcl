@@ -1,0 +1,63 @@
+# packet_core partition settings
+
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set hardened {}
+
+# Routing
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# Outline
+# Standard cells and macros are to fill 52% of the core on the routed layout.
+# The clock tree, timing repair and SRAM hold cells grow an IHP block by 15 to
+# 20% after placement, so the core is sized from the scan-inserted cell area
+# plus 18%:
+#   core = (1.18 * scan cell area + macro area) / 0.52
+# With the first estimate of 275,000 um2 of cells and the SRAMs' 129,210 um2
+# this gives 0.873 mm2, about 665 x 1340 um at a height of twice the width.
+# Four partitions side by side then fill the top's south edge with room for
+# the host region east of them. The floorplan stage recomputes the outline
+# from the netlist and reports the figures.
+set utilization 0.52
+set layout_growth 0.18
+set aspect 2.0
+set core_margin 3.78
+
+# Macros, found by master: instruction RAM in the north-west corner with its
+# pins facing south, data RAM in the south-west corner mirrored so that its
+# pins face north, both towards the datapath between them
+set macro_places {
+    RM_IHPSG13_1P_512x32_c2_bm_bist {north_west R0}
+    RM_IHPSG13_1P_256x32_c2_bm_bist {south_west MX}
+}
+# Keep-out around each SRAM, and the wider one on its pin side
+set macro_halo 10.0
+set macro_pin_channel 20.0
+
+# Pins: in this order along the east part of each edge
+set pin_edges {
+    south {mac_in_data mac_in_valid mac_in_flags mac_out_data mac_out_valid mac_out_flags mac_out_ready}
+    north {core_clk core_rst_n scan_en test_mode scan_in scan_out shm_req_valid shm_req_write shm_req_addr
+           shm_req_wdata shm_req_strb shm_grant shm_rsp_valid shm_rsp_data evt_in host_req host_write
+           host_addr host_wdata host_strb host_rvalid host_rdata host_run host_halted}
+}
+set pin_layers {Metal2 Metal4}
+
+# Power grid
+# TopMetal1 straps are the partition's supply pins, which the top's TopMetal2
+# straps join. Metal5 straps cross the SRAMs, whose supply pins are upright
+# on Metal4, and join the TopMetal1 straps above.
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_pin_layers {TopMetal1}
+set strap_width 2.2
+set strap_pitch 75.6
+set macro_strap_layer Metal5
+set macro_strap_width 1.8
+set macro_strap_pitch 20.0
+
+# Placement
+set place_density 0.60
+
+# Scan: chains of each clock, by scan port index
+set scan_chains {core_clk {0 1 2 3}}

@@ -1,0 +1,63 @@
+# Power grid
+source flow/common.tcl
+load_stage scan_swap
+
+set block [ord::get_db_block]
+foreach name {VDD VSS} type {POWER GROUND} {
+    if {[$block findNet $name] eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $net setSpecial
+        $net setSigType $type
+    }
+}
+
+# Supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells
+# Followpin rails on Metal1, joined by stacked vias to the vertical straps,
+# which are also the supply pins of the level.
+define_pdn_grid -name core -voltage_domains CORE -pins $strap_pin_layers
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+if {[info exists top_strap_layer]} {
+    add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width -pitch $top_strap_pitch \
+        -offset [expr {$top_strap_pitch / 2}]
+    add_pdn_connect -grid core -layers [list $strap_layer $top_strap_layer]
+}
+
+# SRAMs
+# Their supply pins run upright on Metal4, so horizontal straps cross them on
+# the layer above and join the straps of the core grid.
+foreach macro $macros {
+    define_pdn_grid -name sram_$macro -macro -cells $macro -halo $macro_halo
+    add_pdn_stripe -grid sram_$macro -layer $macro_strap_layer -width $macro_strap_width \
+        -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
+    add_pdn_connect -grid sram_$macro -layers [list Metal4 $macro_strap_layer]
+    add_pdn_connect -grid sram_$macro -layers [list $macro_strap_layer $strap_layer]
+}
+
+# Partitions
+# Their supply pins are straps on the layer below the top's own straps, which
+# join them where they cross.
+foreach block_name $hardened {
+    define_pdn_grid -name block_$block_name -macro -cells $block_name
+    add_pdn_connect -grid block_$block_name -layers [list $strap_layer $top_strap_layer]
+}
+
+run_hook pdn
+pdngen
+
+set report [open $build_dir/reports/pdn.txt w]
+foreach net {VDD VSS} {
+    puts $report "$net: [llength [[$block findNet $net] getITerms]] pins"
+}
+close $report
+save_stage pdn

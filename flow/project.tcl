@@ -1,0 +1,41 @@
+# Kit views, macro rules and corners shared by both levels
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+
+# Corners: name, cell Liberty suffix, SRAM Liberty suffix
+set corner_views {
+    slow slow_1p08V_125C slow_1p08V_125C
+    typ typ_1p20V_25C typ_1p20V_25C
+    fast fast_1p32V_m40C fast_1p32V_m55C
+}
+
+# SRAMs
+# Only these three may be used. The 2048x64 shape is withdrawn from the kit's
+# current SRAM release, so it never enters a macro list, even where a view of
+# it is still installed.
+set allowed_macros {
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set withdrawn_macros {RM_IHPSG13_1P_2048x64_c2_bm_bist}
+
+# Cells kept out of synthesis and repair
+# The clock gates are instantiated by hand behind the clock_gate wrapper.
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Scan flops that replace each plain flop
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+set hardened_dir build/flow

@@ -1,0 +1,130 @@
+# Scan chains, stitched by location after global placement
+# Each clock's scan flops are cut into as many columns as it has chains. A
+# chain runs down the west half of its column and back up the east half, so
+# both its ends lie near the scan ports on the north edge.
+source flow/common.tcl
+load_stage place_global
+
+set block [ord::get_db_block]
+set scan_masters [dict values $scan_twins]
+set band_height 40.0
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    list [microns $x] [microns $y]
+}
+
+# Flops by clock
+set flops_by_clock {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    set clock [clock_source [$inst findITerm CLK]]
+    if {$clock eq ""} {
+        puts stderr "Error: no clock port reaches [$inst getName]"
+        exit 1
+    }
+    dict lappend flops_by_clock $clock [list $inst {*}[location $inst]]
+}
+dict for {clock flops} $flops_by_clock {
+    if {![dict exists $scan_chains $clock]} {
+        puts stderr "Error: [llength $flops] scan flops on $clock, which has no chain"
+        exit 1
+    }
+}
+
+# Serpentine through bands of one half column; entries are {inst x y}
+proc snake {flops downward} {
+    set bands {}
+    foreach flop $flops {
+        dict lappend bands [expr {int(floor([lindex $flop 2] / $::band_height))}] $flop
+    }
+    set order {}
+    set east 0
+    foreach band [lsort -integer [expr {$downward ? "-decreasing" : "-increasing"}] [dict keys $bands]] {
+        set row [lsort -real -index 1 [dict get $bands $band]]
+        if {$east} { set row [lreverse $row] }
+        lappend order {*}$row
+        set east [expr {!$east}]
+    }
+    return $order
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        puts stderr "Error: no port $name"
+        exit 1
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[plain_name [$inst getName]]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The scan outputs are tied low in the RTL: their old drivers go
+proc remove_dangling {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads || $driver eq "NULL"} return
+        set next NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+set report [open $build_dir/reports/scan_chains.txt w]
+dict for {clock indexes} $scan_chains {
+    set flops [lsort -real -index 1 [dict get $flops_by_clock $clock]]
+    set count [llength $indexes]
+    set total [llength $flops]
+    set start 0
+    foreach index $indexes column [lsearch -all $indexes *] {
+        set end [expr {($column + 1) * $total / $count}]
+        set group [lrange $flops $start [expr {$end - 1}]]
+        set start $end
+        set half [expr {[llength $group] / 2}]
+        set chain [concat [snake [lrange $group 0 [expr {$half - 1}]] 1] [snake [lrange $group $half end] 0]]
+
+        set previous [port_net scan_in\[$index\]]
+        foreach entry $chain {
+            set inst [lindex $entry 0]
+            [$inst findITerm SCD] connect $previous
+            set previous [output_net $inst]
+        }
+        set out_port [$block findBTerm scan_out\[$index\]]
+        set old_net [$out_port getNet]
+        if {$old_net ne "NULL"} {
+            $out_port disconnect
+            remove_dangling $old_net
+        }
+        $out_port connect $previous
+        puts $report [format "chain %d %s %d flops" $index $clock [llength $chain]]
+    }
+}
+close $report
+puts [read [open $build_dir/reports/scan_chains.txt]]
+
+run_hook scan_stitch
+save_stage scan_stitch
+write_def $build_dir/scan_stitch.def

@@ -1,0 +1,50 @@
+# Scan flops in place of plain flops, before the power grid
+# Swapping is done by hand, since the scan twins have more pins than the plain
+# flops: each flop is rebuilt under its own name with the same connections,
+# and its scan enable joins scan_en. The scan data pins stay open until the
+# chains are stitched after global placement.
+source flow/common.tcl
+load_stage floorplan
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+    puts stderr "Error: $top has no scan_en net"
+    exit 1
+}
+
+# Synchronizer stages stay plain: a scan path into a first stage would be a
+# second signal into the synchronizer.
+set sync_prefixes [lmap name [wrapper_instances sync_cell] { string cat $name / }]
+
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $scan_twins $master_name]} continue
+    set name [$inst getName]
+    set in_sync 0
+    foreach prefix $sync_prefixes { if {[string first $prefix [plain_name $name]] == 0} { set in_sync 1 } }
+    if {$in_sync} {
+        incr kept
+        continue
+    }
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set connections [[$iterm getMTerm] getName] [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name]
+    dict for {pin net} $connections { [$scan_inst findITerm $pin] connect $net }
+    [$scan_inst findITerm SCE] connect $scan_enable
+    incr swapped
+}
+puts "scan flops: $swapped swapped, $kept synchronizer stages left plain"
+set report [open $build_dir/reports/scan_swap.txt w]
+puts $report "scan flops $swapped"
+puts $report "plain synchronizer flops $kept"
+close $report
+
+run_hook scan_swap
+save_stage scan_swap
