@@ -266,6 +266,29 @@ dict for {clock indexes} $scan_chains {
         dict incr chains_by_clock $clock
     }
 }
+# Every scan input either starts one of the level's chains or feeds a partition
+set planned [concat {*}[dict values $scan_chains]]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [plain_name [$bterm getName]] -> index] || $index in $planned} continue
+    set feeds_partition 0
+    set nets [expr {[$bterm getNet] eq "NULL" ? {} : [list [$bterm getNet]]}]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master_name [[[$iterm getInst] getMaster] getName]
+                if {$master_name in $hardened} { set feeds_partition 1 }
+                if {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]} {
+                    lappend next [[[$iterm getInst] getFirstOutput] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    result $feeds_partition scan_port "scan_in\[$index\] [expr {$feeds_partition ? "feeds a partition" : "starts no chain"}]"
+}
+
 set scan_total 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $scan_masters} { incr scan_total }

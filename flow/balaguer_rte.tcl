@@ -1,0 +1,66 @@
+# balaguer_rte top-level settings
+
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set hardened {packet_core}
+
+# Routing
+set min_signal_layer Metal2
+set max_signal_layer TopMetal1
+
+# Outline
+# The four partitions stand in a row along the south edge with 20 um
+# channels between them, and a host region of 300 um east of them carries the
+# AXI slave and the event router above their pins. That row sets the width;
+# the height follows from the 1.6:1 aspect, and what lies above the
+# partitions is the shared-memory strip. With 672 um partitions:
+#   4 x 672 + 3 x 20 + 300 = 3048 um of core, about 3056 x 1910 um of die
+set aspect 1.6
+set core_margin 3.78
+set layout_growth 0.18
+set partition_order {u_core0 u_core1 u_core2 u_core3}
+set partition_channel 20.0
+set max_partition_channel 25.0
+set host_region_width 300.0
+
+# Shared-memory banks: a 2x2 block at the north edge, the lower pair mirrored
+# so that all pins face the horizontal channel between the pairs, which holds
+# the bank read registers and, where it meets the vertical gap, the crossbar
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set bank_gap 60.0
+set bank_channel 80.0
+set bank_clearance 40.0
+set macro_halo 10.0
+set macro_pin_channel 20.0
+
+# Pins
+# South edge, west to east in the MAC and fabric bridge's order. A broadside
+# group sits straight below its partition's own pins.
+set pin_edges {
+    south {{p0rx_ u_core0} {p0tx_ u_core1} {p1rx_ u_core2} {p1tx_ u_core3}
+           evt_in evt_out axi_aw* axi_w* axi_b* axi_ar* axi_r*}
+    north {core_clk host_clk core_rst_n host_rst_n scan_en test_mode scan_in scan_out reg_*}
+}
+set pin_layers {Metal2 Metal4}
+
+# Power grid
+# Metal1 rails and TopMetal1 straps where the top has cells, Metal5 straps
+# over the banks, and TopMetal2 straps over everything, which join the
+# partitions' TopMetal1 supply pins and are the top's own supply pins.
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set top_strap_layer TopMetal2
+set strap_pin_layers {TopMetal2}
+set top_strap_width 5.0
+set top_strap_pitch 50.0
+set macro_strap_layer Metal5
+set macro_strap_width 1.8
+set macro_strap_pitch 20.0
+
+# Placement
+set place_density 0.60
+
+# Scan: the top's own chains, four on the core clock and two on the host
+# clock; scan ports 0 to 15 belong to the partitions
+set scan_chains {core_clk {16 17 18 19} host_clk {20 21}}
