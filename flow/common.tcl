@@ -16,6 +16,7 @@ proc run_hook {name} {
     set path $::env(FLOW_HOOK_DIR)/$name.tcl
     if {[file exists $path]} { uplevel #0 [list source $path] }
 }
+run_hook session
 
 proc read_timing_views {{corners {slow fast}}} {
     define_corners {*}$corners
