@@ -1,0 +1,38 @@
+// Single-port 512x32 SRAM wrapper with BIST tied off
+module sram_512x32 (
+  input  logic clk,
+  input  logic test_mode,
+  input  logic enable,
+  input  logic write,
+  input  logic [8:0] addr,
+  input  logic [31:0] wdata,
+  input  logic [31:0] wmask,
+  output logic [31:0] rdata
+);
+
+  // Macro is disabled in scan shift
+  logic macro_enable;
+
+  assign macro_enable = enable & ~test_mode;
+
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(macro_enable),
+    .A_WEN(write),
+    .A_REN(~write),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(rdata),
+    .A_BM(wmask),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR('0),
+    .A_BIST_DIN('0),
+    .A_BIST_BM('0)
+  );
+
+endmodule
