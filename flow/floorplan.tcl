@@ -1,4 +1,4 @@
-# Floorplan: outline from the netlist, rows, tracks, macros, pins and keep-outs
+# Floorplan of one level
 source flow/common.tcl
 
 # Withdrawn and unlisted macros

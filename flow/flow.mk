@@ -1,10 +1,4 @@
-# Implementation flow: one target per stage and level, redone only when the
-# content of a stage's inputs changes
-#
-#   make flow-packet_core-place_global     one stage and those before it
-#   make flow-packet_core                  the partition through detailed placement
-#   make flow-balaguer_rte                 the top, after the partition's views
-#   make flow-ci                           the partition through placement, with its checks
+# Implementation flow, one target per level and stage (flow-packet_core-place_global)
 
 FLOW_ROOT := build/flow
 FLOW_LEVELS := packet_core balaguer_rte

@@ -1,7 +1,4 @@
 # Scan chains, stitched by location after global placement
-# Each clock's scan flops are cut into as many columns as it has chains. A
-# chain runs down the west half of its column and back up the east half, so
-# both its ends lie near the scan ports on the north edge.
 source flow/common.tcl
 load_stage place_global
 
@@ -93,6 +90,10 @@ proc remove_dangling {net} {
     }
 }
 
+# Chains
+# Each clock's scan flops are cut into as many columns as it has chains. A
+# chain runs down the west half of its column and back up the east half, so
+# both its ends lie near the scan ports on the north edge.
 set report [open $build_dir/reports/scan_chains.txt w]
 dict for {clock indexes} $scan_chains {
     set flops [lsort -real -index 1 [dict get $flops_by_clock $clock]]

@@ -1,8 +1,4 @@
 # Scan flops in place of plain flops, before the power grid
-# Swapping is done by hand, since the scan twins have more pins than the plain
-# flops: each flop is rebuilt under its own name with the same connections,
-# and its scan enable joins scan_en. The scan data pins stay open until the
-# chains are stitched after global placement.
 source flow/common.tcl
 load_stage floorplan
 
@@ -18,6 +14,9 @@ if {$scan_enable eq "NULL"} {
 # second signal into the synchronizer.
 set sync_prefixes [lmap name [wrapper_instances sync_cell] { string cat $name / }]
 
+# A scan twin has more pins than its plain flop, so a master swap is refused.
+# Each flop is rebuilt under its own name with the same connections instead.
+# The scan data pins stay open until the chains are stitched.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

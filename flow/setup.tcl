@@ -4,7 +4,11 @@ package require json
 set level $::env(FLOW_LEVEL)
 set build_dir $::env(FLOW_BUILD)
 source flow/project.tcl
-source flow/$level.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/$level.tcl
+}
 
 proc fail {message} {
     puts stderr "Error: $message"
