@@ -52,12 +52,10 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set mac_inputs [get_ports {mac_in_data[*] mac_in_valid mac_in_flags[*] mac_out_ready}]
-set mac_outputs [get_ports {mac_out_data[*] mac_out_valid mac_out_flags[*]}]
-set bus_inputs [get_ports {evt_in[*] shm_grant shm_rsp_valid shm_rsp_data[*] host_req host_write
-    host_addr[*] host_wdata[*] host_strb[*]}]
-set bus_outputs [get_ports {shm_req_valid shm_req_write shm_req_addr[*] shm_req_wdata[*] shm_req_strb[*]
-    host_rvalid host_rdata[*] host_run host_halted}]
+set mac_inputs [get_ports -filter "direction == input" mac_*]
+set mac_outputs [get_ports -filter "direction == output" mac_*]
+set bus_inputs [get_ports -filter "direction == input" {evt_* shm_* host_*}]
+set bus_outputs [get_ports -filter "direction == output" {evt_* shm_* host_*}]
 set other_inputs [get_ports {core_rst_n scan_en test_mode scan_in[*]}]
 set other_outputs [get_ports {scan_out[*]}]
 
