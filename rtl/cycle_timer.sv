@@ -1,0 +1,181 @@
+// 64-bit cycle timer with four captures and four compares. Each source has a
+// staging register for low halves and each core a shadow for high halves, so
+// a 64-bit value is always written and read whole.
+module cycle_timer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [15:0] line_edge,
+
+  // Writes, decoded by the register window
+  input  logic [4:0]  write_source,
+  input  logic        stage_write,
+  input  logic [31:0] low_value,
+  input  logic        low_direct,
+  input  logic        timer_load,
+  input  logic [3:0]  compare_load,
+  input  logic [31:0] high_value,
+  input  logic        control_write,
+  input  logic        capture_config_write,
+  input  logic        compare_control_write,
+
+  // Reads
+  input  logic [8:0]  pair_select,
+  input  logic [4:0]  read_source,
+  input  logic        shadow_latch,
+  output logic [31:0] pair_low,
+  output logic [31:0] pair_high,
+  output logic [31:0] shadow_value,
+  output logic        timer_control,
+  output logic [31:0] capture_config,
+  output logic [3:0]  compare_control,
+
+  output logic [3:0]  compare_event
+);
+
+  // Low half of a 64-bit write: this access's own low lane, else the staging
+  logic [31:0] staging [5];
+  logic [31:0] staged_low;
+  logic [31:0] load_low;
+
+  always_comb begin
+    staged_low = '0;
+    for (int s = 0; s < 5; s++) begin
+      staged_low = staged_low | ({32{write_source[s]}} & staging[s]);
+    end
+  end
+
+  assign load_low = low_direct ? low_value : staged_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 5; s++) begin
+        staging[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 5; s++) begin
+        if (stage_write && write_source[s]) begin
+          staging[s] <= low_value;
+        end
+      end
+    end
+  end
+
+  // Counter
+  logic [63:0] timer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer <= '0;
+      timer_control <= 1'b1;
+    end else begin
+      if (timer_load) begin
+        timer <= {high_value, load_low};
+      end else if (timer_control) begin
+        timer <= timer + 64'd1;
+      end
+      if (control_write) begin
+        timer_control <= low_value[0];
+      end
+    end
+  end
+
+  // Captures
+  logic [3:0]  capture_enable;
+  logic [3:0]  capture_line [4];
+  logic [63:0] capture [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_enable <= '0;
+      for (int i = 0; i < 4; i++) begin
+        capture_line[i] <= '0;
+        capture[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (capture_config_write) begin
+          capture_enable[i] <= high_value[8*i + 7];
+          capture_line[i] <= high_value[8*i +: 4];
+        end
+        if (capture_enable[i] && line_edge[capture_line[i]]) begin
+          capture[i] <= timer;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_capture_config
+    assign capture_config[8*i +: 8] = {capture_enable[i], 3'b000, capture_line[i]};
+  end
+
+  // Compares
+  logic [63:0] compare [4];
+  logic [3:0]  match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_control <= '0;
+      compare_event <= '0;
+      for (int i = 0; i < 4; i++) begin
+        compare[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (compare_load[i]) begin
+          compare[i] <= {high_value, load_low};
+        end
+      end
+      if (compare_control_write) begin
+        compare_control <= low_value[3:0];
+      end
+      compare_event <= match;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_match
+    assign match[i] = compare_control[i] & (timer == compare[i]);
+  end
+
+  // Read of a 64-bit pair: timer, captures 0 to 3, compares 0 to 3
+  logic [63:0] pair [9];
+
+  assign pair[0] = timer;
+  for (genvar i = 0; i < 4; i++) begin : g_pair
+    assign pair[1 + i] = capture[i];
+    assign pair[5 + i] = compare[i];
+  end
+
+  always_comb begin
+    pair_low = '0;
+    pair_high = '0;
+    for (int p = 0; p < 9; p++) begin
+      pair_low = pair_low | ({32{pair_select[p]}} & pair[p][31:0]);
+      pair_high = pair_high | ({32{pair_select[p]}} & pair[p][63:32]);
+    end
+  end
+
+  // Shadows of the four cores; the host reads both halves in one access
+  logic [31:0] shadow [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 4; n++) begin
+        shadow[n] <= '0;
+      end
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (shadow_latch && read_source[n]) begin
+          shadow[n] <= pair_high;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    shadow_value = '0;
+    for (int n = 0; n < 4; n++) begin
+      shadow_value = shadow_value | ({32{read_source[n]}} & shadow[n]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,137 @@
+// Host register port: doorbell requests, run control and the host interrupt.
+// The run bits live in the core domain; a RUN write raises a request level
+// with the new bits held beside it, and is acknowledged on the port once the
+// core domain has answered, or at once if that domain is in reset.
+module reg_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_alive,
+  input  logic        link_up,
+
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        reg_irq,
+
+  output logic [3:0]  doorbell_request,
+  input  logic [3:0]  doorbell_acknowledge,
+  output logic        run_request,
+  output logic [3:0]  run_value,
+  input  logic        run_acknowledge,
+  input  logic [3:0]  run_state,
+  input  logic [3:0]  halted
+);
+
+  localparam logic [31:0] BLOCK_ID = 32'h42525445;
+
+  localparam logic [5:0] ADDR_ID = 6'h00;
+  localparam logic [5:0] ADDR_DB_REQ = 6'h01;
+  localparam logic [5:0] ADDR_DB_ACK = 6'h02;
+  localparam logic [5:0] ADDR_DB_PENDING = 6'h03;
+  localparam logic [5:0] ADDR_RUN = 6'h04;
+  localparam logic [5:0] ADDR_RUN_STATUS = 6'h05;
+  localparam logic [5:0] ADDR_IRQ_STATUS = 6'h06;
+  localparam logic [5:0] ADDR_IRQ_ENABLE = 6'h07;
+
+  // Request decode
+  logic       run_pending;
+  logic       take;
+  logic       take_write;
+  logic [5:0] word;
+
+  assign take = reg_req & ~reg_ack & ~run_pending;
+  assign take_write = take & reg_write;
+  assign word = reg_addr[7:2];
+
+  // Doorbell view; acknowledges count only while the link is up, so stale
+  // bits from before a reset never show
+  logic [3:0] acknowledge_seen;
+  logic [3:0] pending;
+  logic [3:0] pending_last;
+  logic [3:0] irq_status;
+  logic [3:0] irq_enable;
+
+  assign acknowledge_seen = doorbell_acknowledge & {4{link_up}};
+  assign pending = doorbell_request ^ acknowledge_seen;
+
+  // Read data
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (word)
+      ADDR_ID: read_value = BLOCK_ID;
+      ADDR_DB_REQ: read_value = {28'd0, doorbell_request};
+      ADDR_DB_ACK: read_value = {28'd0, acknowledge_seen};
+      ADDR_DB_PENDING: read_value = {28'd0, pending};
+      ADDR_RUN: read_value = {28'd0, run_state};
+      ADDR_RUN_STATUS: read_value = {23'd0, core_alive, 4'd0, ~halted & {4{core_alive}}};
+      ADDR_IRQ_STATUS: read_value = {28'd0, irq_status};
+      ADDR_IRQ_ENABLE: read_value = {28'd0, irq_enable};
+      default: read_value = '0;
+    endcase
+  end
+
+  // Port handshake; a RUN write waits for the core domain
+  logic run_write;
+  logic run_done;
+
+  assign run_write = take_write & (word == ADDR_RUN);
+  assign run_done = run_pending & (~core_alive | (run_request & run_acknowledge));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+      run_pending <= 1'b0;
+      run_request <= 1'b0;
+      run_value <= '0;
+    end else begin
+      reg_ack <= (take & ~(run_write & core_alive)) | run_done;
+      reg_rdata <= (take & ~reg_write) ? read_value : 32'd0;
+
+      if (run_write && core_alive) begin
+        run_pending <= 1'b1;
+      end else if (run_done) begin
+        run_pending <= 1'b0;
+      end
+
+      // Four-phase: raise with the bits only once the last answer has fallen
+      if (run_done || !core_alive) begin
+        run_request <= 1'b0;
+      end else if (run_pending && !run_request && !run_acknowledge) begin
+        run_request <= 1'b1;
+        run_value <= reg_wdata[3:0];
+      end
+    end
+  end
+
+  // Doorbell requests, interrupt status and enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      doorbell_request <= '0;
+      pending_last <= '0;
+      irq_status <= '0;
+      irq_enable <= '0;
+    end else begin
+      if (!core_alive) begin
+        doorbell_request <= '0;
+      end else if (take_write && word == ADDR_DB_REQ) begin
+        doorbell_request <= doorbell_request ^ reg_wdata[3:0];
+      end
+      pending_last <= pending;
+
+      // A pending bit that a core-domain reset clears raises no interrupt
+      irq_status <= (irq_status & ~({4{take_write && word == ADDR_IRQ_STATUS}} & reg_wdata[3:0]))
+                  | (pending_last & ~pending & {4{core_alive}});
+      if (take_write && word == ADDR_IRQ_ENABLE) begin
+        irq_enable <= reg_wdata[3:0];
+      end
+    end
+  end
+
+  assign reg_irq = |(irq_status & irq_enable);
+
+endmodule
