@@ -6,7 +6,7 @@ module core_hazard
   input  logic [BANK_BITS-1:0] x_bank,
   input  decoded_t decoded,
 
-  input  logic [NUM_BANKS*16-1:0] pending,
+  input  logic [REGISTER_SLOTS-1:0] pending,
 
   input  logic w_load_valid,
   input  logic [BANK_BITS-1:0] w_load_bank,

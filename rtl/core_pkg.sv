@@ -10,6 +10,9 @@ package core_pkg;
   localparam int CTX_BITS = (NUM_PCS > 2) ? 2 : 1;
   localparam int BANK_BITS = (NUM_BANKS > 2) ? 2 : 1;
 
+  // Register file slots addressed by {bank, register}; x0 and unbuilt banks read as zero
+  localparam int REGISTER_SLOTS = 2 ** (BANK_BITS + 4);
+
   // Major opcodes
   localparam logic [6:0] OPC_LOAD = 7'b0000011;
   localparam logic [6:0] OPC_CUSTOM0 = 7'b0001011;

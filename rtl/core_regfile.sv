@@ -27,11 +27,9 @@ module core_regfile
   input  logic [31:0] write2_data
 );
 
-  localparam int SLOTS = 2 ** (BANK_BITS + 4);
+  logic [31:0] words [REGISTER_SLOTS];
 
-  logic [31:0] words [SLOTS];
-
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_word
+  for (genvar slot = 0; slot < REGISTER_SLOTS; slot++) begin : g_word
     if ((slot % 16) != 0 && (slot / 16) < NUM_BANKS) begin : g_live
       logic select1;
       logic select2;

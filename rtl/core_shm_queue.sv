@@ -32,7 +32,7 @@ module core_shm_queue
   input  logic shm_rsp_valid,
   input  logic [31:0] shm_rsp_data,
 
-  output logic [NUM_BANKS*16-1:0] pending,
+  output logic [REGISTER_SLOTS-1:0] pending,
   output logic return_due,
   output logic idle,
 
@@ -155,14 +155,14 @@ module core_shm_queue
   logic set_pending;
   logic [BANK_BITS+3:0] set_slot;
   logic [BANK_BITS+3:0] clear_slot;
-  logic [NUM_BANKS*16-1:0] pending_q;
+  logic [REGISTER_SLOTS-1:0] pending_q;
 
   assign set_pending = push & ~push_write & (push_tag.rd != 4'd0);
   assign set_slot = {push_tag.bank, push_tag.rd};
   assign clear_slot = {flight_tag.bank, flight_tag.rd};
 
-  for (genvar slot = 0; slot < NUM_BANKS * 16; slot++) begin : g_pending
-    if ((slot % 16) != 0) begin : g_live
+  for (genvar slot = 0; slot < REGISTER_SLOTS; slot++) begin : g_pending
+    if ((slot % 16) != 0 && (slot / 16) < NUM_BANKS) begin : g_live
       logic bit_q;
 
       always_ff @(posedge clk or negedge rst_n) begin

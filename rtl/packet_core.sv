@@ -266,7 +266,7 @@ module packet_core
 
   // Shared-memory port
   logic queue_blocked;
-  logic [NUM_BANKS*16-1:0] pending;
+  logic [REGISTER_SLOTS-1:0] pending;
   logic return_due;
   logic queue_idle;
   logic return_valid;
