@@ -39,9 +39,9 @@ module core_lsu
   input  logic [31:0] host_write_data,
   input  logic [31:0] host_write_mask,
 
+  input  logic [BANK_BITS-1:0] w_bank,
+  input  logic [3:0] w_rd,
   output logic w_load_valid,
-  output logic [BANK_BITS-1:0] w_load_bank,
-  output logic [3:0] w_load_rd,
 
   output logic lr_valid,
   output logic [BANK_BITS-1:0] lr_bank,
@@ -160,8 +160,6 @@ module core_lsu
 
   // Host reads take the whole word
   always_ff @(posedge clk) begin
-    w_load_bank <= x_bank;
-    w_load_rd <= decoded.rd;
     w_from_ram <= host_enable | in_data_ram;
     w_size <= host_enable ? SIZE_WORD : decoded.size;
     w_unsigned <= decoded.load_unsigned;
@@ -196,8 +194,8 @@ module core_lsu
   end
 
   always_ff @(posedge clk) begin
-    lr_bank <= w_load_bank;
-    lr_rd <= w_load_rd;
+    lr_bank <= w_bank;
+    lr_rd <= w_rd;
   end
 
 endmodule

@@ -223,8 +223,6 @@ module packet_core
   logic [31:0] io_write_data;
   logic [31:0] io_read_data;
   logic w_load_valid;
-  logic [BANK_BITS-1:0] w_load_bank;
-  logic [3:0] w_load_rd;
   logic lr_valid;
   logic [BANK_BITS-1:0] lr_bank;
   logic [3:0] lr_rd;
@@ -255,9 +253,9 @@ module packet_core
     .host_address(host_ram_address[7:0]),
     .host_write_data(host_ram_data),
     .host_write_mask(host_ram_mask),
+    .w_bank(w_bank),
+    .w_rd(w_rd),
     .w_load_valid(w_load_valid),
-    .w_load_bank(w_load_bank),
-    .w_load_rd(w_load_rd),
     .lr_valid(lr_valid),
     .lr_bank(lr_bank),
     .lr_rd(lr_rd),
@@ -315,8 +313,8 @@ module packet_core
     .decoded(decoded),
     .pending(pending),
     .w_load_valid(w_load_valid),
-    .w_load_bank(w_load_bank),
-    .w_load_rd(w_load_rd),
+    .w_load_bank(w_bank),
+    .w_load_rd(w_rd),
     .access_shared(access_shared),
     .access_local(access_local),
     .queue_blocked(queue_blocked),
