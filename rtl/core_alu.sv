@@ -1,4 +1,4 @@
-// Integer ALU of the X stage; its adder also gives addresses and branch comparisons
+// Integer ALU of the X stage, whose adder also gives addresses and branch comparisons
 module core_alu
   import core_pkg::*;
 (

@@ -79,7 +79,7 @@ module core_csr
     endcase
   end
 
-  // Write value as the instruction defines it; for W1C registers its ones clear
+  // Write value as the instruction defines it. In a W1C register its ones are the bits to clear.
   logic [31:0] source;
 
   assign source = decoded.csr_imm ? decoded.imm : operand1;

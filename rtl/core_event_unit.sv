@@ -1,14 +1,11 @@
 // Event unit: pending events, context PCs and masks, and the choice of the running context
 //
-// Events set bits of the pending register. A context above 0 is ready while it runs or was
-// preempted (active), or while its mask meets the pending register, and context 0 is always
-// ready. We keep the ready set in registers and let the highest ready context take fetch at
-// an instruction boundary without flushing: the instruction already fetched for the old
-// context still runs (it trails) and saves that context's next PC when it retires. A context
-// woken from waiting takes its common bits out of the pending register into its cause.
-// ctx.wait picks the next context in X from the same registered set, which costs one cycle.
-// With one context, context 1 has only a PC and a mask and shares bank 0, which turns the
-// same mechanism into an interrupt.
+// A context above 0 is ready while it is active (running or preempted) or while its mask meets
+// the pending register, and context 0 is always ready. The highest ready context takes fetch at
+// an instruction boundary without a flush, and the old context's word already in F still runs
+// as a trailing instruction that saves its next PC. A context woken from waiting moves its
+// common pending bits into its cause. With one context, context 1 has only a PC and a mask and
+// shares bank 0, which makes the same mechanism an interrupt.
 module core_event_unit
   import core_pkg::*;
 (
@@ -73,7 +70,7 @@ module core_event_unit
 
   assign new_events = {3'b000, evt_q[20], evt_q[19:16], evt_q[15:0], 3'b000, mac_events};
 
-  // Context state; index 0 of mask, cause, active and wakeable is constant
+  // Context state
   logic [31:0] pc_q [NUM_PCS];
   logic [31:0] mask_q [NUM_PCS];
   logic [31:0] cause_q [NUM_PCS];

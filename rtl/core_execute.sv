@@ -3,7 +3,7 @@
 // Operands come from the register file or, for a younger value, from the W register or the
 // second write port (load register or shared-memory return), matched on bank and register.
 // The W register feeds the next instruction through the same bypass, so an ALU or bit-field
-// result is usable at once. Loads do not use the W register; they write through port 2.
+// result is usable at once. Loads do not use the W register but write through port 2.
 module core_execute
   import core_pkg::*;
 (
@@ -155,7 +155,7 @@ module core_execute
     end
   end
 
-  // No enable on the data, so the bypass loop sees no extra mux; w_write qualifies it
+  // The data takes no enable, so the bypass loop sees no extra mux. w_write qualifies it.
   always_ff @(posedge clk) begin
     w_bank <= x_bank;
     w_rd <= decoded.rd;

@@ -1,11 +1,10 @@
 // Fetch: next PC, instruction RAM and the instruction register
 //
-// X chooses the next PC at the end of each cycle and drives it straight onto the instruction
-// RAM address pins, whose setup time is negative. The RAM reads during F and its output goes
-// into the instruction register with no logic in between. A stall disables the RAM so its
-// output holds the fetched word. A taken branch or ctx.wait kills the word in F. A switch to
-// another context redirects fetch without a kill, so the old context's word in F still runs in
-// X as a trailing instruction.
+// X drives the next PC straight onto the instruction RAM address pins, whose setup time is
+// negative, and the RAM output goes into the instruction register with no logic in between.
+// A stall disables the RAM so that its output holds the fetched word. A taken branch or
+// ctx.wait kills the word in F, while a switch to another context lets it run in X as a
+// trailing instruction of the old context.
 module core_fetch
   import core_pkg::*;
 (

@@ -1,11 +1,10 @@
 // Host access to the instruction and data RAMs, and run control
 //
-// The core runs while host_run is set. When it falls we stop fetching, let the instruction
-// in X complete and the shared-memory queue and outstanding loads drain, then raise
-// host_halted. When host_run rises again the core restarts from its reset state. Host accesses
-// are served only while halted: the request drives the RAM pins from registers, the word read
-// is caught in the instruction register or the load register, and host_rvalid follows four
-// cycles after host_req, for refused accesses and writes too.
+// The core runs while host_run is set. When it falls we stop fetching, let the instruction in X
+// complete and the shared-memory queue drain, then raise host_halted, and the next rise
+// restarts the core from its reset state. Host accesses are served only while halted, and the
+// word read is caught in the instruction register or the load register. host_rvalid follows
+// four cycles after host_req, for writes and refused accesses too.
 module core_host_port
   import core_pkg::*;
 (
@@ -70,7 +69,8 @@ module core_host_port
 
   assign host_halted = halted;
 
-  // Access registers; the data flops drive RAM pins and take no reset
+  // Access registers. The flops that drive RAM pins take no reset, so a reset never moves a pin
+  // between clock edges.
   logic write_q;
   logic [9:0] address_q;
   logic [3:0] strobe_q;

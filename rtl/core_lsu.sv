@@ -1,11 +1,9 @@
 // Load/store unit: address decode, data RAM, local I/O and the load register
 //
 // A load or store in X decodes its address into the data RAM, the MAC registers, the shared
-// memory or nothing. The data RAM is addressed at the end of X and reads during W, and its
-// word is aligned straight into the load register, which nothing else may follow. Local I/O
-// and unmapped loads take the same path from a word sampled in X. Shared-memory accesses
-// leave here formatted for the request queue. While the core is halted the host port owns
-// the data RAM pins and reads its words through the load register.
+// memory or nothing. The data RAM reads during W and its word is aligned straight into the
+// load register, which feeds nothing else. Local I/O and unmapped loads take the same path from
+// a word sampled in X, and while the core is halted the host port owns the data RAM pins.
 module core_lsu
   import core_pkg::*;
 (

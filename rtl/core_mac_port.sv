@@ -1,10 +1,9 @@
 // MAC broadside registers and their events
 //
-// Received words land in RX_DATA with their flags, and a word that arrives while one is
-// waiting replaces it and sets the overrun bit. A TX_DATA store offers a word until the MAC
-// takes it; a store while a word is offered is dropped and sets the TX overrun bit. The
-// handshake uses mac_out_ready as it arrives, because the MAC takes the word at the very edge
-// where both are high and the offer must drop at that edge.
+// A received word that arrives while one is waiting replaces it and sets the overrun bit. A
+// TX_DATA store offers a word until the MAC takes it, and a store while a word is offered is
+// dropped and sets the TX overrun bit. The handshake uses mac_out_ready as it arrives, because
+// the offer must drop at the very edge where the MAC takes the word.
 module core_mac_port
   import core_pkg::*;
 (

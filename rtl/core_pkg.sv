@@ -10,7 +10,7 @@ package core_pkg;
   localparam int CTX_BITS = (NUM_PCS > 2) ? 2 : 1;
   localparam int BANK_BITS = (NUM_BANKS > 2) ? 2 : 1;
 
-  // Register file slots addressed by {bank, register}; x0 and unbuilt banks read as zero
+  // Register file slots addressed by {bank, register}. x0 and unbuilt banks read as zero.
   localparam int REGISTER_SLOTS = 2 ** (BANK_BITS + 4);
 
   // Major opcodes
@@ -86,7 +86,7 @@ package core_pkg;
   localparam logic [11:0] CSR_CTX_ID = 12'hFC0;
   localparam logic [11:0] CSR_CTX_CAUSE = 12'hFC1;
 
-  // Event bits of the MAC port; wire events, compares and the doorbell follow from bit 8
+  // Event bits of the MAC port. Wire events, compares and the doorbell follow from bit 8.
   localparam int EVT_RX_WORD = 0;
   localparam int EVT_TX_TAKEN = 1;
   localparam int EVT_FRAME_START = 2;

@@ -1,9 +1,8 @@
 // Register file: one bank of x1 to x15 for each context, two read ports, two write ports
 //
-// Every word has its own clock gate, so a word only sees a clock edge when one of the two
-// write ports names it. Port 1 carries X results from the W register; port 2 carries the
-// load register and shared-memory returns. When both name the same word, port 1 holds the
-// younger instruction and wins.
+// Every word has its own clock gate and sees an edge only when a write port names it. Port 1
+// carries X results from the W register and port 2 the load register and shared-memory
+// returns. When both name one word, port 1 holds the younger instruction and wins.
 module core_regfile
   import core_pkg::*;
 (

@@ -1,12 +1,11 @@
 // Shared-memory request queue, outstanding-load tracking and return register
 //
-// Requests wait in a two-entry queue whose head drives the shm_req_ pins. The crossbar takes
-// the head at the end of a cycle with shm_grant high, and we pop it at the same edge. A load
-// marks its destination pending in its own bank when it enters the queue, and its tag follows
-// it into the in-flight slot when granted. Returns come back in request order with fixed
-// latency, so one in-flight slot is enough: the next grant of this core comes five cycles
-// after the last, one cycle after its return. The aligned return enters the return register,
-// which clears the pending bit and feeds the bypass and write port 2 in the next cycle.
+// Requests wait in a two-entry queue whose head drives the shm_req_ pins and leaves at the end
+// of a cycle with shm_grant high. A load marks its destination pending in its own bank when it
+// enters the queue, and its tag moves to the in-flight slot when granted. One in-flight slot
+// is enough because this core's next grant comes five cycles after the last, one cycle after
+// that load's return. The aligned return enters the return register, which feeds the bypass
+// and write port 2.
 module core_shm_queue
   import core_pkg::*;
 (
@@ -120,7 +119,7 @@ module core_shm_queue
     tail_tag <= push_tag;
   end
 
-  // In-flight load; its return arrives four cycles after the grant
+  // In-flight load, returned four cycles after its grant
   logic pop_load;
   logic flight_valid;
   logic [1:0] flight_age;

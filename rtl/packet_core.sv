@@ -1,10 +1,11 @@
 // Packet core partition: a three-stage RV32E pipeline with hardware contexts
 //
 // F reads the instruction RAM into the instruction register, X decodes, reads the running
-// context's bank, bypasses, executes and resolves branches, and W writes the result back while
+// context's bank, bypasses, executes and resolves branches, and W writes results back while
 // data RAM loads are aligned into the load register. Loads reach the register file through a
-// second write port, which shared-memory returns share. The partition registers its inputs and
-// drives its outputs from registers; shm_grant and shm_rsp_ come from registers at the top.
+// second write port, which shared-memory returns share. Inputs are registered and outputs come
+// from registers, except that shm_grant, shm_rsp_ and mac_out_ready act at the edge they arrive
+// for, which the top allows by driving them from its own registers.
 module packet_core
   import core_pkg::*;
 (
