@@ -1,0 +1,57 @@
+# packet_core partition: sign-off configuration
+include = "signoff/packet_core.limits.toml"
+design = "designs/packet_core.json"
+
+[files]
+synth = "build/flow/packet_core/synth.v"
+def = "build/flow/packet_core/final.def"
+gds = "build/flow/packet_core/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/packet_core.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/packet_core.sdc"]
+
+# Partition port budgets, derived from the top's in the specification's
+# section on port budgets: 0.5 ns of top wire below the abutted MAC pins, and
+# 1.0 ns of top wire on the register-to-register buses, split evenly.
+[[timing.port]]
+name = ["mac_*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["shm_*", "evt_*", "host_*"]
+modes = ["func"]
+input_ns = [0.0, 4.75]
+output_ns = [0.0, 4.75]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[power]
+workload = "test=workload"
