@@ -33,9 +33,10 @@ if {$mode eq "func"} {
     # Functional mode: the SRAMs and resets run from the functional logic
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
+    # Shift mode: the scan flops take their scan inputs
+    set_case_analysis 1 [get_ports scan_en]
     # Shift mode: test mode on, so resets come from the pins and the SRAMs
-    # are off. The scan enable stays free, so that its switch between shift
-    # and capture is timed at the test clocks.
+    # are off
     set_case_analysis 1 [get_ports test_mode]
 }
 
