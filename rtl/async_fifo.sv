@@ -78,7 +78,7 @@ module async_fifo #(
 
   sync_cell #(.WIDTH(PW)) u_read_pointer_sync (
     .clk   (write_clk),
-    .rst_n (write_rst_n),
+    .rst_n (1'b1),
     .d     (read_gray),
     .q     (read_gray_synced)
   );
@@ -107,7 +107,7 @@ module async_fifo #(
 
   sync_cell #(.WIDTH(PW)) u_write_pointer_sync (
     .clk   (read_clk),
-    .rst_n (read_rst_n),
+    .rst_n (1'b1),
     .d     (write_gray),
     .q     (write_gray_synced)
   );

@@ -47,6 +47,8 @@ module axi_bridge (
 );
 
   // Link handshake, core side
+  logic host_clear;
+  logic host_up;
   logic core_request;
   logic core_run;
   logic core_wait_clear;
@@ -98,8 +100,6 @@ module axi_bridge (
   // Link handshake, host side
   // host_clear records that the core's request was seen low since the last
   // host reset, so the host side never comes up on a request from before it.
-  logic host_clear;
-  logic host_up;
   logic core_request_seen;
 
   sync_cell u_core_request_sync (

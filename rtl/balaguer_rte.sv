@@ -88,6 +88,7 @@ module balaguer_rte (
 );
 
   // Resets
+  logic core_reset_synced_n;
   logic core_reset_n;
   logic host_reset_n;
 
@@ -95,6 +96,7 @@ module balaguer_rte (
     .clk         (core_clk),
     .reset_pin_n (core_rst_n),
     .test_mode   (test_mode),
+    .synced_n    (core_reset_synced_n),
     .rst_n       (core_reset_n)
   );
 
@@ -102,6 +104,7 @@ module balaguer_rte (
     .clk         (host_clk),
     .reset_pin_n (host_rst_n),
     .test_mode   (test_mode),
+    .synced_n    (),
     .rst_n       (host_reset_n)
   );
 
@@ -111,7 +114,7 @@ module balaguer_rte (
   sync_cell u_core_alive_sync (
     .clk   (host_clk),
     .rst_n (1'b1),
-    .d     (core_reset_n),
+    .d     (core_reset_synced_n),
     .q     (core_alive)
   );
 

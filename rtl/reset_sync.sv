@@ -5,15 +5,14 @@ module reset_sync #(
   input  logic clk,
   input  logic reset_pin_n,
   input  logic test_mode,
+  output logic synced_n,
   output logic rst_n
 );
-
-  logic synced_n;
 
   // With ASYNC_ASSERT clear, both edges of the pin are taken at a clock edge,
   // so every flop behind this reset changes just after an edge.
   if (ASYNC_ASSERT) begin : g_async_assert
-    sync_cell u_sync (
+    sync_cell #(.CLEAR(1'b1)) u_sync (
       .clk   (clk),
       .rst_n (reset_pin_n),
       .d     (1'b1),
