@@ -133,7 +133,7 @@ module core_event_unit
   end
 
   // A new event wins over a clear in the same cycle
-  assign pending_next = start ? '0 : (((pending_q & ~taken_bits & ~cleared_bits) | new_events) & EVENT_BITS);
+  assign pending_next = start ? '0 : ((pending_q & ~taken_bits & ~cleared_bits) | new_events);
 
   always_comb begin
     mask_next[0] = '0;
@@ -143,7 +143,7 @@ module core_event_unit
       if (start) begin
         mask_next[k] = '0;
       end else if (write_mask && ctx_sel == k[CTX_BITS-1:0]) begin
-        mask_next[k] = write_value & EVENT_BITS;
+        mask_next[k] = write_value;
       end else begin
         mask_next[k] = mask_q[k];
       end
@@ -152,14 +152,16 @@ module core_event_unit
     end
   end
 
+  logic [EVENT_COUNT-1:0] pending_reg;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_q <= '0;
+      pending_reg <= '0;
       active_q <= '0;
       wakeable_q <= '0;
       ctx_sel <= '0;
     end else begin
-      pending_q <= pending_next;
+      pending_reg <= pack_events(pending_next);
       active_q <= active_next;
       wakeable_q <= wakeable_next;
       if (start) begin
@@ -175,25 +177,25 @@ module core_event_unit
   assign cause_q[0] = '0;
 
   for (genvar k = 1; k < NUM_PCS; k++) begin : g_context
-    logic [31:0] mask_reg;
-    logic [31:0] cause_reg;
+    logic [EVENT_COUNT-1:0] mask_reg;
+    logic [EVENT_COUNT-1:0] cause_reg;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         mask_reg <= '0;
         cause_reg <= '0;
       end else begin
-        mask_reg <= mask_next[k];
+        mask_reg <= pack_events(mask_next[k]);
         if (start) begin
           cause_reg <= '0;
         end else if (waking[k]) begin
-          cause_reg <= mask_reg & pending_q;
+          cause_reg <= pack_events(mask_q[k] & pending_q);
         end
       end
     end
 
-    assign mask_q[k] = mask_reg;
-    assign cause_q[k] = cause_reg;
+    assign mask_q[k] = unpack_events(mask_reg);
+    assign cause_q[k] = unpack_events(cause_reg);
   end
 
   // Context PCs
@@ -225,6 +227,7 @@ module core_event_unit
   end
 
   // CSR views
+  assign pending_q = unpack_events(pending_reg);
   assign pending = pending_q;
   assign cause = cause_q[x_ctx];
   assign selected_mask = mask_q[ctx_sel];

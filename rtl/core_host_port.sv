@@ -31,6 +31,7 @@ module core_host_port
 
   output logic instruction_ram_enable,
   output logic data_ram_enable,
+  output logic data_read_capture,
   output logic ram_write,
   output logic [8:0] ram_address,
   output logic [31:0] ram_write_data,
@@ -108,6 +109,7 @@ module core_host_port
   logic stage3_data;
 
   assign read_now = take & ~write_q;
+  assign data_read_capture = stage2_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -36,6 +36,7 @@ module core_lsu
   input  logic [7:0] host_address,
   input  logic [31:0] host_write_data,
   input  logic [31:0] host_write_mask,
+  input  logic host_read_capture,
 
   input  logic [BANK_BITS-1:0] w_bank,
   input  logic [3:0] w_rd,
@@ -133,8 +134,6 @@ module core_lsu
 
   // W stage of local loads and host reads
   logic w_load_next;
-  logic host_read_next;
-  logic w_host_read;
   logic w_from_ram;
   logic [1:0] w_size;
   logic w_unsigned;
@@ -142,16 +141,13 @@ module core_lsu
   logic [31:0] w_local_data;
 
   assign w_load_next = x_fire & decoded.load & access_local;
-  assign host_read_next = host_enable & ~host_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w_load_valid <= 1'b0;
-      w_host_read <= 1'b0;
       lr_valid <= 1'b0;
     end else begin
       w_load_valid <= w_load_next;
-      w_host_read <= host_read_next;
       lr_valid <= w_load_valid;
     end
   end
@@ -182,7 +178,7 @@ module core_lsu
 
   clock_gate u_load_gate (
     .clk(clk),
-    .enable(w_load_valid | w_host_read),
+    .enable(w_load_valid | host_read_capture),
     .test_enable(scan_en),
     .gated_clk(load_clk)
   );

@@ -93,8 +93,16 @@ package core_pkg;
   localparam int EVT_FRAME_END = 3;
   localparam int EVT_ERROR = 4;
 
-  // Bits of evt_pending and ctx_mask that exist
-  localparam logic [31:0] EVENT_BITS = 32'h1FFF_FF1F;
+  // Events 0 to 4 and 8 to 28 exist, and registers keep only those bits
+  localparam int EVENT_COUNT = 26;
+
+  function automatic logic [EVENT_COUNT-1:0] pack_events(input logic [31:0] bits);
+    pack_events = {bits[28:8], bits[4:0]};
+  endfunction
+
+  function automatic logic [31:0] unpack_events(input logic [EVENT_COUNT-1:0] events);
+    unpack_events = {3'b000, events[EVENT_COUNT-1:5], 3'b000, events[4:0]};
+  endfunction
 
   // MAC broadside registers, by word
   localparam logic [2:0] MAC_RX_DATA = 3'd0;

@@ -57,6 +57,7 @@ module packet_core
   logic drained;
   logic host_instruction_enable;
   logic host_data_enable;
+  logic host_data_capture;
   logic host_ram_write;
   logic [8:0] host_ram_address;
   logic [31:0] host_ram_data;
@@ -84,6 +85,7 @@ module packet_core
     .counting(counting),
     .instruction_ram_enable(host_instruction_enable),
     .data_ram_enable(host_data_enable),
+    .data_read_capture(host_data_capture),
     .ram_write(host_ram_write),
     .ram_address(host_ram_address),
     .ram_write_data(host_ram_data),
@@ -254,6 +256,7 @@ module packet_core
     .host_address(host_ram_address[7:0]),
     .host_write_data(host_ram_data),
     .host_write_mask(host_ram_mask),
+    .host_read_capture(host_data_capture),
     .w_bank(w_bank),
     .w_rd(w_rd),
     .w_load_valid(w_load_valid),
