@@ -2,7 +2,8 @@
 package core_pkg;
 
   // Hardware contexts
-  localparam int NUM_CONTEXTS = 2;
+  // Three come nearest the planned 16,000 cells of a partition at first synthesis
+  localparam int NUM_CONTEXTS = 3;
 
   // With one context, context 1 still exists as a PC and a mask for the interrupt handler
   localparam int NUM_PCS = (NUM_CONTEXTS > 1) ? NUM_CONTEXTS : 2;
