@@ -547,7 +547,13 @@ Bits [31:16] of a data address are ignored. Instruction fetch uses PC bits
 
 Address bits below the access size are ignored, so a misaligned access is
 aligned down. A shared-memory store carries byte strobes, so only the bytes of
-the store are written.
+the store are written. Byte and half accesses to the register window carry
+their strobes too and are aligned like shared-memory accesses. A store of any
+size to a MAC register writes the whole of rs2, and a load from one is aligned
+like a memory load.
+
+A shared-memory access that finds the queue full enters it in the cycle in
+which the head is granted.
 
 MAC broadside registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -566,11 +572,11 @@ MAC broadside registers
    * - 0x2004
      - RX_STATUS
      - RO
-     - Bit 0: a word is waiting. Bits [4:1]: its flags. Bit 8: overrun, a word arrived while one was waiting (the new word replaces it). A read clears bit 8.
+     - Bit 0: a word is waiting. Bits [4:1]: its flags. Bit 8: overrun, a word arrived while one was waiting (the new word replaces it). A read clears bit 8. A word that arrives in the cycle of an RX_DATA read is no overrun: the read returns the old word and the new one is then waiting.
    * - 0x2008
      - TX_DATA
      - WO
-     - A store offers the word to the MAC with TX_FLAGS. If a word is still offered, the store is dropped and TX_STATUS bit 8 is set.
+     - A store offers the word to the MAC with TX_FLAGS. If a word is still offered in that cycle, even one the MAC takes at that edge, the store is dropped and TX_STATUS bit 8 is set.
    * - 0x200C
      - TX_FLAGS
      - RW
@@ -614,7 +620,7 @@ Context control uses the custom-1 opcode (0101011). The only instruction is
 Hardware contexts and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core holds ``NUM_CONTEXTS`` hardware contexts (2 in this release). Each has its
+A core holds ``NUM_CONTEXTS`` hardware contexts (3 in this release). Each has its
 own 15 registers, PC and event mask, so a switch saves nothing. Context 0 is
 the background task and is always ready. A context above 0 is either ready or
 waiting. At every instruction boundary the highest-numbered ready context
@@ -655,7 +661,12 @@ With ``NUM_CONTEXTS`` = 1, context 1 exists only as a PC and a mask. When its
 mask meets the pending register, the running code is interrupted at an
 instruction boundary, its PC is saved in ``ctx_saved_pc`` and fetch continues at
 context 1's PC, sharing the registers of context 0. ``ctx.wait`` there returns to
-the saved PC. Firmware then saves the registers that its handler uses.
+the saved PC, and context 1's PC takes the instruction after that ``ctx.wait``.
+Firmware then saves the registers that its handler uses.
+
+If a context's mask already meets the pending register when it executes
+``ctx.wait``, it is woken again at once (its bits move to ``ctx_cause``) at a cost
+of one cycle.
 
 CSRs
 ~~~~
@@ -709,7 +720,19 @@ CSRs
      - Events that last woke the running context
 
 Reading ``cycle`` and then ``cycleh`` is not atomic, so firmware reads high, low
-and high again.
+and high again. ``cycle`` counts from 0 in the cycle after the start, so a read
+at PC 0 returns 1, and it keeps counting while the core drains before a halt.
+
+A W1C CSR clears the bits that are 1 in the value written, so ``csrrs`` on it
+clears every set bit and firmware uses ``csrw``. An event that arrives in the
+cycle of a W1C clear of its bit stays pending. Writes to read-only CSRs are
+ignored. A CSR number that is not listed is an unsupported instruction: it sets
+``ctx_fault`` bit 0 and does not write rd.
+
+Context 0 has no event mask, so ``ctx_mask`` reads 0 for it and ignores writes.
+A write of ``ctx_sel`` that names a context that does not exist is ignored.
+Reading ``ctx_pc`` of the running context returns the PC of the reading
+instruction. ``ctx_saved_pc`` reads 0 when ``NUM_CONTEXTS`` is above 1.
 
 Run control
 ~~~~~~~~~~~
@@ -723,7 +746,7 @@ cleared, the core completes the instruction in X, lets its shared-memory queue
 and outstanding loads drain, and then halts. When the bit is set again, the
 core starts from reset state: context 0 at PC 0, every other context waiting
 with PC 0 and mask 0, the pending register, ``cycle`` and ``instret`` cleared.
-Register contents are kept. RUN_STATUS shows each core's state after two or
+Register contents and the MAC registers are kept. RUN_STATUS shows each core's state after two or
 three ``host_clk`` cycles. The host loads a core's RAMs only while it is halted.
 
 Firmware budget
@@ -777,7 +800,7 @@ its outputs come from registers.
      - One-cycle host access to the RAMs, taken only while halted. Word address: bit 9 = 0 selects the instruction RAM word [8:0], bit 9 = 1 the data RAM word [7:0].
    * - ``host_rvalid``, ``host_rdata[31:0]``
      - out
-     - One pulse for each host access, reads and writes alike, at most four cycles after ``host_req``, with read data
+     - One pulse for each host access, reads and writes alike, exactly four cycles after ``host_req``, with read data (0 for writes and refused accesses)
    * - ``host_run``, ``host_halted``
      - in, out
      - Run request, and the halted state that answers it
