@@ -101,7 +101,7 @@ module reg_window (
 
   assign request_seen = doorbell_request & {4{link_live}};
   assign doorbell_acknowledge = acknowledge;
-  assign pending = request_seen ^ acknowledge;
+  assign pending = (doorbell_request ^ acknowledge) & {4{link_live}};
   assign doorbell_event = pending & ~pending_last;
 
   // Read decode
