@@ -9,17 +9,20 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$mode ni {func shift flow}} { error "unknown mode $mode" }
 
 # Clocks
-# In shift mode both clocks come from the tester at 40 ns.
+# In shift mode both clocks come from the tester at 40 ns, and both take the
+# host clock's setup uncertainty of 0.30 ns.
 if {$mode eq "shift"} {
     set core_period 40.0
     set host_period 40.0
+    set core_setup_uncertainty 0.30
 } else {
     set core_period 8.51
     set host_period 10.0
+    set core_setup_uncertainty 0.26
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name host_clk -period $host_period [get_ports host_clk]
-set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 0.30 [get_clocks host_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk host_clk}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -142,13 +145,3 @@ set_false_path -hold -from $host_registers -to $core_registers
 set_max_delay -ignore_clock_latency $core_period -from $core_registers -to $host_registers
 # Hold between the two asynchronous clocks has no fixed edge to be held to
 set_false_path -hold -from $core_registers -to $host_registers
-
-# Each reset is asserted asynchronously and is also synchronized into the
-# other clock's domain, so its path into the other domain gets the same bound
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to $host_registers
-# An asynchronous assertion has no edge of the other clock to be held to
-set_false_path -hold -from [get_ports core_rst_n] -to $host_registers
-# The host reset into the core domain, bound as above
-set_max_delay -ignore_clock_latency $core_period -from [get_ports host_rst_n] -to $core_registers
-# An asynchronous assertion has no edge of the other clock to be held to
-set_false_path -hold -from [get_ports host_rst_n] -to $core_registers
