@@ -23,8 +23,9 @@ foreach dir $include_dirs { lappend read_options -include $dir }
 foreach block $hardened { lappend read_options -blackbox $block }
 read_rtl {*}$read_options {*}$rtl_files
 
-# A clock gate that is always enabled would otherwise be removed
-set wrappers [get_cells -hierarchical -quiet -filter "ref_name == clock_gate || ref_name == sync_cell"]
+# A clock gate that is always enabled would otherwise be removed. A wrapper
+# with parameters gets a suffix for each set of values (sync_cell__0ac67532).
+set wrappers [get_cells -hierarchical -quiet -filter "ref_name =~ clock_gate* || ref_name =~ sync_cell*"]
 if {[llength $wrappers]} { set_dont_touch $wrappers }
 
 read_sdc -read_dir /opt/signoff $sdc_file
