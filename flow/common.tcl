@@ -51,22 +51,32 @@ proc dbu {microns} {
     expr {round($microns * [[ord::get_db] getDbuPerMicron])}
 }
 
-proc report_timing_summary {stage} {
+# Setup at the slow corner and hold at the fast one
+proc report_timing_summary {stage {parasitics -placement}} {
     set path $::build_dir/reports/${stage}_timing.txt
-    estimate_parasitics -placement
+    if {$parasitics ne ""} { estimate_parasitics $parasitics }
     report_worst_slack -max -digits 3 > $path
-    report_tns -digits 3 >> $path
-    report_checks -path_delay max -group_count 10 -format end >> $path
-    report_checks -path_delay max -group_count 10 -fields {slew cap fanout} -digits 3 >> $path
+    report_tns -max -digits 3 >> $path
+    report_worst_slack -min -digits 3 >> $path
+    report_tns -min -digits 3 >> $path
+    report_checks -path_delay max -corner slow -group_count 10 -format end >> $path
+    report_checks -path_delay min -corner fast -group_count 10 -format end >> $path
+    report_checks -path_delay max -corner slow -group_count 10 -fields {slew cap fanout} -digits 3 >> $path
+    report_checks -path_delay min -corner fast -group_count 10 -fields {slew cap fanout} -digits 3 >> $path
+    set channel [open $path]
+    puts [join [lrange [split [read $channel] \n] 0 3] \n]
+    close $channel
 }
 
-# Instances of one kept module, by the name that synthesis gave them
+# Instances of one kept module, by the name that synthesis gave them.
+# A module with parameters is written once for each set of values, with a
+# suffix (sync_cell__0ac67532), so the suffix is allowed.
 proc wrapper_instances {module} {
     set found {}
     set channel [open $::build_dir/synth.v]
     set text [read $channel]
     close $channel
-    foreach {match name} [regexp -all -inline -line "^\\s*$module\\s+(\\S+)\\s*\\(" $text] {
+    foreach {match name} [regexp -all -inline -line "^\\s*$module\(?:__\\w+\)?\\s+(\\S+)\\s*\\(" $text] {
         lappend found [string trimleft $name \\]
     }
     return $found

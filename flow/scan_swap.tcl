@@ -1,6 +1,10 @@
 # Scan flops in place of plain flops, before the power grid
 source flow/common.tcl
-load_stage floorplan
+
+# No constraints in this session: exceptions that name a register would not
+# follow it to its scan twin, and the next stage reads them afresh.
+read_timing_views
+read_db $build_dir/floorplan.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
