@@ -335,6 +335,7 @@ module balaguer_rte (
   shm_crossbar u_crossbar (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
+    .scan_en             (scan_en),
     .test_mode           (test_mode),
     .core_req_valid      (shm_req_valid),
     .core_req_write      (shm_req_write),

@@ -6,6 +6,7 @@
 module shm_crossbar (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         test_mode,
 
   // Core request queue heads, four lanes of each field
@@ -230,14 +231,36 @@ module shm_crossbar (
   assign window_read_lanes = c3_lanes;
 
   // c3: bank read registers, one beside each bank's output pins
-  // The bank output holds its last read, so these load every cycle and c4
-  // picks the bank that was read.
+  // Each is clocked only at the end of a c3 in which its bank was read.
+  logic [3:0]  read_capture;
   logic [63:0] bank_read [4];
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      bank_read[b] <= bank_rdata[b];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_capture <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        read_capture[b] <= c2_valid & ~c2_write & ~c2_window & (c2_bank == b[1:0]);
+      end
     end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_read
+    logic        read_clk;
+    logic [63:0] held;
+
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_capture[b]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      held <= bank_rdata[b];
+    end
+
+    assign bank_read[b] = held;
   end
 
   // c4 control
