@@ -60,6 +60,9 @@ set macro_strap_pitch 20.0
 
 # Placement
 set place_density 0.60
+# Across the top, reset and scan enable trees rebuilt for slew and load alone
+# came out 2 ns slower than the placer's, so the placer's are kept.
+set rebuild_control_trees 0
 
 # Scan: the top's own chains, four on the core clock and two on the host
 # clock; scan ports 0 to 15 belong to the partitions

@@ -2,14 +2,101 @@
 source flow/common.tcl
 load_stage scan_stitch
 
+# Reset and scan enable trees
+# Timing-driven global placement buffers these nets as daisy chains of small
+# buffers up to 13 deep, which cost the partition's reset and scan enable
+# ports over 2 ns. Where the level's settings ask for it, each tree is taken
+# back to its root, found from the reset and scan enable pins of the flops,
+# and built anew by the repair below.
+proc is_repeater {inst} {
+    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+proc tree_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "NULL" || ![is_repeater $driver]} break
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+    }
+    return $net
+}
+
+proc rebuild_tree {root} {
+    set block [ord::get_db_block]
+    set pending [list [list $root 0]]
+    set repeaters {}
+    set sinks {0 {} 1 {}}
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net inverted
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                lappend repeaters $inst
+                set odd [string match sg13g2_inv_* [[$inst getMaster] getName]]
+                lappend pending [list [[$inst getFirstOutput] getNet] [expr {$inverted ^ $odd}]]
+            } else {
+                dict lappend sinks $inverted $iterm
+            }
+        }
+    }
+    if {![llength $repeaters]} return
+    foreach inst $repeaters {
+        set output [[$inst getFirstOutput] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    foreach iterm [dict get $sinks 0] { $iterm connect $root }
+    set inverted_sinks [dict get $sinks 1]
+    if {[llength $inverted_sinks]} {
+        set name [plain_name [$root getName]]_inverted
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] $name]
+        set net [odb::dbNet_create $block $name]
+        [$inverter findITerm A] connect $root
+        [$inverter findITerm Y] connect $net
+        foreach iterm $inverted_sinks { $iterm connect $net }
+        $inverter setLocation {*}[[[lindex $inverted_sinks 0] getInst] getLocation]
+        $inverter setPlacementStatus PLACED
+    }
+    puts [format "%s: %d repeaters removed, %d pins, %d of them inverted" [$root getName] \
+        [llength $repeaters] [expr {[llength [dict get $sinks 0]] + [llength $inverted_sinks]}] [llength $inverted_sinks]]
+}
+
+set roots {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach pin_name {RESET_B SCE} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set root [tree_root $iterm]
+        if {$root ne "NULL" && $root ni $roots} { lappend roots $root }
+    }
+}
+# Tied reset pins keep their buffers, or each would get a tie cell of its own
+if {!$rebuild_control_trees} { set roots {} }
+foreach root $roots {
+    set tied 0
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {!$tied && [$root getSigType] eq "SIGNAL"} { rebuild_tree $root }
+}
+
 # Each tied pin gets its own tie cell beside it
 repair_tie_fanout -separation 0.5
 
-# A buffer at each port, then slew, load and fanout repair, which also
-# builds the scan enable's buffer tree
+# A buffer at each port, then slew, load and fanout repair. All nets are
+# buffered anew, which left 0.5 ns more setup slack than repairing only the
+# nets over a limit.
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -pre_placement
 
 run_hook place_detail
 detailed_placement
