@@ -1,13 +1,15 @@
 // AXI bridge between the host and core domains: five asynchronous FIFOs, the
 // core-side engine, and a link handshake that resets all of them together.
-// The core side drops its request flag on a core reset, or when it sees the
-// host side go down; the host side acknowledges a low request before it
-// raises its own flag again. Each side therefore clears its FIFO ends while
-// the other side is down, and comes up only after both have been cleared.
+// The host side comes up while the core domain is out of reset, but after a
+// host reset only once it has seen the core side stop. The core side starts
+// only after it has seen the host side go down and come up again. Each side
+// therefore clears its FIFO ends while the other side is down, and no end
+// runs against a far end that still holds state from before a reset.
 module axi_bridge (
   // Host side
   input  logic         host_clk,
   input  logic         host_rst_n,
+  input  logic         core_alive,
   output logic         link_up,
   input  logic         aw_push,
   input  logic [29:0]  aw_word,
@@ -47,13 +49,10 @@ module axi_bridge (
 );
 
   // Link handshake, core side
-  logic host_clear;
   logic host_up;
-  logic core_request;
   logic core_run;
-  logic core_wait_clear;
+  logic host_down_seen;
   logic host_up_seen;
-  logic host_clear_seen;
 
   sync_cell u_host_up_sync (
     .clk   (core_clk),
@@ -62,51 +61,32 @@ module axi_bridge (
     .q     (host_up_seen)
   );
 
-  sync_cell u_host_clear_sync (
-    .clk   (core_clk),
-    .rst_n (1'b1),
-    .d     (host_clear),
-    .q     (host_clear_seen)
-  );
-
-  // After the host side drops, wait for its clear flag to fall too, so that
-  // a stale clear flag from before its reset is never taken as an answer.
+  // A host flag that was up before a core reset is never taken as the answer
+  // to it: the host side must be seen down first.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      core_request <= 1'b0;
       core_run <= 1'b0;
-      core_wait_clear <= 1'b0;
-    end else if (core_run && !host_up_seen) begin
-      core_request <= 1'b0;
-      core_run <= 1'b0;
-      core_wait_clear <= 1'b1;
-    end else if (core_wait_clear) begin
-      if (!host_clear_seen) begin
-        core_wait_clear <= 1'b0;
-      end
-    end else if (!core_request) begin
-      if (!host_up_seen && host_clear_seen) begin
-        core_request <= 1'b1;
-      end
-    end else if (!core_run) begin
-      if (host_up_seen) begin
-        core_run <= 1'b1;
-      end
+      host_down_seen <= 1'b0;
+    end else begin
+      core_run <= host_up_seen & (core_run | host_down_seen);
+      host_down_seen <= ~core_run & (host_down_seen | ~host_up_seen);
     end
   end
 
   assign link_live = core_run & host_up_seen;
 
   // Link handshake, host side
-  // host_clear records that the core's request was seen low since the last
-  // host reset, so the host side never comes up on a request from before it.
-  logic core_request_seen;
+  // After a host reset, host_clear waits until the core side is seen
+  // stopped, so the host side never comes up against core-side FIFO ends that
+  // still hold state from before the reset.
+  logic host_clear;
+  logic core_run_seen;
 
-  sync_cell u_core_request_sync (
+  sync_cell u_core_run_sync (
     .clk   (host_clk),
     .rst_n (1'b1),
-    .d     (core_request),
-    .q     (core_request_seen)
+    .d     (core_run),
+    .q     (core_run_seen)
   );
 
   always_ff @(posedge host_clk or negedge host_rst_n) begin
@@ -114,12 +94,12 @@ module axi_bridge (
       host_clear <= 1'b0;
       host_up <= 1'b0;
     end else begin
-      host_clear <= host_clear | ~core_request_seen;
+      host_clear <= host_clear | ~core_run_seen;
       host_up <= link_up;
     end
   end
 
-  assign link_up = host_clear & core_request_seen;
+  assign link_up = host_clear & core_alive;
 
   // FIFOs towards the core
   logic        aw_valid;
@@ -201,7 +181,7 @@ module axi_bridge (
     .read_clk     (host_clk),
     .read_rst_n   (host_rst_n),
     .read_run     (link_up),
-    .read_far_run (core_request_seen),
+    .read_far_run (core_run_seen),
     .read_pop     (r_pop),
     .read_valid   (r_valid),
     .read_data    (r_word)
@@ -218,7 +198,7 @@ module axi_bridge (
     .read_clk     (host_clk),
     .read_rst_n   (host_rst_n),
     .read_run     (link_up),
-    .read_far_run (core_request_seen),
+    .read_far_run (core_run_seen),
     .read_pop     (b_pop),
     .read_valid   (b_valid),
     .read_data    (b_resp)

@@ -530,6 +530,7 @@ module balaguer_rte (
   axi_bridge u_bridge (
     .host_clk       (host_clk),
     .host_rst_n     (host_reset_n),
+    .core_alive     (core_alive),
     .link_up        (link_up),
     .aw_push        (aw_push),
     .aw_word        (aw_word),
