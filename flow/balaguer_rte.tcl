@@ -64,6 +64,12 @@ set place_density 0.60
 # came out 2 ns slower than the placer's, so the placer's are kept.
 set rebuild_control_trees 0
 
+# Hold
+# The bank clock pins carry 0.15 ns of hold uncertainty in the layout steps,
+# the SDC's 0.05 ns and 0.10 ns more, so that the SRAMs' hold times of 0.3 to
+# 0.4 ns at the fast corner still hold on the extracted layout.
+set sram_hold_uncertainty 0.15
+
 # Scan: the top's own chains, four on the core clock and two on the host
 # clock; scan ports 0 to 15 belong to the partitions
 set scan_chains {core_clk {16 17 18 19} host_clk {20 21}}

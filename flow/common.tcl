@@ -10,6 +10,7 @@ if {[info exists ::env(FLOW_SETTINGS)]} {
 }
 source $build_dir/views.tcl
 file mkdir $build_dir/reports
+set layout_margins 1
 
 proc run_hook {name} {
     if {![info exists ::env(FLOW_HOOK_DIR)]} return
@@ -29,6 +30,15 @@ proc read_constraints {} {
     read_sdc $::sdc_file
     source $::rc_script
     set_dont_use $::dont_use
+    # Hold margin into the SRAMs, as uncertainty at their clock pins once
+    # the tree is built; the final reports go by the SDC alone
+    if {[info exists ::clock_tree_built] && $::clock_tree_built && $::layout_margins} {
+        set memories [get_cells -quiet -hierarchical -filter is_memory]
+        if {[llength $memories]} {
+            set_clock_uncertainty -hold $::sram_hold_uncertainty \
+                [get_pins -of_objects $memories -filter is_register_clock]
+        }
+    }
     run_hook constraints
 }
 
@@ -64,7 +74,7 @@ proc report_timing_summary {stage {parasitics -placement}} {
     report_checks -path_delay max -corner slow -group_count 10 -fields {slew cap fanout} -digits 3 >> $path
     report_checks -path_delay min -corner fast -group_count 10 -fields {slew cap fanout} -digits 3 >> $path
     set channel [open $path]
-    puts [join [lrange [split [read $channel] \n] 0 3] \n]
+    puts [join [regexp -all -inline -line {^(?:worst slack|tns) .*$} [read $channel]] \n]
     close $channel
 }
 

@@ -4,7 +4,9 @@ FLOW_ROOT := build/flow
 FLOW_LEVELS := packet_core balaguer_rte
 FLOW_PARTITION := packet_core
 FLOW_STAGES := setup synth floorplan scan_swap pdn place_global scan_stitch place_detail
+FLOW_ROUTE_STAGES := cts route_global route_detail final
 LAYOUT_VIEWER ?= openroad
+KLAYOUT ?= klayout
 PYTHON ?= python3
 
 flow_sources = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -91,6 +93,19 @@ $(FLOW_ABSTRACT_DIR)/views.done: $(FLOW_ROOT)/$(FLOW_PARTITION)/stamps/abstract.
 
 flow-$(FLOW_PARTITION)-abstract: $(FLOW_ABSTRACT_DIR)/views.done
 
+# The partition from placement to GDS
+$(eval $(call pnr_stage,$(FLOW_PARTITION),cts,place_detail))
+$(eval $(call pnr_stage,$(FLOW_PARTITION),route_global,cts))
+$(eval $(call pnr_stage,$(FLOW_PARTITION),route_detail,route_global))
+$(eval $(call pnr_stage,$(FLOW_PARTITION),final,route_detail))
+
+$(FLOW_ROOT)/$(FLOW_PARTITION)/final.gds: $(FLOW_ROOT)/$(FLOW_PARTITION)/final.odb flow/write_gds.py
+	$(call run_logged,$(FLOW_PARTITION),gds,$(KLAYOUT) -zz -r flow/write_gds.py \
+		-rd view_list=$(FLOW_ROOT)/$(FLOW_PARTITION)/final_views.txt -rd output=$@)
+
+flow-$(FLOW_PARTITION)-gds: $(FLOW_ROOT)/$(FLOW_PARTITION)/final.gds
+flow-$(FLOW_PARTITION)-routed: $(FLOW_ROOT)/$(FLOW_PARTITION)/final.gds
+
 # CI: the partition through placement, then its checks
 flow-ci: $(FLOW_ROOT)/$(FLOW_PARTITION)/place_detail.odb
 	$(call run_logged,$(FLOW_PARTITION),check,CHECK_STAGE=place_detail $(PNR) flow/check.tcl)
@@ -99,6 +114,7 @@ flow-ci: $(FLOW_ROOT)/$(FLOW_PARTITION)/place_detail.odb
 	$(call run_logged,$(FLOW_PARTITION),floorplan_check,CHECK_STAGE=place_detail $(PNR) checks/floorplan_check.tcl)
 	@echo "flow: $(FLOW_PARTITION) checks passed"
 
-.PHONY: flow-ci flow-$(FLOW_PARTITION)-abstract FORCE
+.PHONY: flow-ci flow-$(FLOW_PARTITION)-abstract flow-$(FLOW_PARTITION)-gds flow-$(FLOW_PARTITION)-routed FORCE
+.PHONY: $(foreach stage,$(FLOW_ROUTE_STAGES),flow-$(FLOW_PARTITION)-$(stage))
 .SECONDARY:
 FORCE:

@@ -62,5 +62,23 @@ set place_density 0.60
 # reset port's path from 2.7 to 1.5 ns.
 set rebuild_control_trees 1
 
+# Clock tree
+# IHP's Liberty allows every driver a fanout of 8, clock cells too. Port
+# registers must lie within 300 ps of the mean clock arrival, so the tree's
+# whole skew is held to 250 ps, with 50 ps for what routing adds.
+set clock_leaf_fanout 8
+set clock_max_skew 0.25
+
+# Hold
+# The SRAM clock pins carry 0.15 ns of hold uncertainty in the layout steps,
+# the SDC's 0.05 ns and 0.10 ns more, so that the SRAMs' hold times of 0.3 to
+# 0.4 ns at the fast corner still hold on the extracted layout.
+set sram_hold_uncertainty 0.15
+
+# Global routing
+# Share of each layer's tracks held back from the global router. Metal2
+# carries the pin access of every cell row, so it keeps the most in hand.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
 # Scan: chains of each clock, by scan port index
 set scan_chains {core_clk {0 1 2 3}}

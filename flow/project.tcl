@@ -30,6 +30,16 @@ set withdrawn_macros {RM_IHPSG13_1P_2048x64_c2_bm_bist}
 # The clock gates are instantiated by hand behind the clock_gate wrapper.
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# Fill and antenna cells
+# Decap cells are left out of the fill, since they break the Metal1 spacing
+# rule M1.b beside some cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell sg13g2_antennanp
+
+# Layout views for the GDS
+set cell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set klayout_tech $platform_dir/sg13g2.lyt
+
 # Scan flops that replace each plain flop
 set scan_twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1

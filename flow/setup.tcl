@@ -40,6 +40,11 @@ set macro_lefs {}
 foreach macro $macros { lappend macro_lefs [need_file $sram_dir/lef/$macro.lef] }
 foreach block $hardened { lappend macro_lefs [need_file $hardened_dir/$block/abstract/$block.lef] }
 
+# Layouts for the GDS, kit cells first
+set gds_files [list [need_file $cell_gds]]
+foreach macro $macros { lappend gds_files [need_file $sram_dir/gds/$macro.gds] }
+foreach block $hardened { lappend gds_files $hardened_dir/$block/final.gds }
+
 # Liberty by corner, kit cells first
 foreach {corner cell_suffix sram_suffix} $corner_views {
     set files [list [need_file $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib]]
@@ -50,7 +55,7 @@ foreach {corner cell_suffix sram_suffix} $corner_views {
 
 file mkdir $build_dir
 set channel [open $build_dir/views.tcl.new w]
-foreach name {top rtl_files include_dirs hardened macros tech_lef cell_lef macro_lefs dont_use} {
+foreach name {top rtl_files include_dirs hardened macros tech_lef cell_lef macro_lefs gds_files dont_use} {
     puts $channel [list set $name [set $name]]
 }
 foreach corner [lsort [array names lib_files]] {

@@ -1,0 +1,23 @@
+# Final views of the routed level, and its timing against the SDC alone
+source flow/common.tcl
+set ::clock_tree_built 1
+set layout_margins 0
+load_stage route_detail
+
+save_stage final
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+
+# Views that the GDS is streamed from, one kind and path a line
+set channel [open $build_dir/final_views.txt w]
+puts $channel "top $top"
+puts $channel "tech $klayout_tech"
+puts $channel "def $build_dir/final.def"
+foreach path [concat [list $tech_lef $cell_lef] $macro_lefs] { puts $channel "lef $path" }
+foreach path $gds_files { puts $channel "gds $path" }
+close $channel
+
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_timing_summary final ""
+report_clock_skew > $build_dir/reports/final_clock.txt
+report_design_area > $build_dir/reports/final_area.txt
