@@ -108,19 +108,31 @@ module reg_port (
     end
   end
 
-  // Doorbell requests, interrupt status and enable
+  // Doorbell requests
+  // A host reset clears them from its second edge on, never with the link
+  // flag: the cores must see the link drop first, or a request and its answer
+  // falling one core edge apart would raise a doorbell event.
+  logic reset_late_n;
+
+  always_ff @(posedge clk) begin
+    reset_late_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && core_alive && take_write && word == ADDR_DB_REQ) begin
+      doorbell_request <= doorbell_request ^ reg_wdata[3:0];
+    end else if (!reset_late_n || !core_alive) begin
+      doorbell_request <= '0;
+    end
+  end
+
+  // Interrupt status and enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      doorbell_request <= '0;
       pending_last <= '0;
       irq_status <= '0;
       irq_enable <= '0;
     end else begin
-      if (!core_alive) begin
-        doorbell_request <= '0;
-      end else if (take_write && word == ADDR_DB_REQ) begin
-        doorbell_request <= doorbell_request ^ reg_wdata[3:0];
-      end
       pending_last <= pending;
 
       // A pending bit that a core-domain reset clears raises no interrupt
