@@ -70,22 +70,14 @@ module host_engine (
   logic        take_read;
   logic        take_write;
   logic [29:0] offer;
-  logic [16:0] offer_addr;
-  logic [7:0]  offer_len;
-  logic [2:0]  offer_size;
-  logic [1:0]  offer_kind;
-  logic [2:0]  offer_size_mask;
-  logic [12:0] offer_end;
-  logic        offer_aligned;
-  logic        offer_wrap_len;
-  logic        offer_bad;
 
   // Burst in progress
   logic        busy;
+  logic        fresh;
   logic        burst_write;
   logic [16:0] addr;
   logic [7:0]  remaining;
-  logic [1:0]  size;
+  logic [2:0]  size;
   logic [1:0]  kind;
   logic        bad;
   logic [6:0]  wrap_mask;
@@ -120,23 +112,25 @@ module host_engine (
   assign aw_pop = take_write;
   assign offer = take_read ? ar_word : aw_word;
 
-  assign offer_addr = offer[29:13];
-  assign offer_len = offer[12:5];
-  assign offer_size = offer[4:2];
-  assign offer_kind = offer[1:0];
+  // Legality, checked in the cycle after the burst is taken, while the
+  // burst registers still hold its first address and its length: size, type,
+  // wrap length and alignment, 4 KB pages
+  logic [2:0]  size_mask;
+  logic        first_aligned;
+  logic        wrap_length;
+  logic [12:0] last_beat;
+  logic        illegal;
 
-  // Legality of the burst: size, type, wrap length and alignment, 4 KB pages
-  assign offer_size_mask = {offer_size[1:0] == 2'd3, offer_size[1], offer_size[1:0] != 2'd0};
-  assign offer_aligned = (offer_addr[2:0] & offer_size_mask) == 3'd0;
-  assign offer_wrap_len = (offer_len == 8'd1) | (offer_len == 8'd3) | (offer_len == 8'd7) | (offer_len == 8'd15);
-  assign offer_end = {1'b0, offer_addr[11:3], offer_addr[2:0] & ~offer_size_mask} + ({5'd0, offer_len} << offer_size[1:0]);
-  assign offer_bad = offer_size[2]
-                   | (offer_kind == 2'b11)
-                   | ((offer_kind == WRAP) & ~(offer_wrap_len & offer_aligned))
-                   | ((offer_kind == INCR) & offer_end[12]);
+  assign size_mask = {size[1:0] == 2'd3, size[1], size[1:0] != 2'd0};
+  assign first_aligned = (addr[2:0] & size_mask) == 3'd0;
+  assign wrap_length = (remaining == 8'd1) | (remaining == 8'd3) | (remaining == 8'd7) | (remaining == 8'd15);
+  assign last_beat = {1'b0, addr[11:3], addr[2:0] & ~size_mask} + ({5'd0, remaining} << size[1:0]);
+  assign illegal = size[2]
+                 | (kind == 2'b11)
+                 | ((kind == WRAP) & ~(wrap_length & first_aligned))
+                 | ((kind == INCR) & last_beat[12]);
 
   // Beat address and decode
-  logic [2:0]  size_mask;
   logic [11:0] aligned_low;
   logic [11:0] next_low;
   logic        target_memory;
@@ -144,9 +138,8 @@ module host_engine (
   logic        target_ram;
   logic [8:0]  ram_word;
 
-  assign size_mask = {size == 2'd3, size[1], size != 2'd0};
   assign aligned_low = {addr[11:3], addr[2:0] & ~size_mask};
-  assign next_low = aligned_low + (12'd1 << size);
+  assign next_low = aligned_low + (12'd1 << size[1:0]);
 
   assign target_memory = addr[16:14] == 3'b000;
   assign target_window = addr[16:8] == 9'h040;
@@ -155,7 +148,7 @@ module host_engine (
 
   // A write beat needs its data; a read beat needs room in the R FIFO for
   // itself and for a read still in flight.
-  assign can_prepare = busy & ~armed & ~ram_busy
+  assign can_prepare = busy & ~fresh & ~armed & ~ram_busy
                      & (burst_write ? w_valid : ({1'b0, r_level} + {3'd0, read_pending} < 4'(R_DEPTH)));
   assign w_pop = can_prepare & burst_write;
   assign slot_taken = armed & slot_grant;
@@ -221,6 +214,7 @@ module host_engine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      fresh <= 1'b0;
       burst_write <= 1'b0;
       addr <= '0;
       remaining <= '0;
@@ -243,6 +237,7 @@ module host_engine (
       slot_strb <= '0;
     end else if (!link_run) begin
       busy <= 1'b0;
+      fresh <= 1'b0;
       armed <= 1'b0;
       read_pending <= 1'b0;
       slot_valid <= 1'b0;
@@ -250,15 +245,19 @@ module host_engine (
       // New burst
       if (take_read || take_write) begin
         busy <= 1'b1;
+        fresh <= 1'b1;
         burst_write <= take_write;
-        addr <= offer_addr;
-        remaining <= offer_len;
-        size <= offer_size[1:0];
-        kind <= offer_kind;
-        bad <= offer_bad;
-        wrap_mask <= 7'({offer_len[3:0], 3'b111} >> (2'd3 - offer_size[1:0]));
+        addr <= offer[29:13];
+        remaining <= offer[12:5];
+        size <= offer[4:2];
+        kind <= offer[1:0];
         resp_sum <= OKAY;
         prefer_read <= take_write;
+      end
+      if (fresh) begin
+        fresh <= 1'b0;
+        bad <= illegal;
+        wrap_mask <= 7'({remaining[3:0], 3'b111} >> (2'd3 - size[1:0]));
       end
 
       // Prepare the next beat
