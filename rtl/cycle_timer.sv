@@ -60,18 +60,41 @@ module cycle_timer (
     end
   end
 
-  // Counter
+  // Counter, in bytes
+  // byte_full[k] always equals the AND of byte k of the timer, but it is a
+  // register computed from the next value, so a byte's carry-in is an AND of
+  // flags rather than a 64-bit carry chain.
   logic [63:0] timer;
+  logic [63:0] timer_next;
+  logic [7:0]  byte_full;
+  logic [7:0]  byte_carry;
+
+  assign byte_carry[0] = timer_control;
+  for (genvar k = 1; k < 8; k++) begin : g_byte_carry
+    assign byte_carry[k] = byte_carry[k - 1] & byte_full[k - 1];
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      if (timer_load) begin
+        timer_next[8*k +: 8] = (k < 4) ? load_low[8*k +: 8] : high_value[8*(k - 4) +: 8];
+      end else if (byte_carry[k]) begin
+        timer_next[8*k +: 8] = timer[8*k +: 8] + 8'd1;
+      end else begin
+        timer_next[8*k +: 8] = timer[8*k +: 8];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timer <= '0;
+      byte_full <= '0;
       timer_control <= 1'b1;
     end else begin
-      if (timer_load) begin
-        timer <= {high_value, load_low};
-      end else if (timer_control) begin
-        timer <= timer + 64'd1;
+      timer <= timer_next;
+      for (int k = 0; k < 8; k++) begin
+        byte_full[k] <= &timer_next[8*k +: 8];
       end
       if (control_write) begin
         timer_control <= low_value[0];
