@@ -93,7 +93,10 @@ if {![llength $hardened]} {
             continue
         }
         lassign [box_um [$inst getBBox]] x1 y1 x2 y2
-        result [expr {abs($y1 - $core_y1) < 0.01}] partition_row [format "%s at %.2f %.2f" $name $x1 $y1]
+        # Above the strip of port buffer rows and the keep-out
+        set lift [expr {$y1 - $core_y1}]
+        result [expr {$lift >= 0 && $lift <= $macro_halo + ($port_buffer_rows + 1) * 3.78 + 0.01}] partition_row \
+            [format "%s at %.2f %.2f" $name $x1 $y1]
         if {$previous ne ""} {
             set gap [expr {$x1 - $previous}]
             result [expr {$gap >= 0 && $gap <= $max_partition_channel}] partition_channel \

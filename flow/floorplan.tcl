@@ -191,7 +191,11 @@ if {![llength $hardened]} {
     set pin_spans [dict create south [list [expr {$east_x1 + 10.0}] [expr {$core_x2 - 10.0}]] \
         north [list [expr {$east_x1 + 10.0}] [expr {$core_x2 - 10.0}]]]
 } else {
-    # Partitions west to east along the south edge
+    # Partitions west to east along the south edge, above a strip of rows
+    # that holds the buffers of the broadside ports below their pins. Without
+    # it those buffers land in the host region or above the partitions, up to
+    # 1.4 mm from their pins.
+    set partition_y [expr {$core_y1 + [snap_up $macro_halo $row_height] + $port_buffer_rows * $row_height}]
     set x $core_x1
     foreach name $partition_order {
         set inst [$block findInst $name]
@@ -199,18 +203,18 @@ if {![llength $hardened]} {
             puts stderr "Error: no partition instance $name"
             exit 1
         }
-        place_fixed $inst $x $core_y1 R0
+        place_fixed $inst $x $partition_y R0
         incr macro_count
         set x [expr {$x + $partition_width + $partition_channel}]
     }
-    set partition_top [expr {$core_y1 + $partition_height}]
+    set partition_top [expr {$partition_y + $partition_height}]
     set host_x1 [expr {$x - $partition_channel}]
 
     # The channels between partitions carry no cells
     set x $core_x1
     foreach name [lrange $partition_order 0 end-1] {
         set x [expr {$x + $partition_width}]
-        keep_out $x $core_y1 [expr {$x + $partition_channel}] $partition_top
+        keep_out $x $partition_y [expr {$x + $partition_channel}] $partition_top
         set x [expr {$x + $partition_channel}]
     }
 
