@@ -18,7 +18,8 @@ set aspect 1.6
 set core_margin 3.78
 set layout_growth 0.18
 set partition_order {u_core0 u_core1 u_core2 u_core3}
-# Rows below the partitions' keep-out for the buffers of the broadside ports
+# Rows below the partitions' keep-out for the buffers of the broadside ports.
+# A strip of two rows is cut away with the rows under the partitions.
 set port_buffer_rows 3
 set partition_channel 20.0
 set max_partition_channel 25.0
