@@ -71,9 +71,12 @@ module core_event_unit
   assign new_events = {3'b000, evt_q[20], evt_q[19:16], evt_q[15:0], 3'b000, mac_events};
 
   // Context state
-  logic [31:0] pc_q [NUM_PCS];
-  logic [31:0] mask_q [NUM_PCS];
-  logic [31:0] cause_q [NUM_PCS];
+  // Views padded to a power of two, so that a context number never reads past
+  // the end of an array, which simulation and synthesis would fill differently.
+  localparam int SLOTS = 1 << CTX_BITS;
+  logic [31:0] pc_q [SLOTS];
+  logic [31:0] mask_q [SLOTS];
+  logic [31:0] cause_q [SLOTS];
   logic [NUM_PCS-1:0] active_q;
   logic [NUM_PCS-1:0] wakeable_q;
   logic [31:0] pending_q;
@@ -90,8 +93,10 @@ module core_event_unit
     ready = active_q | wakeable_q;
     ready[0] = 1'b1;
     wait_ready = ready;
-    if (x_ctx != '0) begin
-      wait_ready[x_ctx] = wakeable_q[x_ctx];
+    for (int k = 1; k < NUM_PCS; k++) begin
+      if (x_ctx == k[CTX_BITS-1:0]) begin
+        wait_ready[k] = wakeable_q[k];
+      end
     end
   end
 
@@ -224,6 +229,13 @@ module core_event_unit
     end
 
     assign pc_q[k] = pc_reg;
+  end
+
+  // Unused slots
+  for (genvar k = NUM_PCS; k < SLOTS; k++) begin : g_unused
+    assign pc_q[k] = '0;
+    assign mask_q[k] = '0;
+    assign cause_q[k] = '0;
   end
 
   // CSR views
