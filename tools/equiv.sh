@@ -47,7 +47,16 @@ done
 (cd "$root" && gatesyn ref --top "$level" "${lib_args[@]}" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" $files) > "$work/ref.log" 2>&1
 
-# Job: functional mode, scan held off
+# Stages of synthesis guide the search
+stages=$(dirname "$database")/stages
+if [ -d "$stages" ]; then
+    cp -r "$stages" "$work/in/stages"
+    hints="hints: ['in/stages']"
+else
+    hints=""
+fi
+
+# Job: functional mode, scan held off, from reset
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -60,6 +69,9 @@ golden_x: free
 coarse_cells: true
 clock: ['core_clk']
 constants: {scan_en: 0, test_mode: 0}
+reset: {core_rst_n: 0}
+reset_cycles: 2
+$hints
 budget_wall_s: 1200
 threads: $threads
 report_json: 'report.json'

@@ -29,7 +29,7 @@ set wrappers [get_cells -hierarchical -quiet -filter "ref_name =~ clock_gate* ||
 if {[llength $wrappers]} { set_dont_touch $wrappers }
 
 read_sdc -read_dir /opt/signoff $sdc_file
-synthesize
+synthesize -stages $build_dir/stages
 
 file mkdir $build_dir/reports
 report_results > $build_dir/reports/synth_results.txt
