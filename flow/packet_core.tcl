@@ -8,18 +8,16 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 
 # Outline
-# Standard cells and macros are to fill 52% of the core on the routed layout.
-# The clock tree, timing repair and SRAM hold cells grow an IHP block by 15 to
-# 20% after placement, so the core is sized from the scan-inserted cell area
-# plus 18%:
-#   core = (1.18 * scan cell area + macro area) / 0.52
-# With the first estimate of 275,000 um2 of cells and the SRAMs' 129,210 um2
-# this gives 0.873 mm2, about 665 x 1340 um at a height of twice the width.
-# Four partitions side by side then fill the top's south edge with room for
-# the host region east of them. The floorplan stage recomputes the outline
-# from the netlist and reports the figures.
+# Standard cells and macros are to fill 52% of the core on the routed layout,
+# so the core is sized from the scan-inserted cell area plus what the clock
+# tree, timing repair and SRAM hold cells add after placement:
+#   core = ((1 + growth) * scan cell area + macro area) / 0.52
+# The plan allowed 18% for that growth. The first routed partition grew its
+# cell area by 3.5% (295,965 to 306,414 um2) and came out at 47.3%, so we size
+# with 4%. With about 296,000 um2 of scan-inserted cells and the SRAMs'
+# 129,210 um2 this gives about 0.84 mm2 at a height of twice the width.
 set utilization 0.52
-set layout_growth 0.18
+set layout_growth 0.04
 set aspect 2.0
 set core_margin 3.78
 
