@@ -109,14 +109,28 @@ module balaguer_rte (
   );
 
   // Core-domain reset seen in the host domain
+  // The pin is synchronized as well as the core domain's own reset, so the
+  // host side drops as soon as the pin falls, two core edges before the core
+  // domain does, and comes back only after the core domain has left reset.
+  logic core_pin_seen;
+  logic core_release_seen;
   logic core_alive;
+
+  sync_cell u_core_pin_sync (
+    .clk   (host_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_pin_seen)
+  );
 
   sync_cell u_core_alive_sync (
     .clk   (host_clk),
     .rst_n (1'b1),
     .d     (core_reset_synced_n),
-    .q     (core_alive)
+    .q     (core_release_seen)
   );
+
+  assign core_alive = core_pin_seen & core_release_seen;
 
   // Packet cores
   logic [31:0]  mac_in_data   [4];

@@ -62,8 +62,8 @@ module host_engine (
 
   localparam int R_DEPTH = 4;
 
-  // The last response of a two-access beat comes at most five cycles after
-  // the slot, so six cycles of waiting covers it.
+  // A beat's second access goes out two cycles after its slot and is
+  // answered within four more, so six cycles of waiting covers both.
   localparam logic [2:0] RAM_WAIT_LIMIT = 3'd6;
 
   // Burst on offer
