@@ -79,10 +79,11 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# Partition views for the top, each corner in a session of its own
+# Partition views for the top, from its routed layout, each corner in a
+# session of its own
 FLOW_ABSTRACT_DIR := $(FLOW_ROOT)/$(FLOW_PARTITION)/abstract
-$(FLOW_ROOT)/$(FLOW_PARTITION)/stamps/abstract.hash: FORCE $(FLOW_ROOT)/$(FLOW_PARTITION)/place_detail.odb
-	$(call update_stamp,flow/abstract.tcl $(call flow_common,$(FLOW_PARTITION)) $(FLOW_ROOT)/$(FLOW_PARTITION)/views.tcl $(FLOW_ROOT)/$(FLOW_PARTITION)/place_detail.odb)
+$(FLOW_ROOT)/$(FLOW_PARTITION)/stamps/abstract.hash: FORCE $(FLOW_ROOT)/$(FLOW_PARTITION)/final.odb
+	$(call update_stamp,flow/abstract.tcl $(call flow_common,$(FLOW_PARTITION)) $(FLOW_ROOT)/$(FLOW_PARTITION)/views.tcl $(FLOW_ROOT)/$(FLOW_PARTITION)/final.odb)
 
 $(FLOW_ABSTRACT_DIR)/views.done: $(FLOW_ROOT)/$(FLOW_PARTITION)/stamps/abstract.hash
 	$(call run_logged,$(FLOW_PARTITION),abstract_lef,FLOW_VIEW=lef $(PNR) flow/abstract.tcl)
