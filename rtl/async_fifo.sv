@@ -1,9 +1,8 @@
 // Asynchronous FIFO with Gray-coded pointers and a registered output word.
 // Each side clears itself while its bridge link flag is down, and the read
-// side loads a word only while the far side's link flag, seen through its own
-// synchronizer, is still up. The far pointer gets one register after its
-// synchronizer, so a pointer that a reset throws away always arrives at least
-// a cycle after the link flag that hides it.
+// side loads a word only while the far side's link flag is still seen up. We
+// put one register behind the far pointer's synchronizer, so a pointer that a
+// reset throws away always arrives a cycle after the flag that hides it.
 module async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH_LOG2 = 2
@@ -138,7 +137,7 @@ module async_fifo #(
     end
   end
 
-  // The word is taken only under load, which a synchronized pointer qualifies
+  // Output word, taken under a load that a synchronized pointer qualifies
   always_ff @(posedge read_clk) begin
     if (load) begin
       read_data <= storage[read_binary[DEPTH_LOG2-1:0]];

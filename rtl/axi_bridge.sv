@@ -1,10 +1,10 @@
 // AXI bridge between the host and core domains: five asynchronous FIFOs, the
-// core-side engine, and a link handshake that resets all of them together.
-// The host side comes up while the core domain is out of reset, but after a
-// host reset only once it has seen the core side stop. The core side starts
-// only after it has seen the host side go down and come up again. Each side
-// therefore clears its FIFO ends while the other side is down, and no end
-// runs against a far end that still holds state from before a reset.
+// core-side engine, and a link handshake that resets them all together. The
+// host side comes up while the core domain is out of reset, after a host reset
+// only once it has seen the core side stop, and the core side starts only
+// after it has seen the host side go down and come up again. So each side
+// clears its FIFO ends while the other is down, and no end ever runs against
+// a far end that still holds state from before a reset.
 module axi_bridge (
   // Host side
   input  logic         host_clk,
@@ -61,8 +61,8 @@ module axi_bridge (
     .q     (host_up_seen)
   );
 
-  // A host flag that was up before a core reset is never taken as the answer
-  // to it: the host side must be seen down first.
+  // We never take a host flag that was up before a core reset as the answer
+  // to it, so the host side must be seen down first.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_run <= 1'b0;
@@ -76,9 +76,9 @@ module axi_bridge (
   assign link_live = core_run & host_up_seen;
 
   // Link handshake, host side
-  // After a host reset, host_clear waits until the core side is seen
-  // stopped, so the host side never comes up against core-side FIFO ends that
-  // still hold state from before the reset.
+  // After a host reset, host_clear waits until the core side is seen stopped,
+  // so we never come up against core-side FIFO ends that still hold state
+  // from before the reset.
   logic host_clear;
   logic core_run_seen;
 

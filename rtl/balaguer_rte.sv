@@ -109,7 +109,7 @@ module balaguer_rte (
   );
 
   // Core-domain reset seen in the host domain
-  // The pin is synchronized as well as the core domain's own reset, so the
+  // We synchronize the pin as well as the core domain's own reset, so the
   // host side drops as soon as the pin falls, two core edges before the core
   // domain does, and comes back only after the core domain has left reset.
   logic core_pin_seen;

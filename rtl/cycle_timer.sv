@@ -32,7 +32,7 @@ module cycle_timer (
   output logic [3:0]  compare_event
 );
 
-  // Low half of a 64-bit write: this access's own low lane, else the staging
+  // Low half of a 64-bit write, from this access or the staging register
   logic [31:0] staging [5];
   logic [31:0] staged_low;
   logic [31:0] load_low;
@@ -61,9 +61,9 @@ module cycle_timer (
   end
 
   // Counter, in bytes
-  // byte_full[k] always equals the AND of byte k of the timer, but it is a
+  // byte_full[k] always equals the AND of byte k of the timer. We keep it as a
   // register computed from the next value, so a byte's carry-in is an AND of
-  // flags rather than a 64-bit carry chain.
+  // flags rather than a 64-bit carry chain, which synthesis built too slow.
   logic [63:0] timer;
   logic [63:0] timer_next;
   logic [7:0]  byte_full;

@@ -1,9 +1,8 @@
-// Core-side engine of the AXI bridge. It takes bursts from the AW and AR
-// FIFOs one at a time, walks their beat addresses, decodes each beat on its
-// own and serves at most one beat per host slot: shared memory and register
-// window beats go through the crossbar, core RAM beats become one or two
-// 32-bit host accesses of that core, and any other beat is answered at once.
-// R beats and B responses leave through their FIFOs in burst order.
+// Core-side engine of the AXI bridge. We take bursts from the AW and AR FIFOs
+// one at a time, walk their beat addresses and decode each beat on its own,
+// serving at most one beat per host slot. Shared memory and register window
+// beats go through the crossbar, core RAM beats become one or two 32-bit host
+// accesses of that core, and any other beat is answered at once.
 module host_engine (
   input  logic         clk,
   input  logic         rst_n,
@@ -183,8 +182,9 @@ module host_engine (
     end
   end
 
-  // Responses: read returns, answered beats and finished RAM beats never meet
-  // in one cycle, because each comes from a different host slot.
+  // Responses, in beat order
+  // Read returns, answered beats and finished RAM beats never meet in one
+  // cycle, because each comes from a different host slot.
   logic read_return;
 
   assign read_return = read_pending & slot_rsp_valid;

@@ -46,8 +46,9 @@ module reg_port (
   assign take_write = take & reg_write;
   assign word = reg_addr[7:2];
 
-  // Doorbell view; acknowledges count only while the link is up, so stale
-  // bits from before a reset never show
+  // Doorbell view
+  // Acknowledges count only while the link is up, so stale bits from before
+  // a reset never show.
   logic [3:0] acknowledge_seen;
   logic [3:0] pending;
   logic [3:0] pending_last;
@@ -98,7 +99,7 @@ module reg_port (
         run_pending <= 1'b0;
       end
 
-      // Four-phase: raise with the bits only once the last answer has fallen
+      // Four-phase request, raised only once the last answer has fallen
       if (run_done || !core_alive) begin
         run_request <= 1'b0;
       end else if (run_pending && !run_request && !run_acknowledge) begin
@@ -109,9 +110,9 @@ module reg_port (
   end
 
   // Doorbell requests
-  // A host reset clears them from its second edge on, never with the link
-  // flag: the cores must see the link drop first, or a request and its answer
-  // falling one core edge apart would raise a doorbell event.
+  // We clear them from a host reset's second edge on, never together with the
+  // link flag. The cores must see the link drop first, or a request and its
+  // answer falling one core edge apart would raise a doorbell event.
   logic reset_late_n;
 
   always_ff @(posedge clk) begin

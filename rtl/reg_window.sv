@@ -1,7 +1,7 @@
 // Register window behind the shared memory. Writes arrive in c2 and take
-// effect at its end; reads are decoded in c3 into a 64-bit read register that
-// the crossbar's c4 mux picks up. Timer registers live in cycle_timer; the
-// doorbell acknowledge bits, whose owner is each core, live here.
+// effect at its end, like a bank write. Reads are decoded in c3 into a 64-bit
+// read register that the crossbar's c4 mux picks up. The timer registers live
+// in cycle_timer, and the doorbell acknowledge bits live here.
 module reg_window (
   input  logic        clk,
   input  logic        rst_n,
@@ -75,8 +75,8 @@ module reg_window (
   end
 
   // Doorbell acknowledge bits, toggled only by their own core
-  // They stay clear while the link between the domains is down, which covers
-  // a reset of either side.
+  // We hold them and the pending bits clear while the link between the
+  // domains is down, which covers a reset of either side.
   logic [3:0] acknowledge;
   logic [3:0] request_seen;
   logic [3:0] pending;
@@ -127,8 +127,8 @@ module reg_window (
     end
   end
 
-  // The host reads both lanes at once, so its high lane returns the high half
-  // that the same read latches; a core's high-lane read returns its shadow.
+  // The host reads both lanes at once, so we give its high lane the high half
+  // that the same read latches. A core's high-lane read returns its shadow.
   logic [31:0] read_low;
   logic [31:0] read_high;
 

@@ -9,8 +9,8 @@ module reset_sync #(
   output logic rst_n
 );
 
-  // With ASYNC_ASSERT clear, both edges of the pin are taken at a clock edge,
-  // so every flop behind this reset changes just after an edge.
+  // With ASYNC_ASSERT clear we take both edges of the pin at a clock edge, so
+  // every flop behind this reset changes just after an edge.
   if (ASYNC_ASSERT) begin : g_async_assert
     sync_cell #(.CLEAR(1'b1)) u_sync (
       .clk   (clk),

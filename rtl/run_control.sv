@@ -1,6 +1,5 @@
 // Core-domain run bits, loaded from the host's held value by a four-phase
-// request; only taken while the link is up, so a request left over from
-// before a reset of either domain is never taken
+// request, which we take only while the link is up
 module run_control (
   input  logic       clk,
   input  logic       rst_n,

@@ -128,9 +128,9 @@ module shm_crossbar (
   end
 
   // Bank pin flops, loaded at the end of c1
-  // They have no reset, so a reset can never move a bank pin between edges.
-  // The enables still clear one cycle into a reset, because the request
-  // valids they are built from are reset flops.
+  // We give them no reset, so a reset can never move a bank pin between
+  // edges. The enables still clear one cycle into a reset, because the
+  // request valids they are built from are reset flops.
   logic [3:0]  pin_enable;
   logic        pin_write;
   logic [8:0]  pin_row;
@@ -231,7 +231,8 @@ module shm_crossbar (
   assign window_read_lanes = c3_lanes;
 
   // c3: bank read registers, one beside each bank's output pins
-  // Each is clocked only at the end of a c3 in which its bank was read.
+  // A bank's output holds its last read, so we clock its register only at
+  // the end of a c3 in which that bank was read.
   logic [3:0]  read_capture;
   logic [63:0] bank_read [4];
 

@@ -11,8 +11,9 @@ module sync_cell #(
 
   logic [WIDTH-1:0] meta;
 
-  // Only a reset synchronizer clears; the others follow their input through
-  // a reset of either domain, so they hold the true level the moment it ends.
+  // Only the host reset synchronizer clears. We let the others follow their
+  // input through a reset of either domain, so they hold the true level the
+  // moment the reset ends.
   if (CLEAR) begin : g_clear
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
