@@ -1,0 +1,59 @@
+# Balaguer-RTE: RTL, bench, flow and sign-off of both levels
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+BUILD := build
+LEVELS := packet_core balaguer_rte
+THREADS ?= 4
+export THREADS
+
+include tools/tools.mk
+include tb/bench.mk
+-include model/model.mk
+include flow/flow.mk
+
+.PHONY: help ci lock signoff-quick signoff-early signoff equiv-packet_core
+
+help:
+	@echo "make ci              what CI runs on every landing"
+	@echo "make bench           every testbench run on the RTL"
+	@echo "make firmware        assemble the firmware images"
+	@echo "make model           the protocol models (outside CI)"
+	@echo "make signoff-quick   sign-off lock, design and bench checks of both levels"
+	@echo "make signoff-early   sign-off early checks of both levels on their placed layouts"
+	@echo "make signoff         every level from a clean checkout to GDS, then the whole sign-off"
+
+# Locked limits
+lock:
+	signoff lock
+
+# Sign-off checks that need only the sources
+signoff-quick:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.quick; \
+	done
+
+# Equivalence of the partition's placed netlist with its RTL
+equiv-packet_core: $(BUILD)/flow/packet_core/place_detail.odb
+	tools/equiv.sh packet_core $< $(BUILD)/equiv/packet_core
+
+# Early sign-off: the partition on its placed layout, the top on its netlist
+signoff-early: $(BUILD)/flow/packet_core/placed.def $(BUILD)/flow/balaguer_rte/synth.v
+	signoff run signoff/packet_core.toml --early $(BUILD)/flow/packet_core/placed.def --out $(BUILD)/signoff/packet_core.early
+	signoff run signoff/balaguer_rte.toml --early $(BUILD)/flow/balaguer_rte/synth.v --out $(BUILD)/signoff/balaguer_rte.early
+
+$(BUILD)/flow/packet_core/placed.def: $(BUILD)/flow/packet_core/place_detail.odb
+
+# Continuous integration
+ci:
+	$(MAKE) lock
+	$(MAKE) firmware
+	$(MAKE) signoff-quick
+	$(MAKE) flow-ci
+	$(MAKE) equiv-packet_core
+	$(MAKE) flow-balaguer_rte-synth
+	$(MAKE) signoff-early
+	$(MAKE) bench
