@@ -57,3 +57,7 @@ ci:
 	$(MAKE) flow-balaguer_rte-synth
 	$(MAKE) signoff-early
 	$(MAKE) bench
+
+# Flops on SRAM address, data and mask pins have their reset tied off
+check-sram-pins-%:
+	CHECK_DB=$(BUILD)/flow/$*/final.odb $(PNR) checks/sram_pin_flops.tcl
