@@ -122,13 +122,10 @@ if {$mode ne "func"} {
     set_input_delay {*}$host_outside -min 0.0 -add_delay $test_controls
 }
 if {$mode eq "flow"} {
-    # The tester drives the scan controls against each clock in turn, and in
-    # shift mode both clocks share one edge. With the functional clocks, a
-    # control launched against one clock and caught by the other would be
-    # timed across two unrelated clocks, which no test does.
-    set_false_path -from [get_clocks core_clk] -through $test_controls -to [get_clocks host_clk]
-    # The same control launched against the host clock and caught by core registers
-    set_false_path -from [get_clocks host_clk] -through $test_controls -to [get_clocks core_clk]
+    # Both scan controls are held by case analysis in each sign-off mode, so
+    # no path starts at them there. The flow leaves them free for the shift
+    # and reset paths that they select, and times none that starts at them.
+    set_false_path -from $test_controls
 }
 
 # Clock-domain crossings
@@ -145,3 +142,8 @@ set_false_path -hold -from $host_registers -to $core_registers
 set_max_delay -ignore_clock_latency $core_period -from $core_registers -to $host_registers
 # Hold between the two asynchronous clocks has no fixed edge to be held to
 set_false_path -hold -from $core_registers -to $host_registers
+# The core reset pin also enters a host clock synchronizer directly, held to
+# the same bound from the pin
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to $host_registers
+# Hold from the pin into the host clock has no fixed edge to be held to
+set_false_path -hold -from [get_ports core_rst_n] -to $host_registers
