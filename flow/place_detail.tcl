@@ -55,18 +55,97 @@ proc rebuild_tree {root} {
     }
     foreach iterm [dict get $sinks 0] { $iterm connect $root }
     set inverted_sinks [dict get $sinks 1]
+    set inverted_net NULL
     if {[llength $inverted_sinks]} {
         set name [plain_name [$root getName]]_inverted
         set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] $name]
-        set net [odb::dbNet_create $block $name]
+        set inverted_net [odb::dbNet_create $block $name]
         [$inverter findITerm A] connect $root
-        [$inverter findITerm Y] connect $net
-        foreach iterm $inverted_sinks { $iterm connect $net }
+        [$inverter findITerm Y] connect $inverted_net
+        foreach iterm $inverted_sinks { $iterm connect $inverted_net }
         $inverter setLocation {*}[[[lindex $inverted_sinks 0] getInst] getLocation]
         $inverter setPlacementStatus PLACED
     }
     puts [format "%s: %d repeaters removed, %d pins, %d of them inverted" [$root getName] \
         [llength $repeaters] [expr {[llength [dict get $sinks 0]] + [llength $inverted_sinks]}] [llength $inverted_sinks]]
+    if {[info exists ::control_tree_fanout]} {
+        build_tree $root [dict get $sinks 0]
+        if {$inverted_net ne "NULL"} { build_tree $inverted_net $inverted_sinks }
+    }
+}
+
+# Geometric buffer tree
+# Sinks are split in halves across the wider side of their spread until each
+# group fits the fanout limit; each group gets a buffer on the member nearest
+# its centre, and the buffers are grouped again the same way up to the root.
+# Groups hold whole multiples of the fanout, so that only one is short.
+proc split_groups {items limit} {
+    if {[llength $items] <= $limit} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$x_span >= $y_span ? 1 : 2}]
+    set items [lsort -real -index $axis $items]
+    set groups [expr {int(ceil(double([llength $items]) / $limit))}]
+    set cut [expr {$limit * int(ceil($groups / 2.0))}]
+    concat [split_groups [lrange $items 0 [expr {$cut - 1}]] $limit] \
+        [split_groups [lrange $items $cut end] $limit]
+}
+
+proc nearest_to_centre {items} {
+    set count [llength $items]
+    set x 0.0
+    set y 0.0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 1] / $count}]
+        set y [expr {$y + [lindex $item 2] / $count}]
+    }
+    set best [lindex $items 0]
+    set best_distance Inf
+    foreach item $items {
+        set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+        if {$distance < $best_distance} {
+            set best $item
+            set best_distance $distance
+        }
+    }
+    lrange $best 1 2
+}
+
+proc build_tree {root sinks} {
+    set block [ord::get_db_block]
+    set name [plain_name [$root getName]]
+    set items {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend items [list $iterm $x $y]
+    }
+    set level 0
+    set buffers 0
+    while {[llength $items] > $::control_tree_fanout} {
+        incr level
+        set groups [split_groups $items $::control_tree_fanout]
+        set master [dict get $::control_tree_buffers [expr {min($level, [dict size $::control_tree_buffers])}]]
+        set items {}
+        set index 0
+        foreach group $groups {
+            set buffer_name ${name}_tree_${level}_$index
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $buffer_name]
+            set net [odb::dbNet_create $block $buffer_name]
+            [$buffer findITerm X] connect $net
+            foreach item $group { [lindex $item 0] connect $net }
+            lassign [nearest_to_centre $group] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend items [list [$buffer findITerm A] $x $y]
+            incr index
+            incr buffers
+        }
+    }
+    foreach item $items { [lindex $item 0] connect $root }
+    puts [format "%s: tree of %d buffers in %d levels over %d pins" $name $buffers $level [llength $sinks]]
 }
 
 set roots {}
