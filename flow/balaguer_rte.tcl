@@ -12,8 +12,12 @@ set max_signal_layer TopMetal1
 # channels between them, and a host region of 300 um east of them carries the
 # AXI slave and the event router above their pins. That row sets the width;
 # the height follows from the 1.6:1 aspect, and what lies above the
-# partitions is the shared-memory strip. With 672 um partitions:
-#   4 x 672 + 3 x 20 + 300 = 3048 um of core, about 3056 x 1910 um of die
+# partitions is the shared-memory strip. With 657 um partitions:
+#   4 x 657 + 3 x 20 + 360 = 3048 um of core, 3056 x 1913 um of die
+# The host region was 300 um at first. The height that this took from the
+# strip left the partitions' buses 72 um between their north edge and the
+# lower banks, where global routing overflowed by 8,218 tracks; at 360 um the
+# strip is 110 um and 141 tracks remain over the adjusted capacity.
 set aspect 1.6
 set core_margin 3.78
 set layout_growth 0.18
@@ -23,7 +27,7 @@ set partition_order {u_core0 u_core1 u_core2 u_core3}
 set port_buffer_rows 3
 set partition_channel 20.0
 set max_partition_channel 25.0
-set host_region_width 300.0
+set host_region_width 360.0
 
 # Shared-memory banks: a 2x2 block at the north edge, the lower pair mirrored
 # so that all pins face the horizontal channel between the pairs, which holds
@@ -63,9 +67,21 @@ set macro_strap_pitch 20.0
 
 # Placement
 set place_density 0.60
-# Across the top, reset and scan enable trees rebuilt for slew and load alone
-# came out 2 ns slower than the placer's, so the placer's are kept.
-set rebuild_control_trees 0
+# Reset and scan enable trees
+# The placer strings these nets through chains of up to 40 buffers across the
+# die. Rebuilt for slew and load alone they came out 2 ns slower still, so
+# each is built as a geometric tree of at most 8 loads a buffer, stronger
+# towards the root, from its pins' places.
+set rebuild_control_trees 1
+set control_tree_fanout 8
+set control_tree_buffers {1 sg13g2_buf_4 2 sg13g2_buf_8 3 sg13g2_buf_16}
+
+# Clock tree
+# IHP's fanout limit of 8 binds clock cells too. The core clock's leaves
+# are balanced against the partitions' own insertion delay, which their
+# timing views give (about 1.2 ns at the slow corner).
+set clock_leaf_fanout 8
+set clock_max_skew 0.25
 
 # Hold
 # The bank clock pins carry 0.15 ns of hold uncertainty in the layout steps,
@@ -76,3 +92,9 @@ set sram_hold_uncertainty 0.15
 # Scan: the top's own chains, four on the core clock and two on the host
 # clock; scan ports 0 to 15 belong to the partitions
 set scan_chains {core_clk {16 17 18 19} host_clk {20 21}}
+
+# Global routing
+# Share of each layer's tracks held back from the global router. The top's
+# wires crowd into the strip above the partitions and the gap between the
+# banks, so it holds back less than the partition does.
+set route_layer_adjustments {Metal2 0.50 Metal3 0.30 Metal4 0.15 Metal5 0.10 TopMetal1 0.10}
