@@ -66,15 +66,31 @@ $(eval $(call pnr_stage,$(1),scan_stitch,place_global))
 $(eval $(call pnr_stage,$(1),place_detail,scan_stitch))
 
 $(FLOW_ROOT)/$(1)/placed.png: $(FLOW_ROOT)/$(1)/place_detail.odb flow/picture.tcl
-	$$(call run_logged,$(1),picture,QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/picture.tcl)
+	$$(call run_logged,$(1),picture,FLOW_PICTURE=placed QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/picture.tcl)
+
+# From placement to GDS
+$(eval $(call pnr_stage,$(1),cts,place_detail))
+$(eval $(call pnr_stage,$(1),route_global,cts))
+$(eval $(call pnr_stage,$(1),route_detail,route_global))
+$(eval $(call pnr_stage,$(1),final,route_detail))
+
+$(FLOW_ROOT)/$(1)/final.gds: $(FLOW_ROOT)/$(1)/final.odb flow/write_gds.py \
+		$(if $(filter-out $(FLOW_PARTITION),$(1)),$(FLOW_ROOT)/$(FLOW_PARTITION)/final.gds)
+	$$(call run_logged,$(1),gds,$(KLAYOUT) -zz -r flow/write_gds.py \
+		-rd view_list=$(FLOW_ROOT)/$(1)/final_views.txt -rd output=$$@)
+
+$(FLOW_ROOT)/$(1)/routed.png: $(FLOW_ROOT)/$(1)/final.odb flow/picture.tcl
+	$$(call run_logged,$(1),routed_picture,FLOW_PICTURE=routed QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_splash flow/picture.tcl)
 
 flow-$(1)-setup: $(FLOW_ROOT)/$(1)/views.tcl
 flow-$(1)-synth: $(FLOW_ROOT)/$(1)/synth.v
 flow-$(1)-floorplan: $(FLOW_ROOT)/$(1)/floorplan.odb
 flow-$(1)-picture: $(FLOW_ROOT)/$(1)/placed.png
+flow-$(1)-gds: $(FLOW_ROOT)/$(1)/final.gds
 flow-$(1): $(FLOW_ROOT)/$(1)/place_detail.odb $(FLOW_ROOT)/$(1)/placed.png
+flow-$(1)-routed: $(FLOW_ROOT)/$(1)/final.gds $(FLOW_ROOT)/$(1)/routed.png
 
-.PHONY: $(foreach stage,$(FLOW_STAGES) picture,flow-$(1)-$(stage)) flow-$(1)
+.PHONY: $(foreach stage,$(FLOW_STAGES) $(FLOW_ROUTE_STAGES) picture gds routed,flow-$(1)-$(stage)) flow-$(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
@@ -94,19 +110,6 @@ $(FLOW_ABSTRACT_DIR)/views.done: $(FLOW_ROOT)/$(FLOW_PARTITION)/stamps/abstract.
 
 flow-$(FLOW_PARTITION)-abstract: $(FLOW_ABSTRACT_DIR)/views.done
 
-# The partition from placement to GDS
-$(eval $(call pnr_stage,$(FLOW_PARTITION),cts,place_detail))
-$(eval $(call pnr_stage,$(FLOW_PARTITION),route_global,cts))
-$(eval $(call pnr_stage,$(FLOW_PARTITION),route_detail,route_global))
-$(eval $(call pnr_stage,$(FLOW_PARTITION),final,route_detail))
-
-$(FLOW_ROOT)/$(FLOW_PARTITION)/final.gds: $(FLOW_ROOT)/$(FLOW_PARTITION)/final.odb flow/write_gds.py
-	$(call run_logged,$(FLOW_PARTITION),gds,$(KLAYOUT) -zz -r flow/write_gds.py \
-		-rd view_list=$(FLOW_ROOT)/$(FLOW_PARTITION)/final_views.txt -rd output=$@)
-
-flow-$(FLOW_PARTITION)-gds: $(FLOW_ROOT)/$(FLOW_PARTITION)/final.gds
-flow-$(FLOW_PARTITION)-routed: $(FLOW_ROOT)/$(FLOW_PARTITION)/final.gds
-
 # CI: the partition through placement, then its checks
 flow-ci: $(FLOW_ROOT)/$(FLOW_PARTITION)/place_detail.odb
 	$(call run_logged,$(FLOW_PARTITION),check,CHECK_STAGE=place_detail $(PNR) flow/check.tcl)
@@ -115,7 +118,6 @@ flow-ci: $(FLOW_ROOT)/$(FLOW_PARTITION)/place_detail.odb
 	$(call run_logged,$(FLOW_PARTITION),floorplan_check,CHECK_STAGE=place_detail $(PNR) checks/floorplan_check.tcl)
 	@echo "flow: $(FLOW_PARTITION) checks passed"
 
-.PHONY: flow-ci flow-$(FLOW_PARTITION)-abstract flow-$(FLOW_PARTITION)-gds flow-$(FLOW_PARTITION)-routed FORCE
-.PHONY: $(foreach stage,$(FLOW_ROUTE_STAGES),flow-$(FLOW_PARTITION)-$(stage))
+.PHONY: flow-ci flow-$(FLOW_PARTITION)-abstract FORCE
 .SECONDARY:
 FORCE:
