@@ -71,9 +71,13 @@ While ``core_rst_n`` holds the core domain in reset:
 * both bits of every doorbell pair are cleared.
 
 The slave follows a core-domain running flag that is synchronized into
-``host_clk``. Addresses are accepted again from the first ``host_clk`` cycle in
-which that flag is seen set, which is two or three ``host_clk`` cycles after the
-core domain leaves reset.
+``host_clk``. Addresses stop being taken two to three ``host_clk`` cycles after
+``core_rst_n`` falls, and are taken again two to three ``host_clk`` cycles after
+the core domain leaves reset.
+
+After either reset the bridge's link between the domains comes back up in
+about ten cycles. Doorbell toggles and RUN writes take effect from then on, so
+a doorbell rung in that window arrives when the link is up.
 
 While ``host_rst_n`` holds the host domain in reset:
 
@@ -213,7 +217,7 @@ one access takes two cycles. Outside the ack cycle ``reg_rdata`` is 0.
      - RUN
      - RW
      - 0
-     - Bit n lets core n run. The bits are held in the core domain. A write is carried there by a handshake, and its ack comes once the core domain has taken it. A read returns the core domain's bits.
+     - Bit n lets core n run. The bits are held in the core domain. A write is carried there by a handshake, and its ``reg_ack`` comes once the core domain has taken it, so the write holds the register port until then. A read returns the core domain's bits.
    * - 0x14
      - RUN_STATUS
      - RO
@@ -291,6 +295,17 @@ some of its beats and not others.
 Host accesses to the register window are 32 bits wide in each lane. A 64-bit
 read of an aligned LO and HI pair returns LO in the low lane and the high half
 latched by that same read in the high lane, so the 64-bit value is consistent.
+A host 64-bit write of a LO and HI pair loads both halves from the beat itself.
+A register-window lane with any strobe set is written whole.
+
+The slave takes W beats only after their AW, counts them from AWLEN and does
+not read WLAST. It holds at most four bursts outstanding in each direction.
+The bridge serves one beat in each host slot (every fifth core cycle) for the
+shared memory and the register window. A beat to a core's RAM takes two slots,
+with the second 32-bit access two cycles after its slot. From AR accepted to
+RVALID a single-beat shared-memory read takes 15 ``host_clk`` cycles, and a
+single-beat write takes 14 from its W beat to BVALID. A host beat enters the
+host slot as c1, and its data is in the return register at the end of c4.
 
 Shared memory
 -------------
@@ -458,7 +473,10 @@ The timer counts from 0 after the core domain leaves reset. A compare matches
 in a cycle where the timer equals the compare value and its enable is set. A
 match raises event 24 + i in every core and ``evt_out[i]`` for one cycle. A
 capture takes the timer value in the cycle after a rising edge of its line is
-registered.
+registered. A compare raises its event in every cycle in which the timer equals
+it and it is enabled, so a stopped timer that sits on the compare value raises
+it in every cycle. A wire event line that is high when the core domain leaves
+reset counts as a rising edge.
 
 Doorbells
 ~~~~~~~~~
@@ -471,8 +489,12 @@ level through its own two-stage synchronizer. A toggle of a request bit is seen
 in the register window's DB_REQ, and raises the doorbell event in core n, at
 most three ``core_clk`` cycles after the ``host_clk`` edge that wrote it. A toggle
 of an acknowledge bit is seen in the register port's DB_ACK at most three
-``host_clk`` cycles after the ``core_clk`` edge that wrote it. A reset of either
-domain clears both bits of every pair.
+``host_clk`` cycles after the ``core_clk`` edge that wrote it. Measured on the
+RTL, a request toggle arrives two to three ``core_clk`` edges after the
+``host_clk`` edge that wrote it, and an acknowledge toggle two to three
+``host_clk`` edges after the end of the store's c2. A reset of either domain
+clears both bits of every pair, and a DB_PENDING bit cleared that way does not
+set IRQ_STATUS.
 
 Packet core
 -----------
