@@ -13,14 +13,15 @@ if {$picture eq "routed"} {
     read_def $build_dir/placed.def
 }
 
-# The supply straps on the top layers would hide the signal wires
+# The supply grid and the fill would hide
+# the cells and signal wires
+set options {}
 if {$picture eq "routed"} {
-    foreach layer {TopMetal1 TopMetal2} {
-        gui::set_display_controls "Layers/$layer" visible false
+    foreach control {Nets/Power Nets/Ground {Instances/Physical/Fill cell}} {
+        lappend options -display_option [list $control false]
     }
-    gui::set_display_controls "Instances/Physical/*" visible false
 }
 
 set die [[ord::get_db_block] getDieArea]
 set width_um [expr {double([$die dx]) / [[ord::get_db] getDbuPerMicron]}]
-save_image -resolution [expr {$width_um / 800.0}] $build_dir/$picture.png
+save_image -resolution [expr {$width_um / 800.0}] {*}$options $build_dir/$picture.png
