@@ -6,7 +6,7 @@ module scan_shift_tb;
 
   `include "chains.svh"
 
-  localparam time PERIOD = 40ns;
+  localparam realtime PERIOD = 40ns;
 
   function automatic int longest();
     int length = 0;
