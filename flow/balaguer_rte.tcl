@@ -98,3 +98,10 @@ set scan_chains {core_clk {16 17 18 19} host_clk {20 21}}
 # wires crowd into the strip above the partitions and the gap between the
 # banks, so it holds back less than the partition does.
 set route_layer_adjustments {Metal2 0.50 Metal3 0.30 Metal4 0.15 Metal5 0.10 TopMetal1 0.10}
+
+# Repair on the routed layout
+# Slack that the last repair aims for, on the flow's own extraction. Sign-off
+# reads the fast corner with 11% less wire capacitance than the flow's rules,
+# so hold keeps 20 ps in hand.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02

@@ -118,3 +118,31 @@ proc clock_source {iterm} {
         set net [$next getNet]
     }
 }
+
+# Clock arrivals at the registers and at the macros' clock pins, the latest
+# over the loaded corners. A partition's own insertion delay, which its view
+# holds, comes on top of the arrival at its pin.
+proc report_clock_arrivals {path} {
+    set channel [open $path w]
+    foreach clock [all_clocks] {
+        set arrivals {}
+        foreach pin [get_pins -quiet -hierarchical -filter is_register_clock] {
+            set clocks [get_property $pin clocks]
+            if {![llength $clocks] || [get_name [lindex $clocks 0]] ne [get_name $clock]} continue
+            set instance [get_property $pin instance]
+            set cell [get_property $instance ref_name]
+            set arrival [get_property $pin arrival_max_rise]
+            if {[get_property $instance is_memory] || $cell in $::hardened} {
+                puts $channel [format "%s %s %s: %.3f ns" [get_name $clock] $cell [get_full_name $pin] $arrival]
+            } else {
+                lappend arrivals $arrival
+            }
+        }
+        set arrivals [lsort -real $arrivals]
+        set count [llength $arrivals]
+        if {!$count} continue
+        puts $channel [format "%s registers %d: %.3f min, %.3f median, %.3f max ns" [get_name $clock] $count \
+            [lindex $arrivals 0] [lindex $arrivals [expr {$count / 2}]] [lindex $arrivals end]]
+    }
+    close $channel
+}

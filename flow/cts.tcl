@@ -21,5 +21,6 @@ check_placement -verbose
 
 report_timing_summary cts
 report_clock_skew >> $build_dir/reports/cts_clock.txt
+report_clock_arrivals $build_dir/reports/cts_clock_arrivals.txt
 report_design_area > $build_dir/reports/cts_area.txt
 save_stage cts

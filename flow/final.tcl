@@ -2,7 +2,7 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 set layout_margins 0
-load_stage route_detail
+load_stage eco
 
 save_stage final
 write_def $build_dir/final.def
@@ -20,4 +20,5 @@ close $channel
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_timing_summary final ""
 report_clock_skew > $build_dir/reports/final_clock.txt
+report_clock_arrivals $build_dir/reports/final_clock_arrivals.txt
 report_design_area > $build_dir/reports/final_area.txt

@@ -4,7 +4,7 @@ FLOW_ROOT := build/flow
 FLOW_LEVELS := packet_core balaguer_rte
 FLOW_PARTITION := packet_core
 FLOW_STAGES := setup synth floorplan scan_swap pdn place_global scan_stitch place_detail
-FLOW_ROUTE_STAGES := cts route_global route_detail final
+FLOW_ROUTE_STAGES := cts route_global route_detail eco final
 LAYOUT_VIEWER ?= openroad
 KLAYOUT ?= klayout
 PYTHON ?= python3
@@ -72,7 +72,8 @@ $(FLOW_ROOT)/$(1)/placed.png: $(FLOW_ROOT)/$(1)/place_detail.odb flow/picture.tc
 $(eval $(call pnr_stage,$(1),cts,place_detail))
 $(eval $(call pnr_stage,$(1),route_global,cts))
 $(eval $(call pnr_stage,$(1),route_detail,route_global))
-$(eval $(call pnr_stage,$(1),final,route_detail))
+$(eval $(call pnr_stage,$(1),eco,route_detail))
+$(eval $(call pnr_stage,$(1),final,eco))
 
 $(FLOW_ROOT)/$(1)/final.gds: $(FLOW_ROOT)/$(1)/final.odb flow/write_gds.py \
 		$(if $(filter-out $(FLOW_PARTITION),$(1)),$(FLOW_ROOT)/$(FLOW_PARTITION)/final.gds)

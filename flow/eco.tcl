@@ -1,0 +1,98 @@
+# Timing repair on the routed layout: hold buffers and resizing, with only
+# the nets of new, resized or moved cells routed again
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage route_detail
+
+set block [ord::get_db_block]
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "before the repair: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isFiller]} continue
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
+    puts "nothing to repair"
+    set changed {}
+} else {
+    set states_before [cell_states]
+    set pins_before [net_pins]
+
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_cell_moves
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_cell_moves
+
+    # Only new and resized cells move in legalization
+    set states_after [cell_states]
+    set held {}
+    dict for {name state} $states_after {
+        if {[dict exists $states_before $name] && [lindex [dict get $states_before $name] 0] eq [lindex $state 0]} {
+            set inst [$block findInst $name]
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+
+    # Nets whose pins changed or moved lose their wires
+    set states_after [cell_states]
+    set pins_after [net_pins]
+    set changed {}
+    dict for {name state} $states_after {
+        if {![dict exists $states_before $name] || [dict get $states_before $name] ne $state} {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+            }
+        }
+    }
+    dict for {name pins} $pins_after {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set changed $name 1 }
+    }
+    foreach name [dict keys $changed] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "nets routed again: [dict size $changed]"
+
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+}
+check_antennas -report_file $build_dir/reports/eco_antennas.txt
+
+# Extraction drops the router's patches, so the layout is saved first
+save_stage eco
+
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_timing_summary eco ""
+set channel [open $build_dir/reports/eco.txt w]
+puts $channel [format "before: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+puts $channel [format "after: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+puts $channel "nets routed again: [dict size $changed]"
+close $channel
