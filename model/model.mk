@@ -14,8 +14,8 @@ PIPELINE_MODEL = $(MODEL_DIR)/murphi/access_pipeline.m
 
 model-tools:
 	@if ! command -v rumur > /dev/null; then \
-	  if [ "$$(id -u)" = 0 ]; then apt-get install -y rumur; \
-	  else sudo apt-get install -y rumur; fi; \
+	  if [ "$$(id -u)" = 0 ]; then apt-get update && apt-get install -y rumur; \
+	  else sudo apt-get update && sudo apt-get install -y rumur; fi; \
 	fi
 	@command -v rumur > /dev/null
 
