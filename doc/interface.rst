@@ -71,9 +71,13 @@ While ``core_rst_n`` holds the core domain in reset:
 * both bits of every doorbell pair are cleared.
 
 The slave follows a core-domain running flag that is synchronized into
-``host_clk``. Addresses stop being taken two to three ``host_clk`` cycles after
-``core_rst_n`` falls, and are taken again two to three ``host_clk`` cycles after
-the core domain leaves reset.
+``host_clk``. That copy is cleared asynchronously when ``core_rst_n`` falls, so
+no address is taken once the pin is asserted, before the core logic itself is
+in reset. Addresses are taken again two to three ``host_clk`` cycles after the
+core domain leaves reset. The slave cuts the bursts it holds at the first
+``host_clk`` edge at which the core reset is seen. A W beat taken between the
+pin's fall and that edge is dropped, and its burst ends in SLVERR. A cut write
+is answered SLVERR after its last beat even if its data was already written.
 
 After either reset the bridge's link between the domains comes back up in
 about ten cycles. Doorbell toggles and RUN writes take effect from then on, so
@@ -233,6 +237,11 @@ one access takes two cycles. Outside the ack cycle ``reg_rdata`` is 0.
      - RW
      - 0
      - ``reg_irq`` is 1 while IRQ_STATUS and IRQ_ENABLE have a common bit.
+   * - 0x20
+     - RESET_FLAGS
+     - R, W1C
+     - 0
+     - Bit 0 (CORE_RESET) is set while the core domain's reset is seen in ``host_clk``. Writing 1 clears it once that reset is no longer seen. While it is set, writes to DB_REQ are ignored.
 
 Any other offset reads 0 and ignores writes.
 
@@ -462,6 +471,11 @@ at 0x04000 to 0x040FF. Registers are 32 bits wide.
      - RO
      -
      - The number of the reader: 0 to 3 for a core, 4 for the host.
+   * - 0x64
+     - HOST_RESET
+     - R, W1C
+     - 0
+     - Bit 0 is set in every core's copy while the host domain's reset is seen in ``core_clk``. A core's store of 1 clears its own copy once that reset is no longer seen. While a core's copy is set, its DB_ACK stores are ignored. The host reads 0.
 
 Any other offset reads 0 and ignores writes. There is one shadow register and
 one staging register for each source (each core and the host). Reading any
@@ -495,6 +509,18 @@ RTL, a request toggle arrives two to three ``core_clk`` edges after the
 ``host_clk`` edges after the end of the store's c2. A reset of either domain
 clears both bits of every pair, and a DB_PENDING bit cleared that way does not
 set IRQ_STATUS.
+
+A reset cancels requests, and both sides must be able to tell a cancelled
+request from an answered one. The register port's CORE_RESET flag and each
+core's HOST_RESET flag in the register window serve for that. A request whose
+two bits agree while CORE_RESET is set was cancelled, not answered. A flag
+stays set while the other domain's reset is still seen, even across a reset of
+its own domain. Firmware and host software keep two rules, which the protocol
+model of the shared memory assumes:
+
+* a core acknowledges once for each read that shows its request pending, and
+  reads DB_REQ again after clearing its HOST_RESET flag;
+* the host rings a core again only after reading its last request complete.
 
 Packet core
 -----------
