@@ -12,8 +12,9 @@ export THREADS
 
 include tools/tools.mk
 include tb/bench.mk
--include model/model.mk
+include model/model.mk
 include flow/flow.mk
+include tools/checks.mk
 
 .PHONY: help ci lock signoff-quick signoff-early signoff equiv-packet_core
 
