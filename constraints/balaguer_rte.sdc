@@ -122,10 +122,19 @@ if {$mode ne "func"} {
     set_input_delay {*}$host_outside -min 0.0 -add_delay $test_controls
 }
 if {$mode eq "flow"} {
-    # Both scan controls are held by case analysis in each sign-off mode, so
-    # no path starts at them there. The flow leaves them free for the shift
-    # and reset paths that they select, and times none that starts at them.
-    set_false_path -from $test_controls
+    # The tester drives the scan controls against each clock in turn, and in
+    # shift mode both clocks share one edge. With the functional clocks, a
+    # control launched against one clock and caught by the other would be
+    # timed across two unrelated clocks, which no test does.
+    set_false_path -from [get_clocks core_clk] -through $test_controls -to [get_clocks host_clk]
+    # The same control launched against the host clock and caught by core registers
+    set_false_path -from [get_clocks host_clk] -through $test_controls -to [get_clocks core_clk]
+    # Both controls are held by case analysis in each sign-off mode, and the
+    # tester changes them at the 40 ns test clock, so the flow gives their
+    # own paths four functional periods rather than one.
+    set_multicycle_path -setup 4 -from $test_controls
+    # Hold stays at the launch edge
+    set_multicycle_path -hold 3 -from $test_controls
 }
 
 # Clock-domain crossings
