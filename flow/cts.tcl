@@ -17,6 +17,7 @@ report_clock_latency >> $build_dir/reports/cts_clock.txt
 repair_timing -setup
 repair_timing -hold
 detailed_placement
+global_connect
 check_placement -verbose
 
 report_timing_summary cts

@@ -181,6 +181,7 @@ run_hook place_detail
 detailed_placement
 optimize_mirroring
 detailed_placement
+global_connect
 check_placement -verbose
 
 report_timing_summary place_detail
