@@ -4,8 +4,10 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage route_detail
 
+# Extraction here would drop the router's patches, so the wires are timed
+# from the parasitics that detailed routing wrote
 set block [ord::get_db_block]
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_spef $build_dir/route_detail.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "before the repair: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
@@ -30,60 +32,65 @@ proc net_pins {} {
     return $pins
 }
 
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
-    puts "nothing to repair"
-    set changed {}
-} else {
-    set states_before [cell_states]
-    set pins_before [net_pins]
+set states_before [cell_states]
+set pins_before [net_pins]
+remove_fillers
+global_route -start_incremental
 
-    remove_fillers
-    global_route -start_incremental
+# Loads and slews with the sign-off corners' wire in hand, then the slack
+repair_design -cap_margin $design_margin -slew_margin $design_margin
+if {[sta::worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_cell_moves
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_cell_moves
-
-    # Only new and resized cells move in legalization
-    set states_after [cell_states]
-    set held {}
-    dict for {name state} $states_after {
-        if {[dict exists $states_before $name] && [lindex [dict get $states_before $name] 0] eq [lindex $state 0]} {
-            set inst [$block findInst $name]
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend held $inst
-            }
-        }
-    }
-    detailed_placement
-    foreach inst $held { $inst setPlacementStatus PLACED }
-
-    # Nets whose pins changed or moved lose their wires
-    set states_after [cell_states]
-    set pins_after [net_pins]
-    set changed {}
-    dict for {name state} $states_after {
-        if {![dict exists $states_before $name] || [dict get $states_before $name] ne $state} {
-            foreach iterm [[$block findInst $name] getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
-            }
-        }
-    }
-    dict for {name pins} $pins_after {
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set changed $name 1 }
-    }
-    foreach name [dict keys $changed] {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "nets routed again: [dict size $changed]"
-
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
 }
+if {[sta::worst_slack -min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_cell_moves
+}
+
+# Only new and resized cells move in legalization
+set states_after [cell_states]
+set held {}
+set edited 0
+dict for {name state} $states_after {
+    if {[dict exists $states_before $name] && [lindex [dict get $states_before $name] 0] eq [lindex $state 0]} {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    } else {
+        incr edited
+    }
+}
+if {$edited} { detailed_placement }
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# Nets whose pins changed or moved lose their wires
+set states_after [cell_states]
+set pins_after [net_pins]
+set changed {}
+dict for {name state} $states_after {
+    if {![dict exists $states_before $name] || [dict get $states_before $name] ne $state} {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+        }
+    }
+}
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set changed $name 1 }
+}
+foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "cells added or resized: $edited, nets routed again: [dict size $changed]"
+global_route -end_incremental
+if {[dict size $changed]} {
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 check_antennas -report_file $build_dir/reports/eco_antennas.txt
 
 # Extraction drops the router's patches, so the layout is saved first
@@ -94,5 +101,5 @@ report_timing_summary eco ""
 set channel [open $build_dir/reports/eco.txt w]
 puts $channel [format "before: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
 puts $channel [format "after: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
-puts $channel "nets routed again: [dict size $changed]"
+puts $channel "cells added or resized: $edited, nets routed again: [dict size $changed]"
 close $channel

@@ -49,3 +49,9 @@ set scan_twins {
 }
 
 set hardened_dir build/flow
+
+# Load and slew limits
+# Sign-off reads the slow corner with about 11% more wire capacitance than
+# the flow's extraction rules, so repairs on routes keep 15% of each limit in
+# hand.
+set design_margin 15

@@ -10,4 +10,5 @@ check_antennas -report_file $build_dir/reports/route_antennas.txt
 save_stage route_detail
 
 extract_parasitics -ext_model_file $rcx_rules -for_timing
+write_spef $build_dir/route_detail.spef
 report_timing_summary route_detail ""

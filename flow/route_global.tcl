@@ -63,7 +63,7 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt
 # Repair on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $design_margin -slew_margin $design_margin
 repair_timing -setup
 repair_timing -hold
 detailed_placement
