@@ -90,6 +90,7 @@ module balaguer_rte (
   // Resets
   logic core_reset_synced_n;
   logic core_reset_n;
+  logic host_reset_synced_n;
   logic host_reset_n;
 
   reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_reset (
@@ -104,33 +105,33 @@ module balaguer_rte (
     .clk         (host_clk),
     .reset_pin_n (host_rst_n),
     .test_mode   (test_mode),
-    .synced_n    (),
+    .synced_n    (host_reset_synced_n),
     .rst_n       (host_reset_n)
   );
 
   // Core-domain reset seen in the host domain
-  // We synchronize the pin as well as the core domain's own reset, so the
-  // host side drops as soon as the pin falls, two core edges before the core
-  // domain does, and comes back only after the core domain has left reset.
-  logic core_pin_seen;
-  logic core_release_seen;
+  // The pin clears this copy at once, before the core domain enters reset,
+  // so the slave takes no address once the pin has fallen. The copy comes
+  // back only after the core domain has left reset, and at least two host
+  // edges after the pin rises, so the slave always latches its cut.
   logic core_alive;
 
-  sync_cell u_core_pin_sync (
+  sync_cell #(.CLEAR(1'b1)) u_core_alive_sync (
     .clk   (host_clk),
-    .rst_n (1'b1),
-    .d     (core_rst_n),
-    .q     (core_pin_seen)
-  );
-
-  sync_cell u_core_alive_sync (
-    .clk   (host_clk),
-    .rst_n (1'b1),
+    .rst_n (core_rst_n),
     .d     (core_reset_synced_n),
-    .q     (core_release_seen)
+    .q     (core_alive)
   );
 
-  assign core_alive = core_pin_seen & core_release_seen;
+  // Host-domain reset seen in the core domain
+  logic host_alive;
+
+  sync_cell u_host_alive_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (host_reset_synced_n),
+    .q     (host_alive)
+  );
 
   // Packet cores
   logic [31:0]  mac_in_data   [4];
@@ -438,6 +439,7 @@ module balaguer_rte (
     .doorbell_request      (doorbell_request_seen),
     .doorbell_acknowledge  (doorbell_acknowledge),
     .doorbell_event        (doorbell_event),
+    .host_alive            (host_alive),
     .event_level           (line_level)
   );
 

@@ -1,4 +1,5 @@
-// Host register port: doorbell requests, run control and the host interrupt.
+// Host register port: doorbell requests, run control, the core reset flag and
+// the host interrupt.
 // The run bits live in the core domain; a RUN write raises a request level
 // with the new bits held beside it, and is acknowledged on the port once the
 // core domain has answered, or at once if that domain is in reset.
@@ -35,6 +36,7 @@ module reg_port (
   localparam logic [5:0] ADDR_RUN_STATUS = 6'h05;
   localparam logic [5:0] ADDR_IRQ_STATUS = 6'h06;
   localparam logic [5:0] ADDR_IRQ_ENABLE = 6'h07;
+  localparam logic [5:0] ADDR_RESET_FLAGS = 6'h08;
 
   // Request decode
   logic       run_pending;
@@ -45,6 +47,24 @@ module reg_port (
   assign take = reg_req & ~reg_ack & ~run_pending;
   assign take_write = take & reg_write;
   assign word = reg_addr[7:2];
+
+  // Core reset flag
+  // The flag reads set while the core domain's reset is seen here, even
+  // through a host reset, and a host write of 1 clears it afterwards.
+  logic core_reset_held;
+  logic core_reset_flag;
+  logic core_reset_clear;
+
+  assign core_reset_flag = core_reset_held | ~core_alive;
+  assign core_reset_clear = take_write & (word == ADDR_RESET_FLAGS) & reg_wdata[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_reset_held <= 1'b0;
+    end else begin
+      core_reset_held <= ~core_alive | (core_reset_held & ~core_reset_clear);
+    end
+  end
 
   // Doorbell view
   // Acknowledges count only while the link is up, so stale bits from before
@@ -71,6 +91,7 @@ module reg_port (
       ADDR_RUN_STATUS: read_value = {23'd0, core_alive, 4'd0, ~halted & {4{core_alive}}};
       ADDR_IRQ_STATUS: read_value = {28'd0, irq_status};
       ADDR_IRQ_ENABLE: read_value = {28'd0, irq_enable};
+      ADDR_RESET_FLAGS: read_value = {31'd0, core_reset_flag};
       default: read_value = '0;
     endcase
   end
@@ -112,7 +133,8 @@ module reg_port (
   // Doorbell requests
   // We clear them from a host reset's second edge on, never together with the
   // link flag. The cores must see the link drop first, or a request and its
-  // answer falling one core edge apart would raise a doorbell event.
+  // answer falling one core edge apart would raise a doorbell event. Rings
+  // count only while the core reset flag is clear.
   logic reset_late_n;
 
   always_ff @(posedge clk) begin
@@ -120,7 +142,7 @@ module reg_port (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && core_alive && take_write && word == ADDR_DB_REQ) begin
+    if (rst_n && !core_reset_flag && take_write && word == ADDR_DB_REQ) begin
       doorbell_request <= doorbell_request ^ reg_wdata[3:0];
     end else if (!reset_late_n || !core_alive) begin
       doorbell_request <= '0;

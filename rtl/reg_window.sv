@@ -1,7 +1,8 @@
 // Register window behind the shared memory. Writes arrive in c2 and take
 // effect at its end, like a bank write. Reads are decoded in c3 into a 64-bit
 // read register that the crossbar's c4 mux picks up. The timer registers live
-// in cycle_timer, and the doorbell acknowledge bits live here.
+// in cycle_timer, and the doorbell acknowledge bits and the cores' host reset
+// flags live here.
 module reg_window (
   input  logic        clk,
   input  logic        rst_n,
@@ -43,6 +44,7 @@ module reg_window (
   input  logic [3:0]  doorbell_request,
   output logic [3:0]  doorbell_acknowledge,
   output logic [3:0]  doorbell_event,
+  input  logic        host_alive,
   input  logic [15:0] event_level
 );
 
@@ -74,16 +76,35 @@ module reg_window (
     assign compare_load[i] = high_lane & (write_word == 5'(6 + i));
   end
 
+  // Host reset flags, one for each core
+  // A flag reads set while the host domain's reset is seen here, even through
+  // a reset of this domain, and its core's store of 1 clears it afterwards.
+  logic [3:0] host_reset_held;
+  logic [3:0] host_reset_flag;
+  logic [3:0] host_reset_clear;
+
+  assign host_reset_flag = host_reset_held | {4{~host_alive}};
+  assign host_reset_clear = {4{high_lane & (write_word == WORD_SOURCE) & wdata[32]}} & write_source[3:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_reset_held <= '0;
+    end else begin
+      host_reset_held <= {4{~host_alive}} | (host_reset_held & ~host_reset_clear);
+    end
+  end
+
   // Doorbell acknowledge bits, toggled only by their own core
   // We hold them and the pending bits clear while the link between the
-  // domains is down, which covers a reset of either side.
+  // domains is down, which covers a reset of either side. A core's toggle
+  // counts only while its host reset flag is clear.
   logic [3:0] acknowledge;
   logic [3:0] request_seen;
   logic [3:0] pending;
   logic [3:0] pending_last;
   logic [3:0] acknowledge_toggle;
 
-  assign acknowledge_toggle = {4{low_lane & (write_word == WORD_DOORBELL)}} & write_source[3:0] & wdata[3:0];
+  assign acknowledge_toggle = {4{low_lane & (write_word == WORD_DOORBELL)}} & write_source[3:0] & wdata[3:0] & ~host_reset_flag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,6 +175,7 @@ module reg_window (
         end
         WORD_SOURCE: begin
           read_low = {29'd0, source_id};
+          read_high = {31'd0, |(host_reset_flag & read_source[3:0])};
         end
         default: begin
         end

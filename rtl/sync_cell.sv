@@ -11,9 +11,9 @@ module sync_cell #(
 
   logic [WIDTH-1:0] meta;
 
-  // Only the host reset synchronizer clears. We let the others follow their
-  // input through a reset of either domain, so they hold the true level the
-  // moment the reset ends.
+  // Only the reset synchronizers of the host clock clear. We let the others
+  // follow their input through a reset of either domain, so they hold the
+  // true level the moment the reset ends.
   if (CLEAR) begin : g_clear
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
