@@ -3,9 +3,12 @@
 // side loads a word only while the far side's link flag is still seen up. We
 // put one register behind the far pointer's synchronizer, so a pointer that a
 // reset throws away always arrives a cycle after the flag that hides it.
+// With WRITE_STATUS clear the read pointer does not cross back, and write_full
+// and write_level read 0, for a writer that bounds the occupancy itself.
 module async_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH_LOG2 = 2
+  parameter int DEPTH_LOG2 = 2,
+  parameter bit WRITE_STATUS = 1'b1
 ) (
   input  logic                  write_clk,
   input  logic                  write_rst_n,
@@ -50,8 +53,6 @@ module async_fifo #(
   // Write side
   logic [PW-1:0] write_binary;
   logic [PW-1:0] write_gray;
-  logic [PW-1:0] read_gray_synced;
-  logic [PW-1:0] read_gray_seen;
   logic [PW-1:0] write_binary_next;
 
   assign write_binary_next = write_binary + PW'(1);
@@ -75,23 +76,32 @@ module async_fifo #(
     end
   end
 
-  sync_cell #(.WIDTH(PW)) u_read_pointer_sync (
-    .clk   (write_clk),
-    .rst_n (1'b1),
-    .d     (read_gray),
-    .q     (read_gray_synced)
-  );
+  // Occupancy seen by the writer
+  if (WRITE_STATUS) begin : g_write_status
+    logic [PW-1:0] read_gray_synced;
+    logic [PW-1:0] read_gray_seen;
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      read_gray_seen <= '0;
-    end else begin
-      read_gray_seen <= read_gray_synced;
+    sync_cell #(.WIDTH(PW)) u_read_pointer_sync (
+      .clk   (write_clk),
+      .rst_n (1'b1),
+      .d     (read_gray),
+      .q     (read_gray_synced)
+    );
+
+    always_ff @(posedge write_clk or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        read_gray_seen <= '0;
+      end else begin
+        read_gray_seen <= read_gray_synced;
+      end
     end
-  end
 
-  assign write_full = write_gray == {~read_gray_seen[PW-1:PW-2], read_gray_seen[PW-3:0]};
-  assign write_level = write_binary - from_gray(read_gray_seen);
+    assign write_full = write_gray == {~read_gray_seen[PW-1:PW-2], read_gray_seen[PW-3:0]};
+    assign write_level = write_binary - from_gray(read_gray_seen);
+  end else begin : g_no_write_status
+    assign write_full = 1'b0;
+    assign write_level = '0;
+  end
 
   // Read side
   logic [PW-1:0] write_gray_synced;

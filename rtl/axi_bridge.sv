@@ -112,7 +112,8 @@ module axi_bridge (
   logic [71:0] w_out;
   logic        w_pop;
 
-  async_fifo #(.WIDTH(30)) u_aw_fifo (
+  // The slave holds at most four bursts, so this FIFO never fills
+  async_fifo #(.WIDTH(30), .WRITE_STATUS(1'b0)) u_aw_fifo (
     .write_clk    (host_clk),
     .write_rst_n  (host_rst_n),
     .write_run    (link_up),
@@ -129,7 +130,8 @@ module axi_bridge (
     .read_data    (aw_out)
   );
 
-  async_fifo #(.WIDTH(30)) u_ar_fifo (
+  // The slave holds at most four bursts, so this FIFO never fills
+  async_fifo #(.WIDTH(30), .WRITE_STATUS(1'b0)) u_ar_fifo (
     .write_clk    (host_clk),
     .write_rst_n  (host_rst_n),
     .write_run    (link_up),
@@ -187,7 +189,8 @@ module axi_bridge (
     .read_data    (r_word)
   );
 
-  async_fifo #(.WIDTH(2)) u_b_fifo (
+  // One entry for each write burst that the slave holds, at most four
+  async_fifo #(.WIDTH(2), .WRITE_STATUS(1'b0)) u_b_fifo (
     .write_clk    (core_clk),
     .write_rst_n  (core_rst_n),
     .write_run    (core_run),
