@@ -61,10 +61,6 @@ module host_engine (
 
   localparam int R_DEPTH = 4;
 
-  // A beat's second access goes out two cycles after its slot and is
-  // answered within four more, so six cycles of waiting covers both.
-  localparam logic [2:0] RAM_WAIT_LIMIT = 3'd6;
-
   // Burst on offer
   logic        take_read;
   logic        take_write;
@@ -93,16 +89,16 @@ module host_engine (
   logic        slot_taken;
 
   // Core RAM access in flight
+  // The partition answers every access exactly four cycles after it, so a
+  // RAM beat ends when all its answers are in, and needs no timeout.
   logic        ram_busy;
   logic [1:0]  ram_core;
   logic        ram_second;
   logic [1:0]  ram_expect;
   logic [1:0]  ram_got;
-  logic [2:0]  ram_wait;
   logic [1:0]  ram_lanes;
   logic        ram_start;
   logic        ram_done;
-  logic [1:0]  ram_resp;
 
   // Burst choice, alternating when both channels wait
   assign take_read = ~busy & ~armed & ~ram_busy & ar_valid & (~aw_valid | prefer_read);
@@ -152,11 +148,10 @@ module host_engine (
   assign w_pop = can_prepare & burst_write;
   assign slot_taken = armed & slot_grant;
 
-  // Core RAM beat: lanes to access, and the outcome
+  // Core RAM beat: lanes to access, and the end
   assign ram_lanes = burst_write ? {|slot_strb[7:4], |slot_strb[3:0]} : 2'b11;
   assign ram_start = slot_taken & (beat_kind == BEAT_RAM) & ram_halted[slot_addr[10:9]] & (ram_lanes != 2'b00);
-  assign ram_done = ram_busy & ((ram_got == ram_expect) | (ram_wait == RAM_WAIT_LIMIT));
-  assign ram_resp = (ram_got == ram_expect) ? OKAY : SLVERR;
+  assign ram_done = ram_busy & (ram_got == ram_expect);
 
   // Beat answered at its slot without an access
   logic        slot_answer;
@@ -204,9 +199,8 @@ module host_engine (
       b_resp = resp_sum | slot_answer_resp;
     end else if (ram_done) begin
       r_push = ~burst_write;
-      r_word = {(ram_resp == OKAY) ? slot_wdata : 64'd0, ram_resp};
+      r_word = {slot_wdata, OKAY};
       b_push = burst_write & beat_last;
-      b_resp = resp_sum | ram_resp;
     end
   end
 
@@ -321,9 +315,6 @@ module host_engine (
       if (slot_answer && burst_write) begin
         resp_sum <= resp_sum | slot_answer_resp;
       end
-      if (ram_done && burst_write) begin
-        resp_sum <= resp_sum | ram_resp;
-      end
 
       // Read data of a core RAM beat, low word first
       if (ram_busy && !burst_write && ram_rvalid[ram_core]) begin
@@ -344,7 +335,6 @@ module host_engine (
       ram_second <= 1'b0;
       ram_expect <= '0;
       ram_got <= '0;
-      ram_wait <= '0;
       ram_req <= '0;
       ram_write <= 1'b0;
       ram_addr <= '0;
@@ -362,7 +352,6 @@ module host_engine (
         ram_second <= ram_lanes == 2'b11;
         ram_expect <= (ram_lanes == 2'b11) ? 2'd2 : 2'd1;
         ram_got <= '0;
-        ram_wait <= '0;
         ram_req[slot_addr[10:9]] <= 1'b1;
         ram_write <= burst_write;
         ram_addr <= {slot_addr[8:0], ~ram_lanes[0]};
@@ -379,7 +368,6 @@ module host_engine (
         if (ram_rvalid[ram_core]) begin
           ram_got <= ram_got + 2'd1;
         end
-        ram_wait <= ram_wait + 3'd1;
         if (ram_done) begin
           ram_busy <= 1'b0;
         end
