@@ -64,9 +64,10 @@ module cycle_timer (
   // byte_full[k] always equals the AND of byte k of the timer. We keep it as a
   // register computed from the next value, so a byte's carry-in is an AND of
   // flags rather than a 64-bit carry chain, which synthesis built too slow.
+  // The top byte carries into nothing, so it has no flag.
   logic [63:0] timer;
   logic [63:0] timer_next;
-  logic [7:0]  byte_full;
+  logic [6:0]  byte_full;
   logic [7:0]  byte_carry;
 
   assign byte_carry[0] = timer_control;
@@ -93,7 +94,7 @@ module cycle_timer (
       timer_control <= 1'b1;
     end else begin
       timer <= timer_next;
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < 7; k++) begin
         byte_full[k] <= &timer_next[8*k +: 8];
       end
       if (control_write) begin
