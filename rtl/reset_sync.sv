@@ -27,6 +27,9 @@ module reset_sync #(
     );
   end
 
+  // Scan bypass, one 2:1 mux per reset
+  // Its select is static in each mode, so the mux never switches together
+  // with an arm and cannot glitch the clears behind it.
   assign rst_n = test_mode ? reset_pin_n : synced_n;
 
 endmodule
