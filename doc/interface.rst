@@ -44,7 +44,10 @@ Clocks and resets
 
 Inside the core domain, ``core_rst_n`` is synchronized on both edges: its
 assertion reaches the logic two ``core_clk`` edges after the pin falls, and its
-release two edges after the pin rises. The core clock must therefore run
+release two edges after the pin rises. Counting the first rising edge after the
+pin rises as edge 1, the logic leaves reset just after edge 2, so edge 3 is the
+first at which it samples an input. A MAC word or wire event held during the
+cycle that ends at edge 3 is the first one taken. The core clock must therefore run
 while ``core_rst_n`` is held low for at least four cycles. Because every flop
 of the core domain sees a reset that changes just after a clock edge, no SRAM
 pin ever moves between edges (review finding R8). ``host_rst_n`` is asserted
@@ -259,10 +262,10 @@ The slave runs on ``host_clk`` with a 17-bit byte address, 64-bit data and
 ``axi_rlast``, ``axi_rvalid`` and ``axi_rready``. There are no lock, cache,
 protection, QoS or user signals.
 
-Bursts of type FIXED, INCR and WRAP are supported with 1 to 256 beats and
-sizes of 1 to 8 bytes, following the AXI4 rules for beat addresses. A WRAP
-burst must have 2, 4, 8 or 16 beats and an address aligned to its size, and a
-burst must not cross a 4 KB boundary. A burst that breaks these rules, or has
+Bursts of type FIXED, INCR and WRAP are supported with sizes of 1 to 8 bytes,
+following the AXI4 rules for beat addresses: INCR with 1 to 256 beats, FIXED
+with 1 to 16, and WRAP with 2, 4, 8 or 16 beats and an address aligned to its
+size. A burst must not cross a 4 KB boundary. A burst that breaks these rules, or has
 the reserved burst type 3 or a size above 8 bytes, is answered with SLVERR on
 every beat (reads) or in its B response (writes), and writes nothing.
 
@@ -620,7 +623,7 @@ MAC broadside registers
    * - 0x2004
      - RX_STATUS
      - RO
-     - Bit 0: a word is waiting. Bits [4:1]: its flags. Bit 8: overrun, a word arrived while one was waiting (the new word replaces it). A read clears bit 8. A word that arrives in the cycle of an RX_DATA read is no overrun: the read returns the old word and the new one is then waiting.
+     - Bit 0: a word is waiting. Bits [4:1]: the flags of the last word received. Bit 8: overrun, a word arrived while one was waiting (the new word replaces it). A read clears bit 8. A word that arrives in the cycle of an RX_DATA read is no overrun: the read returns the old word and the new one is then waiting.
    * - 0x2008
      - TX_DATA
      - WO
@@ -703,7 +706,7 @@ one cycle.
    * - 24 + i
      - Timer compare i matched (i = 0 to 3)
    * - 28
-     - Doorbell request of this core became pending
+     - This core's doorbell pair went from equal to different (a request became pending)
 
 With ``NUM_CONTEXTS`` = 1, context 1 exists only as a PC and a mask. When its
 mask meets the pending register, the running code is interrupted at an
@@ -733,7 +736,7 @@ CSRs
    * - 0xC02, 0xC82
      - ``instret``, ``instreth``
      - RO
-     - Instructions retired since the core was last started, 64 bits (stalls and killed instructions are not counted)
+     - Instructions retired since the core was last started, 64 bits. ``ctx.wait`` counts; stalls and killed instructions do not.
    * - 0x7C0
      - ``ctx_sel``
      - RW
