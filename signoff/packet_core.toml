@@ -13,6 +13,11 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The partition is tested where it stands, in the top's bench, which holds the
+# shared-memory banks
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/packet_core.sdc"]
