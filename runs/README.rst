@@ -1,0 +1,163 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Setup WNS and TNS are at the
+slow corner (1.08 V, 125 C) with 5% derates and the specification's
+uncertainty, hold at the fast corner. Figures of the flow's own timing are
+marked "flow"; those of the sign-off command are marked "sign-off". Overflow
+counts global-route edges over the router's adjusted capacity; "router" counts
+the detailed router's violations, and "DRC" the kit's deck. Area is the
+standard-cell area without fill, with the utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - syn-01
+     - packet_core
+     - 856775e
+     - synthesis, 1 to 3 contexts
+     - met by estimate
+     - 0
+     -
+     -
+     -
+     - 15,044 logic cells at 3 contexts
+     - `syn-01-contexts.rst`_
+   * - pc-01
+     - packet_core
+     - 169c3b9
+     - detailed placement, 2 contexts, ideal clocks
+     - +0.075 (flow)
+     - 0
+     -
+     -
+     -
+     - 46.8% placed
+     -
+   * - pc-02
+     - packet_core
+     - 1e0b1cd
+     - GDS
+     - +0.638 (flow)
+     - 0
+     - +0.057
+     - 5 edges, 0 over real tracks
+     - router 0
+     - 306,414 um2, 47.3%
+     - `pc-02-outline.rst`_
+   * - pc-03
+     - packet_core
+     - 622eca2
+     - GDS
+     - +0.848 (flow)
+     - 0
+     - +0.057
+     -
+     - router 0
+     - 51.7%
+     - `pc-02-outline.rst`_
+   * - top-01
+     - balaguer_rte
+     - 8529ad4
+     - global route of a placed copy
+     -
+     -
+     -
+     - 17% of the die, unroutable
+     -
+     -
+     - `top-01-port-buffers.rst`_
+   * - top-02
+     - balaguer_rte
+     - 4881206
+     - detailed placement, global route of a copy
+     -
+     -
+     -
+     - 1% of the die
+     -
+     -
+     - `top-01-port-buffers.rst`_
+   * - eq-01
+     - packet_core
+     - 4b80de7
+     - equivalence, placed netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eq-01-hints.rst`_
+   * - eq-02
+     - packet_core
+     - 6b33fb9
+     - equivalence, placed netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eq-01-hints.rst`_
+   * - pc-04
+     - packet_core
+     - 88f38cb
+     - GDS after routed repair
+     - +0.774 (flow)
+     - 0
+     - +0.057 (flow)
+     - 9 edges, 0 over real tracks
+     - router 0
+     - 51.8%
+     -
+   * - top-03
+     - balaguer_rte
+     - 88f38cb
+     - GDS after routed repair
+     - +0.838 (flow)
+     - 0
+     - +0.072 (flow)
+     - 259 edges, 0 over real tracks
+     - router 0
+     - 339,350 um2, 75.5% with the partitions
+     -
+   * - so-pc-01
+     - packet_core
+     - 88f38cb
+     - whole sign-off
+     - +0.713 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     -
+     - 0
+     - 307,090 um2
+     - `so-pc-01.rst`_
+   * - so-top-01
+     - balaguer_rte
+     - 88f38cb
+     - sign-off of placement, grid, routing, antennas, macros, slack, clocks, electrical
+     - +0.588 (sign-off)
+     - 0
+     - +0.042 (sign-off)
+     -
+     -
+     - 339,350 um2
+     -
+
+.. _syn-01-contexts.rst: syn-01-contexts.rst
+.. _pc-02-outline.rst: pc-02-outline.rst
+.. _top-01-port-buffers.rst: top-01-port-buffers.rst
+.. _eq-01-hints.rst: eq-01-hints.rst
+.. _so-pc-01.rst: so-pc-01.rst
