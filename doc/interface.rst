@@ -517,8 +517,11 @@ A reset cancels requests, and both sides must be able to tell a cancelled
 request from an answered one. The register port's CORE_RESET flag and each
 core's HOST_RESET flag in the register window serve for that. A request whose
 two bits agree while CORE_RESET is set was cancelled, not answered. A flag
-stays set while the other domain's reset is still seen, even across a reset of
-its own domain. Firmware and host software keep two rules, which the protocol
+reads as its stored bit or the other domain's reset as seen in its own clock,
+so it stays set while the other domain's reset is still seen, even across a
+reset of its own domain. After power-up the flag of whichever domain leaves
+reset first is set, so software clears it at boot. HOST_RESET is cleared by
+bit 0 of a store to 0x64 with any strobe set in that lane. Firmware and host software keep two rules, which the protocol
 model of the shared memory assumes:
 
 * a core acknowledges once for each read that shows its request pending, and
