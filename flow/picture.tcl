@@ -1,4 +1,4 @@
-# Picture of the placed or routed level, about 800 pixels wide
+# Picture of the placed or routed level, about 800 pixels on its longer side
 set level $::env(FLOW_LEVEL)
 set build_dir $::env(FLOW_BUILD)
 set picture $::env(FLOW_PICTURE)
@@ -23,5 +23,5 @@ if {$picture eq "routed"} {
 }
 
 set die [[ord::get_db_block] getDieArea]
-set width_um [expr {double([$die dx]) / [[ord::get_db] getDbuPerMicron]}]
-save_image -resolution [expr {$width_um / 800.0}] {*}$options $build_dir/$picture.png
+set side_um [expr {double(max([$die dx], [$die dy])) / [[ord::get_db] getDbuPerMicron]}]
+save_image -resolution [expr {$side_um / 800.0}] {*}$options $build_dir/$picture.png
