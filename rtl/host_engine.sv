@@ -52,6 +52,7 @@ module host_engine (
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
 
+  localparam logic [1:0] FIXED = 2'b00;
   localparam logic [1:0] INCR = 2'b01;
   localparam logic [1:0] WRAP = 2'b10;
 
@@ -109,7 +110,7 @@ module host_engine (
 
   // Legality, checked in the cycle after the burst is taken, while the
   // burst registers still hold its first address and its length: size, type,
-  // wrap length and alignment, 4 KB pages
+  // fixed and wrap lengths, wrap alignment, 4 KB pages
   logic [2:0]  size_mask;
   logic        first_aligned;
   logic        wrap_length;
@@ -122,6 +123,7 @@ module host_engine (
   assign last_beat = {1'b0, addr[11:3], addr[2:0] & ~size_mask} + ({5'd0, remaining} << size[1:0]);
   assign illegal = size[2]
                  | (kind == 2'b11)
+                 | ((kind == FIXED) & (remaining[7:4] != 4'd0))
                  | ((kind == WRAP) & ~(wrap_length & first_aligned))
                  | ((kind == INCR) & last_beat[12]);
 
