@@ -57,8 +57,9 @@ proc rebuild_tree {root} {
     set inverted_sinks [dict get $sinks 1]
     set inverted_net NULL
     if {[llength $inverted_sinks]} {
+        # A cell and a net of one name would clash in the netlist
         set name [plain_name [$root getName]]_inverted
-        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] $name]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] ${name}_cell]
         set inverted_net [odb::dbNet_create $block $name]
         [$inverter findITerm A] connect $root
         [$inverter findITerm Y] connect $inverted_net
@@ -132,7 +133,7 @@ proc build_tree {root sinks} {
         set index 0
         foreach group $groups {
             set buffer_name ${name}_tree_${level}_$index
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $buffer_name]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${buffer_name}_cell]
             set net [odb::dbNet_create $block $buffer_name]
             [$buffer findITerm X] connect $net
             foreach item $group { [lindex $item 0] connect $net }
