@@ -89,7 +89,8 @@
       "+test=contexts",
       "+test=doorbell",
       "+test=timer",
-      "+test=control"
+      "+test=control",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",
