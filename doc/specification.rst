@@ -202,68 +202,61 @@ Sizing
 ~~~~~~
 
 The number of contexts moves the partition's size more than anything else.
-A third context adds a register bank of 15 x 32 = 480 flops with its share of
-the two read multiplexers, and a PC and an event mask. We estimate this at
-about 850 cells and 37,000 um2 of scan-inserted cell area. Going down to one
-context removes the register bank but keeps a PC and a mask for the interrupt
-task, about 800 cells and 35,000 um2. The tables below follow from the plan's
-first estimate of 16,000 cells with two contexts.
+Each context adds a register bank of 15 x 32 = 480 flops with its clock gates
+and its share of the two read multiplexers, and a PC and an event mask. The
+specification plans about 16,000 cells per partition and lets the number of
+contexts go from 1 to 3 after trial synthesis, so we synthesized the partition
+at each setting and chose the one that comes nearest. Counts are logic cells at
+the slow corner with buffers and ties set aside (run syn-01 in the run table).
 
-.. list-table:: First synthesis: cells per partition and top, NUM_CONTEXTS chosen
+.. list-table:: First synthesis of the partition against NUM_CONTEXTS
+   :header-rows: 1
+
+   * - ``NUM_CONTEXTS``
+     - All cells
+     - Logic cells
+     - Registers
+   * - 1
+     - 9,787
+     - 9,309
+     - 1,386
+   * - 2
+     - 12,631
+     - 11,825
+     - 1,881
+   * - 3
+     - 16,125
+     - 15,044
+     - 2,471
+
+Three contexts come nearest, so ``NUM_CONTEXTS`` is 3. Nothing was added or
+taken out to reach the figure. With three contexts the workload run measures
+4.32 instructions per nibble against the required 4.0.
+
+.. list-table:: Cell counts at synthesis
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Source
-   * - ``NUM_CONTEXTS``
-     - 2
-     - planned
+     - Plan
+     - Synthesis
    * - Cells per partition
-     - 16,000
-     - plan's estimate, to be replaced by the first synthesis
-   * - Scan flops per partition
-     - 1,800
-     - plan's estimate, to be replaced by the first synthesis
-   * - Standard-cell area per partition, after scan insertion
-     - 275,000 um2
-     - plan's estimate, to be replaced by the first synthesis
-   * - Cells at the top, outside the partitions
-     - 13,000
-     - plan's estimate, to be replaced by the first synthesis
-   * - Unique cells (one partition and the top)
-     - 29,000
-     - plan's estimate, to be replaced by the first synthesis
-   * - Placed cells (four partitions and the top)
-     - 77,000
-     - plan's estimate, to be replaced by the first synthesis
-
-.. list-table:: Partition size against NUM_CONTEXTS (estimates)
-   :header-rows: 1
-
-   * - ``NUM_CONTEXTS``
-     - Cells
-     - Standard-cell area (um2)
-     - Core area at 52% routed (mm2)
-   * - 1
-     - about 15,200
-     - about 240,000
-     - 0.79
-   * - 2
      - about 16,000
-     - about 275,000
-     - 0.87
-   * - 3
-     - about 16,850
-     - about 312,000
-     - 0.96
+     - 16,154
+   * - Scan flops per partition
+     - about 1,800
+     - 2,471
+   * - Standard-cell area per partition, after scan insertion
+     - about 275,000 um2
+     - 296,968 um2
+   * - Cells at the top, outside the partitions
+     - about 13,000
+     - 13,008
+   * - Placed cells, four partitions and the top
+     - about 77,000
+     - 77,624
 
-The core area column uses the outline rule of the Floorplan section. We keep
-two contexts unless the first synthesis and the workload run argue otherwise.
-We drop to one if the partition cannot be held at 52% in an outline that keeps
-the top within its limits, and we go to three if the workload run with two
-falls short of four instructions per nibble. In either case the outline is
-recomputed from that synthesis. The cell ceilings in the locked limits are
-twice the plan's estimates (32,000 per partition and 26,000 at the top).
+The cell ceilings of the locked limits are twice the plan's figures (32,000 per
+partition and 26,000 at the top).
 
 Shared memory
 -------------
@@ -580,45 +573,47 @@ Partition
 
 The partition is a rectangle whose standard cells (without fill) and macros
 fill 52% of its core on the routed layout. We size it from the scan-inserted
-cell area plus 18%, because the clock tree, timing repair and the SRAM hold
-cells grow an IHP block by 15 to 20% between synthesis and routing. An outline
-taken from the netlist before the scan swap, or before that growth, comes out
-too small (finding R5).
+cell area plus the growth that the clock tree, timing repair and the SRAM hold
+cells add between placement and routing. An outline taken from the netlist
+before the scan swap, or without that growth, comes out too small (finding R5).
 
-.. list-table:: Partition outline from the plan's first estimate
+The plan allowed 18% for the growth, as IHP blocks often grow by 15 to 20%. The
+first routed partition grew by 3.5% and came out at 47.3% (run pc-02), so the
+flow now sizes with 4%:
+
+.. list-table:: Partition outline from the synthesized netlist
    :header-rows: 1
 
    * - Item
      - Derivation
      - Area (um2)
-   * - Scan flops
-     - 1,800 x 66
-     - 118,800
-   * - Other cells
-     - 14,200 x about 11
-     - 156,200
-   * - Standard cells after scan insertion
+   * - Standard cells as synthesized
      -
-     - about 275,000
+     - 244,017
+   * - Standard cells after scan insertion and ties
+     - 2,471 scan flops
+     - 296,968
    * - Standard cells on the routed layout
-     - 275,000 x 1.18
-     - about 325,000
+     - 296,968 x 1.04
+     - about 308,800
    * - Macros
      - 416.64 x 191.34 + 416.64 x 118.78
-     - 129,210
+     - 129,208
    * - Cells and macros, routed
      -
-     - about 454,000
+     - about 438,000
    * - Core at 52%
-     - 454,000 / 0.52
-     - about 873,000
-   * - Outline chosen
-     - 665 x 1,340 um
-     - 891,100
+     - 438,000 / 0.52
+     - about 842,000
+   * - Core chosen, height twice the width
+     - 649.44 x 1,300.32 um
+     - 844,480
+   * - Die, with a 3.84 um margin
+     - 657.12 x 1,307.88 um
+     - 859,430
 
-The chosen outline puts the routed partition at about 51%, a little under the
-52% target. All of these figures are the plan's estimates. The outline is
-recomputed from the first synthesis and frozen at RTL freeze.
+The routed partition fills 51.8% of that core (run pc-04). The outline is
+frozen at RTL freeze.
 
 The instruction RAM sits in the north-west corner in R0, with its pins facing
 south. The data RAM sits in the south-west corner in MX, so its pins face
@@ -647,8 +642,8 @@ Top
 
 The data flow sets the top's floorplan. The four partitions stand in a row
 along the south edge, in the order of their MAC groups, so each broadside bus
-drops straight from its pins into its partition. East of them a region about
-300 um wide holds the AXI host side and the event router above their pins. A
+drops straight from its pins into its partition. East of them a region 360 um
+wide holds the AXI host side and the event router above their pins. A
 strip along the north edge holds the shared memory. The four banks form a 2x2
 block with the lower pair flipped, so all bank pins face a horizontal channel
 in the middle, and a vertical gap separates the two pairs. The crossbar sits
@@ -657,33 +652,35 @@ channel at that bank's pins. The partitions' ``shm_`` buses rise through the
 vertical gap and beside the block. The timer, the core side of the AXI bridge
 and the register port fill the strip beside the banks.
 
-.. list-table:: Top outline, plan's estimate
+.. list-table:: Top outline
    :header-rows: 1
 
    * - Item
      - Width (um)
      - Height (um)
    * - Four partitions
-     - 4 x 665 = 2,660
-     - 1,340
+     - 4 x 657.12 = 2,628.5
+     - 1,307.88
    * - Three channels of 20 um (limit 25 um)
      - 60
      -
+   * - Strip of port buffers under the partitions
+     -
+     - 26.46
    * - East region
-     - 300
+     - 360
      -
    * - North strip
      -
-     - 520
-   * - Sum
-     - 3,020
-     - 1,860
+     - about 570
    * - Die (1.6:1)
-     - 3,070
-     - 1,920
-   * - Left for the die-edge margins and the channel under the strip
-     - 50
-     - 60
+     - 3,056.16
+     - 1,912.68
+
+The east region grew from the planned 300 um to 360 um because at 300 um global
+routing overflowed by 8,218 tracks in the strip between the partitions and the
+lower banks. The partitions stand three rows above the south edge, so that the
+broadside port buffers sit straight above their pins (run top-01).
 
 In the strip the banks take 2 x 784.48 = 1,569 um of width and 2 x 191.34 =
 383 um of height, which leaves about 137 um for the horizontal channel and the
@@ -695,8 +692,8 @@ about 0.4 mm (``u_core1``), 0.8 mm (``u_core2``) and 1.1 mm (``u_core0``).
 The top's south edge carries 548 pins, west to east in the order that the
 abutting MAC and fabric bridge fixes: ``p0rx_``, ``p0tx_``, ``p1rx_``,
 ``p1tx_``, ``evt_``, AXI write, AXI read. Each MAC group of 75 pins lies below
-its partition. The 20 event pins and the 228 AXI pins share the 300 um of the
-east region, about 1.2 um per pin, so they alternate between Metal2 and Metal4.
+its partition. The 20 event pins and the 228 AXI pins share the 360 um of the
+east region, so they alternate between Metal2 and Metal4.
 The clocks, resets, scan ports and the register port sit on the north edge.
 The top routes signals up to TopMetal1.
 
@@ -719,7 +716,7 @@ top. At the nominal 1.2 V that is 24 mV and 12 mV.
      - followpin rails along the rows
    * - partition
      - Metal5
-     - straps across the rows, which also cross the SRAMs' Metal4 supply pins
+     - straps over the SRAMs, crossing their Metal4 supply pins (straps across the rows as well left channels that the grid generator could not repair, so the TopMetal1 straps reach the rails through via stacks)
    * - partition
      - TopMetal1
      - straps, which are the partition's supply pins
