@@ -45,7 +45,13 @@ foreach inst [$block getInsts] {
 }
 set placed [expr {($cell_area + $macro_area) / $core_area}]
 set projected [expr {($cell_area * (1 + $layout_growth) + $macro_area) / $core_area}]
-if {![llength $hardened]} {
+set routed [expr {$stage ni {floorplan scan_swap pdn place_global scan_stitch place_detail}}]
+if {![llength $hardened] && $routed} {
+    # The target holds on the routed layout itself, within the same 3 points
+    result [expr {abs($placed - $utilization) <= 0.03}] utilization \
+        [format "routed %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%%" \
+            [expr {100 * $placed}] $cell_area $macro_area $core_area [expr {100 * $utilization}]]
+} elseif {![llength $hardened]} {
     # The outline is sized for the target once routed; a projection more than
     # 3 points off it means the outline no longer fits the netlist.
     result [expr {abs($projected - $utilization) <= 0.03}] utilization \
@@ -55,7 +61,11 @@ if {![llength $hardened]} {
     set ratio [expr {($die_x2 - $die_x1) / ($die_y2 - $die_y1)}]
     result [expr {abs($ratio - $aspect) <= 0.05}] aspect [format "die %.1f x %.1f um, %.3f:1, target %.2f:1" \
         [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] $ratio $aspect]
-    result 1 utilization [format "placed %.1f%%, projected routed %.1f%%" [expr {100 * $placed}] [expr {100 * $projected}]]
+    if {$routed} {
+        result 1 utilization [format "routed %.1f%%" [expr {100 * $placed}]]
+    } else {
+        result 1 utilization [format "placed %.1f%%, projected routed %.1f%%" [expr {100 * $placed}] [expr {100 * $projected}]]
+    }
 }
 
 # Macros
@@ -303,7 +313,7 @@ dict for {clock indexes} $scan_chains {
 }
 
 set text [join $lines \n]
-set report [open $build_dir/reports/floorplan_check.txt w]
+set report [open $build_dir/reports/${stage}_floorplan_check.txt w]
 puts $report $text
 close $report
 puts $text

@@ -1,0 +1,61 @@
+# Checks of the routed layouts: floorplan targets, flat timing and clock levels
+
+LAYOUT_CHECK_ROOT := build/checks
+LAYOUT_FLOW := build/flow
+LAYOUT_TOP := balaguer_rte
+LAYOUT_PARTITION := packet_core
+LAYOUT_LEVELS := $(LAYOUT_PARTITION) $(LAYOUT_TOP)
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+LAYOUT_ROUTED := $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_FLOW)/$(level)/final.odb)
+
+.PHONY: check-layout check-flat-timing check-clock-levels \
+	$(foreach level,$(LAYOUT_LEVELS),check-floorplan-routed-$(level))
+
+check-layout: $(foreach level,$(LAYOUT_LEVELS),check-floorplan-routed-$(level)) check-flat-timing check-clock-levels
+
+# Floorplan and scan targets on the routed database
+define floorplan_routed
+check-floorplan-routed-$(1): $(LAYOUT_FLOW)/$(1)/final.odb
+	@mkdir -p $(LAYOUT_CHECK_ROOT)/floorplan
+	@status=0; \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(LAYOUT_FLOW)/$(1) CHECK_STAGE=final $(PNR) checks/floorplan_check.tcl \
+	  > $(LAYOUT_CHECK_ROOT)/floorplan/$(1).log 2>&1 || status=$$$$?; \
+	grep -E '^FAIL|utilization|aspect|partition_channel|pin_order|scan_cover|floorplan check' \
+	  $(LAYOUT_CHECK_ROOT)/floorplan/$(1).log || true; \
+	grep -q '^floorplan check: passed' $(LAYOUT_CHECK_ROOT)/floorplan/$(1).log || status=1; \
+	test $$$$status -eq 0 || { echo "floorplan: $(1) FAIL, see $(LAYOUT_CHECK_ROOT)/floorplan/$(1).log"; exit 1; }
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call floorplan_routed,$(level))))
+
+# Flat timing of the top with the partitions' netlists and parasitics, one
+# session for each mode and corner
+check-flat-timing: $(LAYOUT_ROUTED)
+	@mkdir -p $(LAYOUT_CHECK_ROOT)/flat_timing
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    base=$(LAYOUT_CHECK_ROOT)/flat_timing/$${mode}_$$corner; \
+	    rm -f $$base.txt; \
+	    FLOW_LEVEL=$(LAYOUT_TOP) FLOW_BUILD=$(LAYOUT_FLOW)/$(LAYOUT_TOP) SIGNOFF_MODE=$$mode CHECK_CORNER=$$corner \
+	      CHECK_REPORTS=$(LAYOUT_CHECK_ROOT)/flat_timing $(PNR) checks/flat_timing.tcl > $$base.log 2>&1 || status=1; \
+	    if [ -s $$base.txt ]; then grep '^flat ' $$base.txt; else echo "flat timing: $$mode $$corner did not run, see $$base.log"; status=1; fi; \
+	  done; \
+	done; \
+	test $$status -eq 0 && echo "flat timing: PASS" || { echo "flat timing: FAIL"; exit 1; }
+
+# Core clock arrival: the partition's own insertion first, then the top
+check-clock-levels: $(LAYOUT_ROUTED)
+	@mkdir -p $(LAYOUT_CHECK_ROOT)/clock_levels
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for level in $(LAYOUT_PARTITION) $(LAYOUT_TOP); do \
+	    log=$(LAYOUT_CHECK_ROOT)/clock_levels/$${level}_$$corner.log; \
+	    rm -f $(LAYOUT_CHECK_ROOT)/clock_levels/$${level}_$$corner.txt $(LAYOUT_CHECK_ROOT)/clock_levels/$${level}_$$corner.tcl; \
+	    FLOW_LEVEL=$$level FLOW_BUILD=$(LAYOUT_FLOW)/$$level CHECK_CORNER=$$corner \
+	      CHECK_REPORTS=$(LAYOUT_CHECK_ROOT)/clock_levels $(PNR) checks/clock_levels.tcl > $$log 2>&1 || status=1; \
+	  done; \
+	  report=$(LAYOUT_CHECK_ROOT)/clock_levels/$(LAYOUT_TOP)_$$corner.txt; \
+	  if [ -s $$report ]; then cat $$report; else echo "clock levels: $$corner did not run, see $(LAYOUT_CHECK_ROOT)/clock_levels"; status=1; fi; \
+	done; \
+	test $$status -eq 0 && echo "clock levels: PASS" || { echo "clock levels: FAIL"; exit 1; }
