@@ -90,10 +90,52 @@ proc remove_dangling {net} {
     }
 }
 
+# Reset of each flop, traced back through buffers and inverters
+proc reset_root {inst} {
+    set iterm [$inst findITerm RESET_B]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} break
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+proc is_tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# The level's reset of each clock clears most of its flops
+set level_resets {}
+dict for {clock flops} $flops_by_clock {
+    set counts {}
+    foreach entry $flops {
+        set root [reset_root [lindex $entry 0]]
+        if {$root ne "NULL" && ![is_tied $root]} { dict incr counts $root }
+    }
+    if {![dict size $counts]} {
+        puts stderr "Error: no scan flop on $clock has a reset"
+        exit 1
+    }
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    dict set level_resets $clock $best
+    puts "reset of $clock: [$best getName], [dict get $counts $best] scan flops"
+}
+
 # Chains
 # Each clock's scan flops are cut into as many columns as it has chains. A
 # chain runs down the west half of its column and back up the east half, so
-# both its ends lie near the scan ports on the north edge.
+# both its ends lie near the scan ports on the north edge. Each chain ends on
+# the last of its flops that the level's reset clears, so that scan_out is
+# known once reset has been applied in functional mode.
 set report [open $build_dir/reports/scan_chains.txt w]
 dict for {clock indexes} $scan_chains {
     set flops [lsort -real -index 1 [dict get $flops_by_clock $clock]]
@@ -106,6 +148,18 @@ dict for {clock indexes} $scan_chains {
         set start $end
         set half [expr {[llength $group] / 2}]
         set chain [concat [snake [lrange $group 0 [expr {$half - 1}]] 1] [snake [lrange $group $half end] 0]]
+        set last -1
+        for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+            if {[reset_root [lindex $chain $position 0]] eq [dict get $level_resets $clock]} {
+                set last $position
+                break
+            }
+        }
+        if {$last < 0} {
+            puts stderr "Error: chain $index has no flop on the reset of $clock"
+            exit 1
+        }
+        set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
         set previous [port_net scan_in\[$index\]]
         foreach entry $chain {
@@ -121,6 +175,7 @@ dict for {clock indexes} $scan_chains {
         }
         $out_port connect $previous
         puts $report [format "chain %d %s %d flops" $index $clock [llength $chain]]
+        puts "chain $index ends on [[lindex $chain end 0] getName]"
     }
 }
 close $report
