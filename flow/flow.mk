@@ -53,8 +53,11 @@ $(FLOW_ROOT)/$(1)/stamps/synth.hash: FORCE $(FLOW_ROOT)/$(1)/views.tcl
 $(FLOW_ROOT)/$(1)/synth.v: $(FLOW_ROOT)/$(1)/stamps/synth.hash
 	$$(call run_logged,$(1),synth,$(SYNTH))
 
+# A top's layout holds the partition's abstract as it was read here, so a
+# new abstract starts it again from the floorplan.
 $(FLOW_ROOT)/$(1)/stamps/floorplan.hash: FORCE $(FLOW_ROOT)/$(1)/synth.v
-	$$(call update_stamp,flow/floorplan.tcl $(call flow_common,$(1)) $(FLOW_ROOT)/$(1)/views.tcl $(FLOW_ROOT)/$(1)/synth.v)
+	$$(call update_stamp,flow/floorplan.tcl $(call flow_common,$(1)) $(FLOW_ROOT)/$(1)/views.tcl $(FLOW_ROOT)/$(1)/synth.v \
+		$(if $(filter-out $(FLOW_PARTITION),$(1)),$(wildcard $(FLOW_ROOT)/$(FLOW_PARTITION)/abstract/$(FLOW_PARTITION)*)))
 
 $(FLOW_ROOT)/$(1)/floorplan.odb: $(FLOW_ROOT)/$(1)/stamps/floorplan.hash
 	$$(call run_logged,$(1),floorplan,$(PNR) flow/floorplan.tcl)
