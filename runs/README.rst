@@ -155,9 +155,21 @@ standard-cell area without fill, with the utilization of the core.
      -
      - 339,350 um2
      -
+   * - so-top-02
+     - balaguer_rte
+     - 88f38cb
+     - whole sign-off
+     - +0.588 (sign-off)
+     - 0
+     - +0.042 (sign-off)
+     -
+     - 0
+     - 339,350 um2
+     - `so-top-02.rst`_
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
 .. _top-01-port-buffers.rst: top-01-port-buffers.rst
 .. _eq-01-hints.rst: eq-01-hints.rst
 .. _so-pc-01.rst: so-pc-01.rst
+.. _so-top-02.rst: so-top-02.rst
