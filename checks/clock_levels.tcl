@@ -4,16 +4,15 @@ set corner $::env(CHECK_CORNER)
 set report_dir $::env(CHECK_REPORTS)
 file mkdir $report_dir
 
-# Bounds
+# Bound
 # Both levels' port budgets count from their own mean clock arrival, so an
 # offset between the partitions' registers and the top's registers comes off
 # the setup margin of the paths between the levels in one direction and off
-# their hold margin in the other. Sign-off holds a level's port registers
-# within 300 ps of its mean, and within 500 ps where macros are timed with
-# them. Each partition's mean is held to the same 300 ps from the mean of
-# the top's registers, and the banks' mean to 500 ps.
-set partition_bound 0.300
-set bank_bound 0.500
+# their hold margin in the other. Sign-off holds the port registers of a
+# level that times macros, as both levels do, within 500 ps of its mean. The
+# mean of each partition's registers and of the banks is held to the same
+# 500 ps from the mean of the top's registers.
+set bound 0.500
 
 # Functional mode, one corner, the partition's clock port undriven
 set ::env(SIGNOFF_MODE) func
@@ -107,15 +106,15 @@ foreach name $partition_order {
 
 line "offsets from the mean of the top's registers:"
 dict for {name offset} $offsets {
-    set ok [expr {abs($offset) <= $partition_bound}]
+    set ok [expr {abs($offset) <= $bound}]
     if {!$ok} { incr failures }
-    line [format "%s %-20s %+7.3f ns, bound %.3f" [expr {$ok ? "PASS" : "FAIL"}] $name $offset $partition_bound]
+    line [format "%s %-20s %+7.3f ns, bound %.3f" [expr {$ok ? "PASS" : "FAIL"}] $name $offset $bound]
 }
 if {[dict get $bank_figures count]} {
     set offset [expr {[dict get $bank_figures mean] - [dict get $own mean]}]
-    set ok [expr {abs($offset) <= $bank_bound}]
+    set ok [expr {abs($offset) <= $bound}]
     if {!$ok} { incr failures }
-    line [format "%s %-20s %+7.3f ns, bound %.3f" [expr {$ok ? "PASS" : "FAIL"}] banks $offset $bank_bound]
+    line [format "%s %-20s %+7.3f ns, bound %.3f" [expr {$ok ? "PASS" : "FAIL"}] banks $offset $bound]
 }
 set partition_means [lmap {name offset} $offsets { set offset }]
 line [format "spread of the partitions' means %.3f ns, of every sink %.3f ns (%.3f to %.3f)" \
