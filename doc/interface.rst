@@ -76,9 +76,11 @@ While ``core_rst_n`` holds the core domain in reset:
 The slave follows a core-domain running flag that is synchronized into
 ``host_clk``. That copy is cleared asynchronously when ``core_rst_n`` falls, so
 no address is taken once the pin is asserted, before the core logic itself is
-in reset. Addresses are taken again two to three ``host_clk`` cycles after the
-core domain leaves reset. The slave cuts the bursts it holds at the first
-``host_clk`` edge at which the core reset is seen. A W beat taken between the
+in reset. Addresses are taken again at the second or third rising edge of ``host_clk``
+after the core domain leaves reset, depending on the phase of the two clocks. The slave cuts the bursts it holds at the first
+``host_clk`` edge at which the core reset is seen. An R beat or B response that
+leaves its FIFO at that edge goes out with its own response, and every later
+beat of a cut burst is SLVERR. A W beat taken between the
 pin's fall and that edge is dropped, and its burst ends in SLVERR. A cut write
 is answered SLVERR after its last beat even if its data was already written.
 
@@ -243,7 +245,7 @@ one access takes two cycles. Outside the ack cycle ``reg_rdata`` is 0.
    * - 0x20
      - RESET_FLAGS
      - R, W1C
-     - 0
+     - see Doorbells
      - Bit 0 (CORE_RESET) is set while the core domain's reset is seen in ``host_clk``. Writing 1 clears it once that reset is no longer seen. While it is set, writes to DB_REQ are ignored.
 
 Any other offset reads 0 and ignores writes.
@@ -477,7 +479,7 @@ at 0x04000 to 0x040FF. Registers are 32 bits wide.
    * - 0x64
      - HOST_RESET
      - R, W1C
-     - 0
+     - see Doorbells
      - Bit 0 is set in every core's copy while the host domain's reset is seen in ``core_clk``. A core's store of 1 clears its own copy once that reset is no longer seen. While a core's copy is set, its DB_ACK stores are ignored. The host reads 0.
 
 Any other offset reads 0 and ignores writes. There is one shadow register and
@@ -520,7 +522,9 @@ two bits agree while CORE_RESET is set was cancelled, not answered. A flag
 reads as its stored bit or the other domain's reset as seen in its own clock,
 so it stays set while the other domain's reset is still seen, even across a
 reset of its own domain. After power-up the flag of whichever domain leaves
-reset first is set, so software clears it at boot. HOST_RESET is cleared by
+reset first is set, so software clears it at boot. A reset of the other domain
+that ends inside a reset of the flag's own domain leaves the flag clear, because
+the own reset clears the stored bit and the other reset is no longer seen. HOST_RESET is cleared by
 bit 0 of a store to 0x64 with any strobe set in that lane. Firmware and host software keep two rules, which the protocol
 model of the shared memory assumes:
 
