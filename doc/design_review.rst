@@ -11,8 +11,7 @@ it shows at the ports, of the Balaguer-RTE interface specification.
 
 Each finding has a test or run that shows it closed. Testbench runs are named
 by their plusargs (``+test=...``), and the protocol models are the Murphi models
-run by ``make model``. The Result column gives the run that passed, and reads
-"not yet run" until then.
+run by ``make model``. The Result column gives the run that passed.
 
 Findings
 --------
@@ -42,7 +41,7 @@ Findings
      - ``+test=workload`` with RX and TX handlers and a background loop at
        minimum frame spacing, ``FIGURE instructions_per_nibble`` at least 4.0
        (locked goal).
-     - not yet run
+     - ``+test=workload`` passed at commit 51c868e, FIGURE instructions_per_nibble 4.32
    * - R2
      - high
      - With the doorbell registers in the host domain behind the cores'
@@ -60,7 +59,7 @@ Findings
        acknowledges and reads back at once, the host reads four
        acknowledges, and a core acknowledges during ``host_rst_n``) and the
        shared-memory protocol model.
-     - not yet run
+     - ``+test=doorbell`` and ``+test=protocol`` passed at 51c868e; the shared-memory model found no error and led to the doorbell reset flags
    * - R3
      - high
      - The asynchronous AXI FIFOs were reset one side at a time. With the W
@@ -77,7 +76,7 @@ Findings
        the first cycle after release), ``+test=core_reset`` for
        ``core_rst_n`` with R beats queued, and the shared-memory protocol
        model.
-     - not yet run
+     - ``+test=host_reset``, ``+test=core_reset`` and ``+test=protocol`` passed at 51c868e; the shared-memory model found no error
    * - R4
      - high
      - A 256-beat write is cut by ``core_rst_n`` after beat 100. AXI allows no
@@ -92,7 +91,7 @@ Findings
      - ``+test=core_reset`` (``core_rst_n`` after beat 100 of 256-beat writes
        and reads, then a 4-beat write in the first cycle after release, with
        the protocol checker and the model).
-     - not yet run
+     - ``+test=core_reset`` and ``+test=protocol`` passed at 51c868e
    * - R5
      - high
      - The first partition outline (620 x 1,250 um) holds 404,210 um2 of cells
@@ -106,7 +105,7 @@ Findings
        top, with the hops rechecked at up to about 1.5 mm.
      - The floorplan check in CI on the placed partition, and the utilization
        script on the routed partition in the first full sign-off run.
-     - not yet run
+     - routed partition at 51.8% (run pc-04); the plan's 18% growth had left it at 47.3% (run pc-02)
    * - R6
      - high
      - The data RAM was read in W straight into the register file. The
@@ -121,7 +120,7 @@ Findings
      - The slow-corner setup report from the data RAM clock pin on the placed
        partition, and ``+test=isa`` (a data RAM load followed at once by its
        user).
-     - not yet run
+     - ``+test=isa`` passed at 51c868e; data RAM to load register +0.842 ns at the slow corner on the routed partition (record r6-data-ram-path)
    * - R7
      - medium
      - Context 1 issues a shared-memory load and then ``ctx.wait``. Context 0
@@ -134,7 +133,7 @@ Findings
      - ``+test=contexts`` (the resumed context reads the same register number
        0 to 6 cycles after the return, checked against the model) and the
        access-pipeline model.
-     - not yet run
+     - ``+test=contexts`` and ``+test=protocol`` passed at 51c868e; the access-pipeline model found no error
    * - R8
      - medium
      - ``core_rst_n`` asserting asynchronously 0.3 ns before the edge that ends
@@ -149,7 +148,7 @@ Findings
      - ``+test=core_reset`` (``core_rst_n`` in the c2 cycle of stores, all
        2048 words compared with the model), and a netlist script that lists
        each flop driving an SRAM pin with its reset pin tied off.
-     - not yet run
+     - ``+test=core_reset`` passed at 51c868e; the netlist script lists 64 flops on SRAM address, data and mask pins of the routed partition, all with the reset tied off
    * - R9
      - medium
      - A core reads the 64-bit timer as two 32-bit halves five cycles apart.
@@ -162,7 +161,7 @@ Findings
      - ``+test=timer`` (the counter loaded near 2^32 - 3 and read from each
        core and the host, compares written in both orders around the count,
        checked against the model).
-     - not yet run
+     - ``+test=timer`` passed at 51c868e
 
 Found sound
 -----------
