@@ -15,6 +15,7 @@ include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
 include tools/checks.mk
+include tools/layout_checks.mk
 
 .PHONY: help ci lock signoff-quick signoff-early signoff equiv-packet_core
 

@@ -39,3 +39,43 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast", "reg_addr[1]", "reg_addr[0]", "reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]", "reg_wdata[23]", "reg_wdata[22]", "reg_wdata[21]", "reg_wdata[20]", "reg_wdata[19]", "reg_wdata[18]", "reg_wdata[17]", "reg_wdata[16]", "reg_wdata[15]", "reg_wdata[14]", "reg_wdata[13]", "reg_wdata[12]", "reg_wdata[11]", "reg_wdata[10]", "reg_wdata[9]", "reg_wdata[8]", "reg_wdata[7]", "reg_wdata[6]", "reg_wdata[5]", "reg_wdata[4]"]
+reason = "the AXI slave counts burst beats itself and does not read WLAST; the register port decodes word addresses, and its registers hold at most bits 3:0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.core_run", "u_bridge.host_up", "u_core*.host_halted", "u_reg_port.doorbell_request", "u_reg_port.run_request", "u_run_control.acknowledge", "u_run_control.run", "u_window.acknowledge"]
+reason = "single-bit levels and four-phase handshake signals, each into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.u_ar_fifo.write_gray", "u_bridge.u_aw_fifo.write_gray", "u_bridge.u_b_fifo.write_gray", "u_bridge.u_r_fifo.write_gray", "u_bridge.u_w_fifo.write_gray", "u_bridge.u_r_fifo.read_gray", "u_bridge.u_w_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, which change one bit at a time"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_alive_sync.meta", "u_core_alive_sync.q"]
+modes = ["func"]
+reason = "the core reset pin clears the host clock's copy of the core domain's state at once, so the AXI slave stops taking addresses as soon as the pin falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.g_sync_assert.u_sync.q", "u_host_reset.g_async_assert.u_sync.q"]
+modes = ["func"]
+reason = "each domain's synchronized reset is carried into the other clock by a two-stage synchronizer, for the CORE_RESET and host reset flags"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.run_value"]
+to = ["u_run_control.run"]
+reason = "the run bits are held in the host domain while the four-phase run request is up, and loaded in the core domain under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.u_ar_fifo.storage", "u_bridge.u_aw_fifo.storage", "u_bridge.u_b_fifo.storage", "u_bridge.u_r_fifo.storage", "u_bridge.u_w_fifo.storage"]
+to = ["u_bridge.u_ar_fifo.read_data", "u_bridge.u_aw_fifo.read_data", "u_bridge.u_b_fifo.read_data", "u_bridge.u_r_fifo.read_data", "u_bridge.u_w_fifo.read_data"]
+reason = "FIFO words, written before the Gray write pointer moves and read under a load that the synchronized pointer qualifies"
