@@ -33,9 +33,10 @@ lock:
 	signoff lock
 
 # Sign-off checks that need only the sources
+SIGNOFF_JOBS ?= 4
 signoff-quick:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.quick; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level.quick; \
 	done
 
 # Equivalence of the partition's placed netlist with its RTL
