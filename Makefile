@@ -64,3 +64,13 @@ ci:
 # Flops on SRAM address, data and mask pins have their reset tied off
 check-sram-pins-%:
 	CHECK_DB=$(BUILD)/flow/$*/final.odb $(PNR) checks/sram_pin_flops.tcl
+
+# Every level from a clean checkout to GDS, then the whole sign-off and the
+# project's own checks: the partition first, since the top reads its verdict
+signoff:
+	$(MAKE) flow-packet_core-routed flow-packet_core-abstract
+	$(MAKE) flow-balaguer_rte-routed
+	signoff run signoff/packet_core.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/balaguer_rte.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) check-layout check-scan-packet_core check-scan-balaguer_rte check-reset-x
+	$(MAKE) check-sram-pins-packet_core check-sram-pins-balaguer_rte
