@@ -70,7 +70,12 @@ check-sram-pins-%:
 signoff:
 	$(MAKE) flow-packet_core-routed flow-packet_core-abstract
 	$(MAKE) flow-balaguer_rte-routed
-	signoff run signoff/packet_core.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/balaguer_rte.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) check-layout check-scan-packet_core check-scan-balaguer_rte check-reset-x
-	$(MAKE) check-sram-pins-packet_core check-sram-pins-balaguer_rte
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	for check in check-layout check-scan-packet_core check-scan-balaguer_rte check-reset-x \
+	    check-sram-pins-packet_core check-sram-pins-balaguer_rte; do \
+	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
