@@ -166,6 +166,17 @@ standard-cell area without fill, with the utilization of the core.
      - 0
      - 339,350 um2
      - `so-top-02.rst`_
+   * - so-pc-02
+     - packet_core
+     - babcd17 layout, 2711813 sources
+     - whole sign-off, all checks but record
+     - +0.634 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     -
+     - 0
+     - 310,299 um2, 52.0%
+     - `so-pc-02.rst`_
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
@@ -173,3 +184,4 @@ standard-cell area without fill, with the utilization of the core.
 .. _eq-01-hints.rst: eq-01-hints.rst
 .. _so-pc-01.rst: so-pc-01.rst
 .. _so-top-02.rst: so-top-02.rst
+.. _so-pc-02.rst: so-pc-02.rst
