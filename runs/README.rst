@@ -177,6 +177,28 @@ standard-cell area without fill, with the utilization of the core.
      - 0
      - 310,299 um2, 52.0%
      - `so-pc-02.rst`_
+   * - top-04
+     - balaguer_rte
+     - babcd17
+     - detailed placement, ideal clocks
+     - -2.149 (flow), on core_rst_n to u_core3; +0.86 on registers
+     - -5.744
+     - -0.388 before the clock tree
+     -
+     -
+     - 303,339 um2 with scan
+     - `top-04-placed-reset.rst`_
+   * - pc-05
+     - packet_core
+     - babcd17
+     - detailed placement, ideal clocks
+     - +0.432 (flow)
+     - 0
+     - -0.398 before the clock tree
+     -
+     -
+     - 296,968 um2 with scan
+     -
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
@@ -185,3 +207,4 @@ standard-cell area without fill, with the utilization of the core.
 .. _so-pc-01.rst: so-pc-01.rst
 .. _so-top-02.rst: so-top-02.rst
 .. _so-pc-02.rst: so-pc-02.rst
+.. _top-04-placed-reset.rst: top-04-placed-reset.rst
