@@ -15,9 +15,11 @@ The reset leaves its synchronizer at the north edge and crosses about 4.2 mm to
 ``u_core3``, and the partition asks for it 4.75 ns before the clock edge (its
 port budget). Every register-to-register path meets with at least 0.86 ns. The
 placement repair leaves the reset net to the clock-tree stage, where it is
-rebuffered with the tree's latency known. From the clock tree on the path
-meets: +0.285 ns at the tree, +0.526 ns after routing in the flow, and +0.296 ns
-in sign-off (run so-top-03), where the worst path is no longer the reset.
+rebuffered with the tree's latency known. At global routing the reset to the
+partitions meets with +0.42 ns (``u_core1``), the whole top reads +0.420 ns, and
+after detailed routing +0.526 ns in the flow and +0.296 ns in sign-off (run
+so-top-03). The clock-tree stage itself still read -0.674 ns before its
+repair.
 
 We left it there. Moving the core reset synchronizer next to the partitions'
 north pins would cut the wire, but the top's own flops and banks need the same
