@@ -199,6 +199,17 @@ standard-cell area without fill, with the utilization of the core.
      -
      - 296,968 um2 with scan
      -
+   * - so-pc-03
+     - packet_core
+     - babcd17 layout, 78d3869 RTL
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.634 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     -
+     - 0
+     - 310,299 um2, 52.0%
+     - `so-pc-03.rst`_
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
@@ -207,4 +218,5 @@ standard-cell area without fill, with the utilization of the core.
 .. _so-pc-01.rst: so-pc-01.rst
 .. _so-top-02.rst: so-top-02.rst
 .. _so-pc-02.rst: so-pc-02.rst
+.. _so-pc-03.rst: so-pc-03.rst
 .. _top-04-placed-reset.rst: top-04-placed-reset.rst
