@@ -14,8 +14,8 @@ the cycle timer and the register port.
 ![Routed top level](runs/balaguer_rte_routed.png)
 
 The block is **not signed off**. Both levels are routed to GDS. The partition
-passed every check of a whole sign-off run but `record`, whose first row is
-being written; the top's open items are listed below and in `signoff/pending`.
+`packet_core` is signed off (SIGNOFF PASS in run so-pc-03). The top's open
+items are listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -53,13 +53,15 @@ levels at full size with three contexts per core, the reference model and the
 twelve-run testbench, constraints of both modes, the flow from synthesis to GDS
 of both levels, the project's own checks (floorplan, SRAM pin flops, scan shift
 through all 22 chains, four-state reset check, flat timing, clock levels,
-equivalence of the placed partition) and a whole sign-off of the partition with
-every check passing but `record`.
+equivalence of the placed partition) and the partition's sign-off (SIGNOFF PASS,
+run so-pc-03, on the layout of commit `babcd17`).
 
 Open, each with its row in `signoff/pending`: the top's whole sign-off, where
-LVS ran before the partition's own run had shown its GDS clean, and the checks
-that wait for the partition's verdict (`levels`) or for a first recorded run
-(`record`). RTL freeze has not been declared.
+LVS ran before the partition's own run had shown its GDS clean and `record`
+waits for a first recorded run. Its DRC on the latest layout was stopped
+unfinished (the layout before it, run so-top-02, was clean). The top's mutant
+score sits on its bar by chance of which runs catch the survivors. RTL freeze
+has not been declared.
 
 ## Use
 
