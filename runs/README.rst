@@ -210,6 +210,17 @@ standard-cell area without fill, with the utilization of the core.
      - 0
      - 310,299 um2, 52.0%
      - `so-pc-03.rst`_
+   * - so-top-03
+     - balaguer_rte
+     - babcd17 layout, d033e44 sources
+     - whole sign-off, stopped in DRC
+     - +0.296 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     -
+     - not finished
+     -
+     - `so-top-03.rst`_
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
@@ -219,4 +230,5 @@ standard-cell area without fill, with the utilization of the core.
 .. _so-top-02.rst: so-top-02.rst
 .. _so-pc-02.rst: so-pc-02.rst
 .. _so-pc-03.rst: so-pc-03.rst
+.. _so-top-03.rst: so-top-03.rst
 .. _top-04-placed-reset.rst: top-04-placed-reset.rst
