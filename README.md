@@ -42,7 +42,7 @@ bench figures from the whole sign-off runs so-pc-02 (sources of commit
 | Routing layers | partition Metal1 to Metal5; top to TopMetal1, TopMetal2 for power | held, routing check passes | so-pc-02, so-top-03 |
 | Static IR drop | 2% in the partition, 1% at the top | 0.05% in the partition | so-pc-02 |
 | Coverage | 90% of lines and branches | 99.8% and 99.6% (partition) | so-pc-02 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (partition) | so-pc-02 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 (partition, so-pc-02); 28 of 30 at the top with the bench of commit 4754413 | so-pc-02, mut-02 |
 | DRC and LVS | clean | partition clean; top DRC clean in so-top-02 | so-pc-02, so-top-02 |
 
 ## What is closed and what is open
@@ -59,9 +59,8 @@ run so-pc-03, on the layout of commit `babcd17`).
 Open, each with its row in `signoff/pending`: the top's whole sign-off, where
 LVS ran before the partition's own run had shown its GDS clean and `record`
 waits for a first recorded run. Its DRC on the latest layout was stopped
-unfinished (the layout before it, run so-top-02, was clean). The top's mutant
-score sits on its bar by chance of which runs catch the survivors. RTL freeze
-has not been declared.
+unfinished (the layout before it, run so-top-02, was clean). RTL freeze has
+not been declared.
 
 ## Use
 
