@@ -221,6 +221,17 @@ standard-cell area without fill, with the utilization of the core.
      - not finished
      -
      - `so-top-03.rst`_
+   * - mut-02
+     - balaguer_rte
+     - 4754413
+     - mutants only
+     -
+     -
+     -
+     -
+     -
+     - 28 of 30 and 20 of 20 caught
+     -
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
