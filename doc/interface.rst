@@ -166,6 +166,14 @@ write). The requester holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` until 
 sees ``reg_ack``. It may present the next request in the cycle after the ack, so
 one access takes two cycles. Outside the ack cycle ``reg_rdata`` is 0.
 
+A write to DB_REQ or to RUN reaches logic that a core-domain reset clears, so
+the port does not take it while that reset is seen in ``host_clk`` (RUN_STATUS
+bit 8 clear). The request waits with ``reg_ack`` low until the reset is no longer
+seen, and is then taken by the rules below: a DB_REQ write is then acknowledged
+and ignored, because CORE_RESET is still set, and a RUN write is carried to the
+core domain and acknowledged once taken there. Reads, and writes to the other
+registers, are taken during a core reset as at any other time.
+
 .. list-table::
    :header-rows: 1
 
@@ -246,7 +254,7 @@ one access takes two cycles. Outside the ack cycle ``reg_rdata`` is 0.
      - RESET_FLAGS
      - R, W1C
      - see Doorbells
-     - Bit 0 (CORE_RESET) is set while the core domain's reset is seen in ``host_clk``. Writing 1 clears it once that reset is no longer seen. While it is set, writes to DB_REQ are ignored.
+     - Bit 0 (CORE_RESET) is set while the core domain's reset is seen in ``host_clk``. Writing 1 clears it once that reset is no longer seen. While it is set, writes to DB_REQ are acknowledged and ignored.
 
 Any other offset reads 0 and ignores writes.
 
@@ -483,10 +491,17 @@ at 0x04000 to 0x040FF. Registers are 32 bits wide.
      - Bit 0 is set in every core's copy while the host domain's reset is seen in ``core_clk``. A core's store of 1 clears its own copy once that reset is no longer seen. While a core's copy is set, its DB_ACK stores are ignored. The host reads 0.
 
 Any other offset reads 0 and ignores writes. There is one shadow register and
-one staging register for each source (each core and the host). Reading any
-64-bit register's LO latches that register's high half into the reader's
-shadow, and reading any HI returns the shadow, so firmware reads LO first and
-then the HI of the same register. Another source's reads never disturb it.
+one staging register for each context of each core, and one staging register
+for the host. Each core request carries the number of the context that issued
+it (``shm_req_ctx``), and a core's access uses the registers of that context.
+Reading any 64-bit register's LO latches that register's high half into the
+reader's shadow, and reading any HI returns the shadow, so firmware reads LO
+first and then the HI of the same register. Reads by another source or by
+another context of the same core never disturb it, so a context switch
+between the two halves of a read or of a write cannot tear the value. With
+``NUM_CONTEXTS`` = 1 the interrupt handler runs as context 1 and has registers
+of its own, so it need not save the interrupted code's shadow. The host reads
+both halves in one 64-bit access and does not use a shadow.
 
 The timer counts from 0 after the core domain leaves reset. A compare matches
 in a cycle where the timer equals the compare value and its enable is set. A
@@ -798,8 +813,12 @@ Run control
 A core runs while its RUN bit is set. The run bits are held in the core
 domain, so a reset of the host domain leaves them, and the cores, running. A
 reset of the core domain clears them, so every core is halted when the core
-domain leaves reset until the host sets its bit again. A write to RUN while the
-core domain is in reset is acknowledged at once and dropped. When a core's bit is
+domain leaves reset until the host sets its bit again. A write to RUN is not
+taken while the core domain's reset is seen in ``host_clk``: it waits on the
+register port and is carried over once that reset has ended. A core reset that
+begins during a RUN write's handshake drops the request, which is raised again
+once the reset has ended, so the write takes effect and is acknowledged only
+then. When a core's bit is
 cleared, the core completes the instruction in X, lets its shared-memory queue
 and outstanding loads drain, and then halts. When the bit is set again, the
 core starts from reset state: context 0 at PC 0, every other context waiting
@@ -847,6 +866,9 @@ its outputs come from registers.
    * - ``shm_req_valid``, ``shm_req_write``, ``shm_req_addr[12:0]``, ``shm_req_wdata[31:0]``, ``shm_req_strb[3:0]``
      - out
      - Head of the request queue. Address bits [11:0] are the 32-bit word in the shared memory (byte address bits [13:2]); bit 12 selects the register window, whose word is then bits [5:0].
+   * - ``shm_req_ctx[1:0]``
+     - out
+     - Number of the context that issued the request at the head of the queue, for the register window's shadow and staging registers.
    * - ``shm_grant``
      - in
      - High in this core's slot cycle. The crossbar takes the head of the queue at the end of a cycle in which ``shm_grant`` and ``shm_req_valid`` are both high, and the core then pops it.

@@ -390,7 +390,11 @@ register window behind the shared memory, in their slots and with the same
 latency. A read of a 64-bit register's low half latches its high half into a
 shadow register for that source, and a compare register takes both halves when
 its high half is written. The counter therefore cannot be seen torn (finding
-R9).
+R9). A core has one shadow and one staging register for each of its contexts,
+selected by the context number that each request carries on ``shm_req_ctx``, so
+a context switch between the two halves of an access cannot tear it either.
+With three contexts this takes 24 registers of 32 bits, against 8 with one
+shadow and one staging register for each core.
 
 Clock crossings and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

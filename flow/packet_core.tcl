@@ -36,7 +36,7 @@ set macro_pin_channel 20.0
 set pin_edges {
     south {mac_in_data mac_in_valid mac_in_flags mac_out_data mac_out_valid mac_out_flags mac_out_ready}
     north {core_clk core_rst_n scan_en test_mode scan_in scan_out shm_req_valid shm_req_write shm_req_addr
-           shm_req_wdata shm_req_strb shm_grant shm_rsp_valid shm_rsp_data evt_in host_req host_write
+           shm_req_wdata shm_req_strb shm_req_ctx shm_grant shm_rsp_valid shm_rsp_data evt_in host_req host_write
            host_addr host_wdata host_strb host_rvalid host_rdata host_run host_halted}
 }
 set pin_layers {Metal2 Metal4}

@@ -146,6 +146,7 @@ module balaguer_rte (
   logic [51:0]  shm_req_addr;
   logic [127:0] shm_req_wdata;
   logic [15:0]  shm_req_strb;
+  logic [7:0]   shm_req_ctx;
   logic [3:0]   shm_grant;
   logic [3:0]   shm_rsp_valid;
   logic [31:0]  shm_rsp_data;
@@ -206,6 +207,7 @@ module balaguer_rte (
     .shm_req_addr  (shm_req_addr[12:0]),
     .shm_req_wdata (shm_req_wdata[31:0]),
     .shm_req_strb  (shm_req_strb[3:0]),
+    .shm_req_ctx   (shm_req_ctx[1:0]),
     .shm_grant     (shm_grant[0]),
     .shm_rsp_valid (shm_rsp_valid[0]),
     .shm_rsp_data  (shm_rsp_data),
@@ -240,6 +242,7 @@ module balaguer_rte (
     .shm_req_addr  (shm_req_addr[25:13]),
     .shm_req_wdata (shm_req_wdata[63:32]),
     .shm_req_strb  (shm_req_strb[7:4]),
+    .shm_req_ctx   (shm_req_ctx[3:2]),
     .shm_grant     (shm_grant[1]),
     .shm_rsp_valid (shm_rsp_valid[1]),
     .shm_rsp_data  (shm_rsp_data),
@@ -274,6 +277,7 @@ module balaguer_rte (
     .shm_req_addr  (shm_req_addr[38:26]),
     .shm_req_wdata (shm_req_wdata[95:64]),
     .shm_req_strb  (shm_req_strb[11:8]),
+    .shm_req_ctx   (shm_req_ctx[5:4]),
     .shm_grant     (shm_grant[2]),
     .shm_rsp_valid (shm_rsp_valid[2]),
     .shm_rsp_data  (shm_rsp_data),
@@ -308,6 +312,7 @@ module balaguer_rte (
     .shm_req_addr  (shm_req_addr[51:39]),
     .shm_req_wdata (shm_req_wdata[127:96]),
     .shm_req_strb  (shm_req_strb[15:12]),
+    .shm_req_ctx   (shm_req_ctx[7:6]),
     .shm_grant     (shm_grant[3]),
     .shm_rsp_valid (shm_rsp_valid[3]),
     .shm_rsp_data  (shm_rsp_data),
@@ -339,6 +344,8 @@ module balaguer_rte (
   logic        window_read;
   logic [4:0]  window_write_source;
   logic [4:0]  window_read_source;
+  logic [1:0]  window_write_ctx;
+  logic [1:0]  window_read_ctx;
   logic [4:0]  window_write_word;
   logic [4:0]  window_read_word;
   logic [1:0]  window_write_lanes;
@@ -357,6 +364,7 @@ module balaguer_rte (
     .core_req_addr       (shm_req_addr),
     .core_req_wdata      (shm_req_wdata),
     .core_req_strb       (shm_req_strb),
+    .core_req_ctx        (shm_req_ctx),
     .core_grant          (shm_grant),
     .core_rsp_valid      (shm_rsp_valid),
     .core_rsp_data       (shm_rsp_data),
@@ -373,6 +381,8 @@ module balaguer_rte (
     .window_read         (window_read),
     .window_write_source (window_write_source),
     .window_read_source  (window_read_source),
+    .window_write_ctx    (window_write_ctx),
+    .window_read_ctx     (window_read_ctx),
     .window_write_word   (window_write_word),
     .window_read_word    (window_read_word),
     .window_write_lanes  (window_write_lanes),
@@ -449,6 +459,7 @@ module balaguer_rte (
     .rst_n                 (core_reset_n),
     .line_edge             (line_rising),
     .write_source          (window_write_source),
+    .write_ctx             (window_write_ctx),
     .stage_write           (stage_write),
     .low_value             (low_value),
     .low_direct            (low_direct),
@@ -460,6 +471,7 @@ module balaguer_rte (
     .compare_control_write (compare_control_write),
     .pair_select           (pair_select),
     .read_source           (window_read_source),
+    .read_ctx              (window_read_ctx),
     .shadow_latch          (shadow_latch),
     .pair_low              (pair_low),
     .pair_high             (pair_high),

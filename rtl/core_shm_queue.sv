@@ -1,7 +1,8 @@
 // Shared-memory request queue, outstanding-load tracking and return register
 //
 // Requests wait in a two-entry queue whose head drives the shm_req_ pins and leaves at the end
-// of a cycle with shm_grant high. A load marks its destination pending in its own bank when it
+// of a cycle with shm_grant high. Each request carries the number of the context that issued
+// it, which the top uses to keep each context's timer shadow and staging registers apart. A load marks its destination pending in its own bank when it
 // enters the queue, and its tag moves to the in-flight slot when granted. One in-flight slot
 // is enough because this core's next grant comes five cycles after the last, one cycle after
 // that load's return. The aligned return enters the return register, which feeds the bypass
@@ -19,6 +20,7 @@ module core_shm_queue
   input  logic [31:0] push_data,
   input  logic [3:0] push_strobe,
   input  load_tag_t push_tag,
+  input  logic [CTX_BITS-1:0] push_context,
   output logic blocked,
 
   output logic shm_req_valid,
@@ -26,6 +28,7 @@ module core_shm_queue
   output logic [12:0] shm_req_addr,
   output logic [31:0] shm_req_wdata,
   output logic [3:0] shm_req_strb,
+  output logic [CTX_BITS-1:0] shm_req_ctx,
   input  logic shm_grant,
 
   input  logic shm_rsp_valid,
@@ -48,6 +51,7 @@ module core_shm_queue
   logic [12:0] tail_address;
   logic [31:0] tail_data;
   logic [3:0] tail_strobe;
+  logic [CTX_BITS-1:0] tail_context;
   load_tag_t head_tag;
   load_tag_t tail_tag;
 
@@ -102,11 +106,13 @@ module core_shm_queue
       shm_req_addr <= tail_address;
       shm_req_wdata <= tail_data;
       shm_req_strb <= tail_strobe;
+      shm_req_ctx <= tail_context;
       head_tag <= tail_tag;
     end else begin
       shm_req_addr <= push_address;
       shm_req_wdata <= push_data;
       shm_req_strb <= push_strobe;
+      shm_req_ctx <= push_context;
       head_tag <= push_tag;
     end
   end
@@ -116,6 +122,7 @@ module core_shm_queue
     tail_address <= push_address;
     tail_data <= push_data;
     tail_strobe <= push_strobe;
+    tail_context <= push_context;
     tail_tag <= push_tag;
   end
 

@@ -1,13 +1,17 @@
-// 64-bit cycle timer with four captures and four compares. Each source has a
-// staging register for low halves and each core a shadow for high halves, so
-// a 64-bit value is always written and read whole.
-module cycle_timer (
+// 64-bit cycle timer with four captures and four compares. Each context of
+// each core has a staging register for low halves and a shadow for high
+// halves, and the host a staging register, so a 64-bit value is always written
+// and read whole, even when a context switch falls between its two halves.
+module cycle_timer
+  import core_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic [15:0] line_edge,
 
   // Writes, decoded by the register window
   input  logic [4:0]  write_source,
+  input  logic [1:0]  write_ctx,
   input  logic        stage_write,
   input  logic [31:0] low_value,
   input  logic        low_direct,
@@ -21,6 +25,7 @@ module cycle_timer (
   // Reads
   input  logic [8:0]  pair_select,
   input  logic [4:0]  read_source,
+  input  logic [1:0]  read_ctx,
   input  logic        shadow_latch,
   output logic [31:0] pair_low,
   output logic [31:0] pair_high,
@@ -32,15 +37,31 @@ module cycle_timer (
   output logic [3:0]  compare_event
 );
 
-  // Low half of a 64-bit write, from this access or the staging register
-  logic [31:0] staging [5];
+  // Holding registers: one of each kind for every context of every core,
+  // numbered core * NUM_PCS + context. The context number comes with each
+  // request; a number beyond NUM_PCS - 1 selects no register.
+  localparam int HOLDS = 4 * NUM_PCS;
+
+  logic [HOLDS-1:0] write_hold;
+  logic [HOLDS-1:0] read_hold;
+
+  for (genvar n = 0; n < 4; n++) begin : g_hold_select
+    for (genvar c = 0; c < NUM_PCS; c++) begin : g_context
+      assign write_hold[n * NUM_PCS + c] = write_source[n] & (write_ctx == 2'(c));
+      assign read_hold[n * NUM_PCS + c] = read_source[n] & (read_ctx == 2'(c));
+    end
+  end
+
+  // Low half of a 64-bit write, from this access or the writer's staging register
+  logic [31:0] staging [HOLDS];
+  logic [31:0] host_staging;
   logic [31:0] staged_low;
   logic [31:0] load_low;
 
   always_comb begin
-    staged_low = '0;
-    for (int s = 0; s < 5; s++) begin
-      staged_low = staged_low | ({32{write_source[s]}} & staging[s]);
+    staged_low = {32{write_source[4]}} & host_staging;
+    for (int h = 0; h < HOLDS; h++) begin
+      staged_low = staged_low | ({32{write_hold[h]}} & staging[h]);
     end
   end
 
@@ -48,13 +69,17 @@ module cycle_timer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 5; s++) begin
-        staging[s] <= '0;
+      host_staging <= '0;
+      for (int h = 0; h < HOLDS; h++) begin
+        staging[h] <= '0;
       end
     end else begin
-      for (int s = 0; s < 5; s++) begin
-        if (stage_write && write_source[s]) begin
-          staging[s] <= low_value;
+      if (stage_write && write_source[4]) begin
+        host_staging <= low_value;
+      end
+      for (int h = 0; h < HOLDS; h++) begin
+        if (stage_write && write_hold[h]) begin
+          staging[h] <= low_value;
         end
       end
     end
@@ -178,18 +203,18 @@ module cycle_timer (
     end
   end
 
-  // Shadows of the four cores; the host reads both halves in one access
-  logic [31:0] shadow [4];
+  // Shadows of every context of the four cores; the host reads both halves in one access
+  logic [31:0] shadow [HOLDS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int n = 0; n < 4; n++) begin
-        shadow[n] <= '0;
+      for (int h = 0; h < HOLDS; h++) begin
+        shadow[h] <= '0;
       end
     end else begin
-      for (int n = 0; n < 4; n++) begin
-        if (shadow_latch && read_source[n]) begin
-          shadow[n] <= pair_high;
+      for (int h = 0; h < HOLDS; h++) begin
+        if (shadow_latch && read_hold[h]) begin
+          shadow[h] <= pair_high;
         end
       end
     end
@@ -197,8 +222,8 @@ module cycle_timer (
 
   always_comb begin
     shadow_value = '0;
-    for (int n = 0; n < 4; n++) begin
-      shadow_value = shadow_value | ({32{read_source[n]}} & shadow[n]);
+    for (int h = 0; h < HOLDS; h++) begin
+      shadow_value = shadow_value | ({32{read_hold[h]}} & shadow[h]);
     end
   end
 

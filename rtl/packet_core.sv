@@ -32,6 +32,7 @@ module packet_core
   output logic [12:0] shm_req_addr,
   output logic [31:0] shm_req_wdata,
   output logic [3:0] shm_req_strb,
+  output logic [1:0] shm_req_ctx,
   input  logic shm_grant,
   input  logic shm_rsp_valid,
   input  logic [31:0] shm_rsp_data,
@@ -275,6 +276,10 @@ module packet_core
   logic [BANK_BITS-1:0] return_bank;
   logic [3:0] return_rd;
   logic [31:0] return_data;
+  logic [CTX_BITS-1:0] request_context;
+
+  // The port is two bits wide for every NUM_CONTEXTS
+  assign shm_req_ctx = 2'(request_context);
 
   core_shm_queue u_shm_queue (
     .clk(core_clk),
@@ -286,12 +291,14 @@ module packet_core
     .push_data(store_data),
     .push_strobe(store_strobe),
     .push_tag(load_tag),
+    .push_context(x_ctx),
     .blocked(queue_blocked),
     .shm_req_valid(shm_req_valid),
     .shm_req_write(shm_req_write),
     .shm_req_addr(shm_req_addr),
     .shm_req_wdata(shm_req_wdata),
     .shm_req_strb(shm_req_strb),
+    .shm_req_ctx(request_context),
     .shm_grant(shm_grant),
     .shm_rsp_valid(shm_rsp_valid),
     .shm_rsp_data(shm_rsp_data),

@@ -2,7 +2,9 @@
 // the host interrupt.
 // The run bits live in the core domain; a RUN write raises a request level
 // with the new bits held beside it, and is acknowledged on the port once the
-// core domain has answered, or at once if that domain is in reset.
+// core domain has answered. A write to DB_REQ or RUN is not taken while the
+// core domain's reset is seen here, because the logic behind it is in reset:
+// it waits on the port until that reset has ended.
 module reg_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,14 +41,18 @@ module reg_port (
   localparam logic [5:0] ADDR_RESET_FLAGS = 6'h08;
 
   // Request decode
+  // A write whose target lives in the core domain waits while that domain is
+  // in reset, and is taken once the reset is no longer seen here.
   logic       run_pending;
+  logic       core_write;
   logic       take;
   logic       take_write;
   logic [5:0] word;
 
-  assign take = reg_req & ~reg_ack & ~run_pending;
-  assign take_write = take & reg_write;
   assign word = reg_addr[7:2];
+  assign core_write = reg_write & ((word == ADDR_DB_REQ) | (word == ADDR_RUN));
+  assign take = reg_req & ~reg_ack & ~run_pending & ~(core_write & ~core_alive);
+  assign take_write = take & reg_write;
 
   // Core reset flag
   // The flag reads set while the core domain's reset is seen here, even
@@ -97,11 +103,14 @@ module reg_port (
   end
 
   // Port handshake; a RUN write waits for the core domain
+  // A core reset during the handshake drops the request level; it is raised
+  // again once that reset has ended, so the write still takes effect and is
+  // acknowledged only then.
   logic run_write;
   logic run_done;
 
   assign run_write = take_write & (word == ADDR_RUN);
-  assign run_done = run_pending & (~core_alive | (run_request & run_acknowledge));
+  assign run_done = run_pending & run_request & run_acknowledge & core_alive;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,10 +120,10 @@ module reg_port (
       run_request <= 1'b0;
       run_value <= '0;
     end else begin
-      reg_ack <= (take & ~(run_write & core_alive)) | run_done;
+      reg_ack <= (take & ~run_write) | run_done;
       reg_rdata <= (take & ~reg_write) ? read_value : 32'd0;
 
-      if (run_write && core_alive) begin
+      if (run_write) begin
         run_pending <= 1'b1;
       end else if (run_done) begin
         run_pending <= 1'b0;

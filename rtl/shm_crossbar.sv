@@ -1,5 +1,6 @@
 // Shared-memory crossbar: four 512x64 banks and the register window behind a
-// fixed five-slot schedule (core 0 to 3, then the host). In c1 the slot owner's
+// fixed five-slot schedule (core 0 to 3, then the host). A core's request
+// carries its context number to the register window's timer registers. In c1 the slot owner's
 // request is muxed, decoded and registered straight into the bank pin flops. In
 // c2 those flops drive the pins, in c3 each bank's output lands in its read
 // register, and in c4 the read mux and lane select fill the return register.
@@ -15,6 +16,7 @@ module shm_crossbar (
   input  logic [51:0]  core_req_addr,
   input  logic [127:0] core_req_wdata,
   input  logic [15:0]  core_req_strb,
+  input  logic [7:0]   core_req_ctx,
   output logic [3:0]   core_grant,
   output logic [3:0]   core_rsp_valid,
   output logic [31:0]  core_rsp_data,
@@ -35,6 +37,8 @@ module shm_crossbar (
   output logic         window_read,
   output logic [4:0]   window_write_source,
   output logic [4:0]   window_read_source,
+  output logic [1:0]   window_write_ctx,
+  output logic [1:0]   window_read_ctx,
   output logic [4:0]   window_write_word,
   output logic [4:0]   window_read_word,
   output logic [1:0]   window_write_lanes,
@@ -67,6 +71,7 @@ module shm_crossbar (
   logic [1:0]  source_lanes [5];
   logic [63:0] source_data  [5];
   logic [7:0]  source_mask  [5];
+  logic [1:0]  source_ctx   [5];
 
   for (genvar n = 0; n < 4; n++) begin : g_core_request
     logic [12:0] addr;
@@ -85,6 +90,7 @@ module shm_crossbar (
     assign source_lanes[n] = addr[0] ? 2'b10 : 2'b01;
     assign source_data[n] = {wdata, wdata};
     assign source_mask[n] = addr[0] ? {strb, 4'b0000} : {4'b0000, strb};
+    assign source_ctx[n] = core_req_ctx[2*n +: 2];
   end
 
   assign source_valid[4] = host_req_valid;
@@ -95,6 +101,7 @@ module shm_crossbar (
   assign source_lanes[4] = 2'b11;
   assign source_data[4] = host_req_wdata;
   assign source_mask[4] = host_req_strb;
+  assign source_ctx[4] = 2'b00;
 
   // c1: slot owner's request, AND-OR mux on the one-hot slot
   logic        pick_valid;
@@ -105,6 +112,7 @@ module shm_crossbar (
   logic [1:0]  pick_lanes;
   logic [63:0] pick_data;
   logic [7:0]  pick_mask;
+  logic [1:0]  pick_ctx;
 
   always_comb begin
     pick_valid = 1'b0;
@@ -115,6 +123,7 @@ module shm_crossbar (
     pick_lanes = '0;
     pick_data = '0;
     pick_mask = '0;
+    pick_ctx = '0;
     for (int n = 0; n < 5; n++) begin
       pick_valid = pick_valid | (slot[n] & source_valid[n]);
       pick_write = pick_write | (slot[n] & source_write[n]);
@@ -124,6 +133,7 @@ module shm_crossbar (
       pick_lanes = pick_lanes | ({2{slot[n]}} & source_lanes[n]);
       pick_data = pick_data | ({64{slot[n]}} & source_data[n]);
       pick_mask = pick_mask | ({8{slot[n]}} & source_mask[n]);
+      pick_ctx = pick_ctx | ({2{slot[n]}} & source_ctx[n]);
     end
   end
 
@@ -152,6 +162,7 @@ module shm_crossbar (
   logic       c2_write;
   logic       c2_window;
   logic [4:0] c2_source;
+  logic [1:0] c2_ctx;
   logic [1:0] c2_bank;
   logic [1:0] c2_lanes;
 
@@ -167,6 +178,7 @@ module shm_crossbar (
     c2_write <= pick_write;
     c2_window <= pick_window;
     c2_source <= slot;
+    c2_ctx <= pick_ctx;
     c2_bank <= pick_bank;
     c2_lanes <= pick_lanes;
   end
@@ -196,6 +208,7 @@ module shm_crossbar (
   // c2: register window write
   assign window_write = c2_valid & c2_window & c2_write;
   assign window_write_source = c2_source;
+  assign window_write_ctx = c2_ctx;
   assign window_write_word = pin_row[4:0];
   assign window_write_lanes = c2_lanes;
   assign window_wdata = pin_data;
@@ -205,6 +218,7 @@ module shm_crossbar (
   logic       c3_valid;
   logic       c3_window;
   logic [4:0] c3_source;
+  logic [1:0] c3_ctx;
   logic [1:0] c3_bank;
   logic [1:0] c3_lanes;
   logic [4:0] c3_word;
@@ -220,6 +234,7 @@ module shm_crossbar (
   always_ff @(posedge clk) begin
     c3_window <= c2_window;
     c3_source <= c2_source;
+    c3_ctx <= c2_ctx;
     c3_bank <= c2_bank;
     c3_lanes <= c2_lanes;
     c3_word <= pin_row[4:0];
@@ -227,6 +242,7 @@ module shm_crossbar (
 
   assign window_read = c3_valid & c3_window;
   assign window_read_source = c3_source;
+  assign window_read_ctx = c3_ctx;
   assign window_read_word = c3_word;
   assign window_read_lanes = c3_lanes;
 
