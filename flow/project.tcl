@@ -48,7 +48,8 @@ set scan_twins {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
-set hardened_dir build/flow
+# Hardened partitions are built beside this level
+set hardened_dir [file dirname $::env(FLOW_BUILD)]
 
 # Load and slew limits
 # Sign-off reads the slow corner with about 11% more wire capacitance than

@@ -136,7 +136,7 @@ dict for {clock flops} $flops_by_clock {
 # both its ends lie near the scan ports on the north edge. Each chain ends on
 # the last of its flops that the level's reset clears, so that scan_out is
 # known once reset has been applied in functional mode.
-set report [open $build_dir/reports/scan_chains.txt w]
+set chains {}
 dict for {clock indexes} $scan_chains {
     set flops [lsort -real -index 1 [dict get $flops_by_clock $clock]]
     set count [llength $indexes]
@@ -147,36 +147,84 @@ dict for {clock indexes} $scan_chains {
         set group [lrange $flops $start [expr {$end - 1}]]
         set start $end
         set half [expr {[llength $group] / 2}]
-        set chain [concat [snake [lrange $group 0 [expr {$half - 1}]] 1] [snake [lrange $group $half end] 0]]
-        set last -1
-        for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
-            if {[reset_root [lindex $chain $position 0]] eq [dict get $level_resets $clock]} {
-                set last $position
-                break
-            }
-        }
-        if {$last < 0} {
-            puts stderr "Error: chain $index has no flop on the reset of $clock"
-            exit 1
-        }
-        set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
-
-        set previous [port_net scan_in\[$index\]]
-        foreach entry $chain {
-            set inst [lindex $entry 0]
-            [$inst findITerm SCD] connect $previous
-            set previous [output_net $inst]
-        }
-        set out_port [$block findBTerm scan_out\[$index\]]
-        set old_net [$out_port getNet]
-        if {$old_net ne "NULL"} {
-            $out_port disconnect
-            remove_dangling $old_net
-        }
-        $out_port connect $previous
-        puts $report [format "chain %d %s %d flops" $index $clock [llength $chain]]
-        puts "chain $index ends on [[lindex $chain end 0] getName]"
+        dict set chains $index [list $clock [concat [snake [lrange $group 0 [expr {$half - 1}]] 1] [snake [lrange $group $half end] 0]]]
     }
+}
+
+proc reset_positions {chain reset} {
+    set positions {}
+    set position 0
+    foreach entry $chain {
+        if {[reset_root [lindex $entry 0]] eq $reset} { lappend positions $position }
+        incr position
+    }
+    return $positions
+}
+
+# The reset's flops can all fall in other columns. A chain without one then
+# takes the nearest such flop from the chain that has the most of them.
+dict for {index value} $chains {
+    lassign $value clock chain
+    set reset [dict get $level_resets $clock]
+    if {[llength [reset_positions $chain $reset]]} continue
+    set tail [[lindex $chain end 0] getLocation]
+    set donor -1
+    set donor_count 1
+    dict for {other other_value} $chains {
+        lassign $other_value other_clock other_chain
+        if {$other_clock ne $clock} continue
+        set positions [reset_positions $other_chain $reset]
+        if {[llength $positions] > $donor_count} {
+            set donor $other
+            set donor_count [llength $positions]
+        }
+    }
+    if {$donor < 0} {
+        puts stderr "Error: chain $index has no flop on the reset of $clock, and no other chain can spare one"
+        exit 1
+    }
+    lassign [dict get $chains $donor] donor_clock donor_chain
+    set nearest -1
+    set nearest_distance 0
+    foreach position [reset_positions $donor_chain $reset] {
+        set location [[lindex $donor_chain $position 0] getLocation]
+        set distance [expr {abs([lindex $location 0] - [lindex $tail 0]) + abs([lindex $location 1] - [lindex $tail 1])}]
+        if {$nearest < 0 || $distance < $nearest_distance} {
+            set nearest $position
+            set nearest_distance $distance
+        }
+    }
+    lappend chain [lindex $donor_chain $nearest]
+    dict set chains $index [list $clock $chain]
+    dict set chains $donor [list $clock [lreplace $donor_chain $nearest $nearest]]
+    puts "chain $index takes [[lindex $donor_chain $nearest 0] getName] from chain $donor"
+}
+
+set report [open $build_dir/reports/scan_chains.txt w]
+dict for {index value} $chains {
+    lassign $value clock chain
+    set last [lindex [reset_positions $chain [dict get $level_resets $clock]] end]
+    if {$last eq ""} {
+        puts stderr "Error: chain $index has no flop on the reset of $clock"
+        exit 1
+    }
+    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+
+    set previous [port_net scan_in\[$index\]]
+    foreach entry $chain {
+        set inst [lindex $entry 0]
+        [$inst findITerm SCD] connect $previous
+        set previous [output_net $inst]
+    }
+    set out_port [$block findBTerm scan_out\[$index\]]
+    set old_net [$out_port getNet]
+    if {$old_net ne "NULL"} {
+        $out_port disconnect
+        remove_dangling $old_net
+    }
+    $out_port connect $previous
+    puts $report [format "chain %d %s %d flops" $index $clock [llength $chain]]
+    puts "chain $index ends on [[lindex $chain end 0] getName]"
 }
 close $report
 puts [read [open $build_dir/reports/scan_chains.txt]]
