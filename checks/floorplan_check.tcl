@@ -207,6 +207,14 @@ result $supply_ok supply_layers "supply pins on $strap_pin_layers, limit $locked
 set scan_masters [dict values $scan_twins]
 set sync_prefixes [lmap name [wrapper_instances sync_cell] { string cat $name / }]
 
+# Hold repair puts delay cells on scan paths, so they count as repeaters too
+proc is_repeater {master_name} {
+    foreach pattern {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate4sd*} {
+        if {[string match $pattern $master_name]} { return 1 }
+    }
+    return 0
+}
+
 proc next_scan_loads {net} {
     # Scan data pins and output ports reached from a net through buffers and inverters
     set found {}
@@ -226,7 +234,7 @@ proc next_scan_loads {net} {
             set master [$inst getMaster]
             if {[[$iterm getMTerm] getName] eq "SCD" && [$master getName] in $::scan_masters} {
                 lappend found [list flop $inst]
-            } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+            } elseif {[is_repeater [$master getName]]} {
                 set output [$inst getFirstOutput]
                 if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
             }
@@ -292,7 +300,7 @@ foreach bterm [$block getBTerms] {
                 if {![$iterm isInputSignal]} continue
                 set master_name [[[$iterm getInst] getMaster] getName]
                 if {$master_name in $hardened} { set feeds_partition 1 }
-                if {[string match sg13g2_buf_* $master_name] || [string match sg13g2_inv_* $master_name]} {
+                if {[is_repeater $master_name]} {
                     lappend next [[[$iterm getInst] getFirstOutput] getNet]
                 }
             }
