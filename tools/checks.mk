@@ -88,7 +88,7 @@ RESET_X_RTL_LIST ?= rtl/balaguer_rte.f
 RESET_X_KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 RESET_X_PARTITION := $(call scan_netlist,packet_core)
-RESET_X_TOP_RTL = $(filter-out $(filter-out rtl/clock_gate.sv,$(shell cat rtl/packet_core.f)),$(shell cat rtl/balaguer_rte.f))
+RESET_X_TOP_RTL = $(filter-out $(filter-out rtl/clock_gate.sv rtl/core_pkg.sv,$(shell cat rtl/packet_core.f)),$(shell cat rtl/balaguer_rte.f))
 RESET_X_SOURCES_rtl = $(RESET_X_KIT_CELLS) $(CHECK_SRAM_MODELS) $(shell cat $(RESET_X_RTL_LIST))
 RESET_X_SOURCES_netlist = $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(RESET_X_TOP_RTL) $(RESET_X_PARTITION)
 
