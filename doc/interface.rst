@@ -585,10 +585,18 @@ Pipeline timing seen by firmware
      - no cycle
 
 Shared-memory loads do not block. A load marks its destination register
-pending in the issuing context. X stalls only for an instruction of that same
-context that reads or writes a pending register, or for a shared-memory access
-while the queue is full. The return writes the issuing context's register even
-after a switch, and it is bypassed only to instructions of that context.
+pending in the issuing context. For shared-memory loads, X stalls only for an
+instruction of that same context that reads or writes a pending register, or
+for a shared-memory access while the queue is full. The two data RAM and local
+I/O load stalls in the table above come on top. The return writes the issuing
+context's register even after a switch, and it is bypassed only to
+instructions of that context.
+
+A shared-memory return and the load register of a data RAM or local I/O load
+share the register file's second write port. The return comes at a fixed
+cycle and cannot wait, so a data RAM or local I/O load that would write the
+port in that cycle stalls for one cycle in X instead. Both registers are
+written, and no value is lost.
 
 Core address map
 ~~~~~~~~~~~~~~~~

@@ -232,6 +232,61 @@ standard-cell area without fill, with the utilization of the core.
      -
      - 28 of 30 and 20 of 20 caught
      -
+   * - so-top-04
+     - balaguer_rte
+     - babcd17 layout
+     - whole sign-off, stopped in DRC after the RTL changed under it
+     - +0.296 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     -
+     - LVS clean
+     -
+     - `so-top-05.rst`_
+   * - pc-06
+     - packet_core
+     - 0b8cebb
+     - GDS
+     - +0.804 (flow)
+     - 0
+     - +0.040 (flow)
+     -
+     - router 0
+     - 52%
+     -
+   * - top-05
+     - balaguer_rte
+     - 0b8cebb
+     - GDS
+     - +0.707 (flow)
+     - 0
+     - +0.071 (flow)
+     -
+     - router 0
+     - 15,395 cells at synthesis
+     -
+   * - so-pc-04
+     - packet_core
+     - 0b8cebb
+     - whole sign-off; bench stale
+     - +0.554 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     -
+     - 0
+     - 307,430 um2, 51.9%
+     - `so-top-05.rst`_
+   * - so-top-05
+     - balaguer_rte
+     - 0b8cebb
+     - whole sign-off; bench stale
+     - +0.205 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     -
+     - 0
+     - 384,490 um2
+     - `so-top-05.rst`_
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
@@ -243,3 +298,4 @@ standard-cell area without fill, with the utilization of the core.
 .. _so-pc-03.rst: so-pc-03.rst
 .. _so-top-03.rst: so-top-03.rst
 .. _top-04-placed-reset.rst: top-04-placed-reset.rst
+.. _so-top-05.rst: so-top-05.rst
