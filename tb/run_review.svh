@@ -4,17 +4,6 @@ task automatic review_verdict(string name, string title, int start_count);
   $display("%s %s: %s", name, title, bench_errors() == start_count ? "PASS" : "FAIL");
 endtask
 
-// Rising host edges from one time to another, the later one included. The
-// clock starts low, waits 3.3 ns and then toggles every 5 ns, so it first
-// rises at 8.3 ns.
-function automatic int host_edges_between(realtime earlier, realtime later);
-  int count;
-  count = 0;
-  for (realtime t = 8.3; t <= later + 0.001; t += 10.0)
-    if (t > earlier) count++;
-  return count;
-endfunction
-
 // Pin low for hold_cycles core cycles from a falling edge
 task automatic review_core_reset(int hold_cycles);
   @(negedge core_clk);
