@@ -24,7 +24,7 @@ help:
 	@echo "make bench           every testbench run on the RTL"
 	@echo "make firmware        assemble the firmware images"
 	@echo "make model           the protocol models (outside CI)"
-	@echo "make signoff-quick   sign-off lock, design and bench checks of both levels"
+	@echo "make signoff-quick   sign-off lock, design, bench, coverage and mutant checks of both levels"
 	@echo "make signoff-early   sign-off early checks of both levels on their placed layouts"
 	@echo "make signoff         every level from a clean checkout to GDS, then the whole sign-off"
 
@@ -36,7 +36,7 @@ lock:
 SIGNOFF_JOBS ?= 4
 signoff-quick:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level.quick; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level.quick; \
 	done
 
 # Equivalence of the partition's placed netlist with its RTL
