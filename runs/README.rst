@@ -287,6 +287,28 @@ standard-cell area without fill, with the utilization of the core.
      - 0
      - 384,490 um2
      - `so-top-05.rst`_
+   * - so-pc-05
+     - packet_core
+     - b718522, layout 0b8cebb
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.554 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     -
+     - 0
+     - 307,432 um2, 51.9%
+     - `so-top-06.rst`_
+   * - so-top-06
+     - balaguer_rte
+     - b718522, layout 0b8cebb
+     - whole sign-off with --record: 30 of 30 checks passed, stale pending row
+     - +0.205 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     -
+     - 0
+     - 384,495 um2
+     - `so-top-06.rst`_
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
@@ -299,3 +321,4 @@ standard-cell area without fill, with the utilization of the core.
 .. _so-top-03.rst: so-top-03.rst
 .. _top-04-placed-reset.rst: top-04-placed-reset.rst
 .. _so-top-05.rst: so-top-05.rst
+.. _so-top-06.rst: so-top-06.rst
