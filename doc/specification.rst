@@ -593,31 +593,31 @@ flow now sizes with 4%:
      - Area (um2)
    * - Standard cells as synthesized
      -
-     - 244,017
+     - 243,004
    * - Standard cells after scan insertion and ties
-     - 2,471 scan flops
-     - 296,968
+     - 2,475 scan flops
+     - 296,043
    * - Standard cells on the routed layout
-     - 296,968 x 1.04
-     - about 308,800
+     - 296,043 x 1.04
+     - about 307,900
    * - Macros
      - 416.64 x 191.34 + 416.64 x 118.78
      - 129,208
    * - Cells and macros, routed
      -
-     - about 438,000
+     - about 437,100
    * - Core at 52%
-     - 438,000 / 0.52
-     - about 842,000
-   * - Core chosen, height twice the width
-     - 649.44 x 1,300.32 um
-     - 844,480
+     - 437,100 / 0.52
+     - about 840,600
+   * - Core chosen on the row and track grid, height twice the width
+     - 648.48 x 1,296.54 um
+     - 840,780
    * - Die, with a 3.84 um margin
-     - 657.12 x 1,307.88 um
-     - 859,430
+     - 656.16 x 1,304.10 um
+     - 855,698
 
-The routed partition fills 51.8% of that core (run pc-04). The outline is
-frozen at RTL freeze.
+The routed partition fills 51.9% of that core, with 307,432 um2 of standard
+cells (sign-off run so-pc-05). This is the outline frozen at RTL freeze.
 
 The instruction RAM sits in the north-west corner in R0, with its pins facing
 south. The data RAM sits in the south-west corner in MX, so its pins face
@@ -638,8 +638,8 @@ vertical layers Metal2 and Metal4. Signals route on Metal1 to Metal5.
      - ``mac_``
      - 75
    * - north, east part
-     - ``shm_`` 85, ``host_`` 83, ``evt_`` 21, clock, reset and scan 12
-     - 201
+     - ``shm_`` 87, ``host_`` 83, ``evt_`` 21, clock, reset and scan 12
+     - 203
 
 Top
 ~~~
@@ -663,8 +663,8 @@ and the register port fill the strip beside the banks.
      - Width (um)
      - Height (um)
    * - Four partitions
-     - 4 x 657.12 = 2,628.5
-     - 1,307.88
+     - 4 x 656.16 = 2,624.6
+     - 1,304.10
    * - Three channels of 20 um (limit 25 um)
      - 60
      -
@@ -677,9 +677,9 @@ and the register port fill the strip beside the banks.
    * - North strip
      -
      - about 570
-   * - Die (1.6:1)
-     - 3,056.16
-     - 1,912.68
+   * - Die (1.599:1), frozen at RTL freeze
+     - 3,052.32
+     - 1,908.90
 
 The east region grew from the planned 300 um to 360 um because at 300 um global
 routing overflowed by 8,218 tracks in the strip between the partitions and the
