@@ -163,6 +163,118 @@ Findings
        checked against the model).
      - ``+test=timer`` passed at 51c868e
 
+Second review
+-------------
+
+A second review worked six cases through the plan, again by reading alone.
+Each case held for the plan as written. Three were already closed by the
+design before the review (R10, R11 and R14), one by the specification's
+choice where the plan was open (R13), and two needed a change to the RTL
+(R12 and R15). Each has a directed check in the bench, and each check was seen
+to fail on a copy of the RTL with that behaviour broken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 27 20 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - R10
+     - high
+     - A slot-aligned shared-memory load writes the register file through the
+       second write port in c6. A data RAM load in X at c4 writes its load
+       register through the same port in the same cycle. The plan lets X
+       stall only for a pending register or a full queue, so one value is
+       lost, and a bypass in c6 can hide it.
+     - Already handled: a data RAM or local I/O load that would meet a return
+       on the port stalls one cycle in X, a stall that the access-pipeline
+       model needed. The interface specification lists it with the other
+       stalls.
+     - ``+test=isa``, R10 checks: loads into x5 and x6 with the local load in X at each of
+       c1 to c8, both registers read back later and compared with the model,
+       and the one lost cycle measured at c4.
+     - ``+test=isa`` passed at 673491a; failed on an RTL copy with the case broken
+   * - R11
+     - high
+     - The host has sent 100 of 256 write beats when ``core_rst_n`` is low for
+       10 core cycles. If beats are discarded only while the core domain is in
+       reset, about 148 remain afterwards, enter the empty W FIFO and are
+       written at the next burst's address, or fill it and hang B. A long read
+       never gets RLAST.
+     - Already handled: the slave marks every burst it holds as cut when the
+       core reset is seen and finishes it after the reset has ended, with
+       SLVERR beats through RLAST or with the remaining W beats taken and
+       dropped and one SLVERR response. New bursts queue behind it.
+     - ``+test=axi``, R11 checks: 256-beat writes and reads cut after beat 100 by resets of
+       10 and 4 core cycles, a write at once after, and all memory compared
+       with the model.
+     - ``+test=axi`` passed at 673491a; failed on an RTL copy with the case broken
+   * - R12
+     - high
+     - Context 0 reads TIMER_LO at 0x0_FFFFFFFF, a wire event switches to
+       context 1, which reads the timer after the carry, and context 0 then
+       reads TIMER_HI from the shadow that context 1 overwrote. The value is
+       off by 2^32 cycles. Captures read by two contexts mix their high halves,
+       and a 64-bit write split by a switch mixes the staged low halves.
+     - Each core request carries its context number on ``shm_req_ctx``, and
+       the timer keeps a shadow and a staging register for every context of
+       every core (24 in all with three contexts). With one context, the
+       interrupt handler runs as context 1 and has its own.
+     - ``+test=timer``, R12 checks: a timer read, two captures and a compare write split by a
+       switch to a context that uses the same registers, across a carry.
+     - ``+test=timer`` passed at 673491a; failed on an RTL copy with the case broken
+   * - R13
+     - medium
+     - Context 1 is running when the frame-end event fires, and executes
+       ``ctx.wait`` two cycles later. The plan gives each context only a
+       bank, a PC and a mask, so an event that came before the wait may be
+       lost and the frame never closed.
+     - Settled by the specification: events set sticky bits in the core's
+       pending register whether or not a context is waiting, and a context
+       whose mask meets it when it executes ``ctx.wait`` is woken again at
+       once. Firmware clears bits one by one, and a new event wins over a
+       clear in the same cycle.
+     - ``+test=contexts``, R13 checks: the frame-end event arriving from three cycles before the
+       wait to eight cycles after it, with the wake-up cause and delay checked
+       against the model.
+     - ``+test=contexts`` passed at 673491a; failed on an RTL copy with the case broken
+   * - R14
+     - medium
+     - Cores 0 and 1 have stores queued and ``core_rst_n`` falls just before
+       a clock edge. A slot counter that clears at once switches the request
+       mux while the bank pin flops capture and the valid flop, whose reset is
+       synchronized, is still set, so a mix of the two stores is written to a
+       word that neither addressed.
+     - Already handled: the top synchronizes the assertion of ``core_rst_n``
+       as well as its release, for the whole core domain, the partitions
+       included, so the slot counter, the queues and the valid flops clear
+       together at a clock edge, and static timing checks every reset pin
+       against ``core_clk`` (recovery and removal).
+     - ``+test=core_reset``, R14 checks: all four cores storing self-tagged words while the pin
+       falls 4 ns to 1 ps before the edge of each of the five slots, every
+       word then old or stored to its own address, and the reset seen at the
+       ports exactly two edges after the pin.
+     - ``+test=core_reset`` passed at 673491a; failed on an RTL copy with the case broken
+   * - R15
+     - medium
+     - While ``core_rst_n`` is low the host rings a doorbell. The register port
+       acknowledges the write, but both doorbell bits are held clear in the
+       reset, so the ring is lost and the host later reads equal bits. The
+       requirements let no port take a transfer while the logic behind it is
+       in reset.
+     - The register port holds a DB_REQ or RUN write with ``reg_ack`` low while
+       the core reset is seen in ``host_clk``, then takes it: a DB_REQ write is
+       acknowledged and ignored while CORE_RESET is still set, and a RUN write
+       is carried over. A RUN handshake that a core reset cuts is raised again
+       after it.
+     - ``+test=protocol``, R15 checks and the earlier protocol steps: no acknowledge during the reset, the
+       outcome after it, and RUN writes during and across a core reset.
+     - ``+test=protocol`` passed at 673491a; failed on an RTL copy with the case broken
+
 Found sound
 -----------
 
