@@ -309,6 +309,50 @@ standard-cell area without fill, with the utilization of the core.
      - 0
      - 384,495 um2
      - `so-top-06.rst`_
+   * - chk-01
+     - both
+     - d576793, layout 0b8cebb
+     - own checks on the routed layouts
+     -
+     -
+     -
+     -
+     -
+     - two check faults found and fixed, then all pass
+     - `so-top-05.rst`_
+   * - so-pc-06
+     - packet_core
+     - dc005f3, layout 0b8cebb
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.554 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     -
+     - 0
+     - 307,432 um2, 51.9%
+     - `so-top-07.rst`_
+   * - so-top-07
+     - balaguer_rte
+     - dc005f3, layout 0b8cebb
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.205 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     -
+     - 0
+     - 384,495 um2
+     - `so-top-07.rst`_
+   * - chk-02
+     - both
+     - 5df452a, layout 0b8cebb
+     - own checks on the routed layouts, all pass
+     - +0.707 (flat, flow's extraction)
+     - 0
+     - +0.071 (flat)
+     -
+     -
+     - scan 4 and 22 chains, reset-X, SRAM pins, floorplan, clock levels
+     -
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
@@ -322,3 +366,4 @@ standard-cell area without fill, with the utilization of the core.
 .. _top-04-placed-reset.rst: top-04-placed-reset.rst
 .. _so-top-05.rst: so-top-05.rst
 .. _so-top-06.rst: so-top-06.rst
+.. _so-top-07.rst: so-top-07.rst

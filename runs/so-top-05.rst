@@ -70,3 +70,23 @@ changed. The sources changed under it, so its RTL equivalence and macro view
 checks compared the new RTL with the old netlist and failed. It was stopped in
 DRC. Its LVS passed with the partition as a black box, which first showed that
 the pending LVS row was stale.
+
+Own checks on the same layouts
+------------------------------
+
+Run chk-01 ran the project's own checks on these layouts (``make check-layout
+check-scan-packet_core check-scan-balaguer_rte check-reset-x`` and the SRAM pin
+checks). Two of them failed on faults of their own:
+
+::
+
+    FAIL scan_chain             scan_in[18] to no output: 274 flops on core_clk
+    FAIL scan_cover             3172 of 3560 scan flops in chains
+    rtl/cycle_timer.sv:49: error: NUM_PCS is not declared
+
+The floorplan check's chain tracer followed only buffers and inverters, and
+hold repair had put delay cells on chain 18; the scan shift simulation of the
+same netlist shifted all 22 chains. The reset-X check built the top with the
+partition's netlist and dropped the core package along with the partition's
+RTL, which the timer now imports. With both fixed (commits 50ee4ef and
+d576793), every own check passed.
