@@ -93,8 +93,10 @@ Open, with no row in `signoff/pending` because sign-off does not measure them:
 * Surviving mutants with no test: the partition's instruction RAM read strobe
   held on, two flops without reset that are reloaded before use, a host-port
   request flag whose effect the interface allows either way, and the top's
-  `host_down_seen` inverted, which only delays the link by a cycle. Reasons are
-  in the record of run so-top-07. Checks added after run so-top-07 catch three
+  `host_down_seen` inverted, which only delays the link by a cycle. The top's
+  mutant 5, a CSR decode bit, was proved equivalent in so-top-06 but survived
+  in so-top-07 and is not analysed. Reasons are in the record of run
+  so-top-07. Checks added after run so-top-07 catch three
   more partition mutants on hand-made copies.
 * The reference model does not run the interrupt handler of a one-context
   build, so that configuration is checked by neither model nor bench.
