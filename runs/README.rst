@@ -353,6 +353,17 @@ standard-cell area without fill, with the utilization of the core.
      -
      - scan 4 and 22 chains, reset-X, SRAM pins, floorplan, clock levels
      -
+   * - ci4
+     - both
+     - df3a7ae
+     - CI dry run from a clean clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     - mutants 28 of 30 and 17 of 20 (partition), 28 of 30 and 20 of 20 (top); coverage 100%
+     -
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst

@@ -75,10 +75,10 @@ as a survivor, not as equivalent.
      - caught on a hand-made copy by a check added after this run (``+test=core_reset``, registers after a cut loop)
    * - packet_core 91
      - ``~decoded.load`` stuck at 1 in ``w_write_next``
-     - caught the same way, by the same check
+     - caught the same way, by the same check; both are caught in the mutant run of CI dry run ci4
    * - packet_core 90
      - ``take`` stuck at 1 in ``waking``
-     - caught on a hand-made copy by a check added after this run (``+test=contexts``, a wake while context 0 stalls)
+     - caught on a hand-made copy by a check added after this run (``+test=contexts``, a wake while context 0 stalls), but still a survivor in the mutant run of CI dry run ci4
    * - packet_core 17
      - instruction RAM read strobe held on
      - no test; the word read during a host write reaches no instruction, since the core is halted then

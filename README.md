@@ -45,7 +45,7 @@ commit `5df452a`) on the same layouts. Records are in
 | Routing layers | partition Metal1 to Metal5; top to TopMetal1, TopMetal2 for power | held, routing check passes | so-pc-06, so-top-07 |
 | Static IR drop | 2% in the partition, 1% at the top | 0.079% and 0.103% | so-pc-06, so-top-07 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | so-pc-06, so-top-07 |
-| Mutants | at least 85% of all (26 of 30), 70% in control (14 of 20) | partition 27 of 30 and 16 of 20; top 28 of 30 and 20 of 20 | so-pc-06, so-top-07 |
+| Mutants | at least 85% of all (26 of 30), 70% in control (14 of 20) | partition 27 of 30 and 16 of 20, and 28 of 30 and 17 of 20 with the bench of commit `df3a7ae`; top 28 of 30 and 20 of 20 | so-pc-06, so-top-07, ci4 |
 | DRC and LVS | clean | 0 and clean at both levels | so-pc-06, so-top-07 |
 | Scan | 4 chains a partition, 22 at the top | all chains shift a 683-bit and a 727-bit pattern unchanged | chk-02 |
 | Reset | no control output unknown after reset | RTL and the partition's netlist, X start and 8 random starts | chk-02 |
@@ -96,8 +96,10 @@ Open, with no row in `signoff/pending` because sign-off does not measure them:
   `host_down_seen` inverted, which only delays the link by a cycle. The top's
   mutant 5, a CSR decode bit, was proved equivalent in so-top-06 but survived
   in so-top-07 and is not analysed. Reasons are in the record of run
-  so-top-07. Checks added after run so-top-07 catch three
-  more partition mutants on hand-made copies.
+  so-top-07. Checks added after run so-top-07 caught three more
+  partition mutants on hand-made copies. In sign-off's mutant run of CI dry
+  run ci4 (commit `df3a7ae`) two of them, mutants 13 and 91, are caught, and
+  mutant 90 (a wake-up term held at 1) still survives.
 * The reference model does not run the interrupt handler of a one-context
   build, so that configuration is checked by neither model nor bench.
 * The R14 check shows the synchronized reset at the ports, but a simulation
