@@ -29,6 +29,16 @@ lassign [box_um [$block getCoreArea]] core_x1 core_y1 core_x2 core_y2
 lassign [box_um [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
 set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
 
+# Frozen outline
+lassign $frozen_die frozen_die_width frozen_die_height
+lassign $frozen_core frozen_core_width frozen_core_height
+set die_width [expr {$die_x2 - $die_x1}]
+set die_height [expr {$die_y2 - $die_y1}]
+result [expr {abs($die_width - $frozen_die_width) < 0.005 && abs($die_height - $frozen_die_height) < 0.005
+        && abs(($core_x2 - $core_x1) - $frozen_core_width) < 0.005 && abs(($core_y2 - $core_y1) - $frozen_core_height) < 0.005}] \
+    outline [format "die %.2f x %.2f um, core %.2f x %.2f um, frozen die %.2f x %.2f um" \
+        $die_width $die_height [expr {$core_x2 - $core_x1}] [expr {$core_y2 - $core_y1}] $frozen_die_width $frozen_die_height]
+
 # Utilization
 set cell_area 0.0
 set macro_area 0.0

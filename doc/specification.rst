@@ -617,7 +617,10 @@ flow now sizes with 4%:
      - 855,698
 
 The routed partition fills 51.9% of that core, with 307,432 um2 of standard
-cells (sign-off run so-pc-05). This is the outline frozen at RTL freeze.
+cells (sign-off run so-pc-05). This is the outline frozen at RTL freeze. The
+flow's settings hold this core and die as fixed figures, so a later change to
+the netlist cannot move them, and the floorplan check fails on a layout whose
+core or die differs. The locked limits bound the die at 856,000 um2.
 
 The instruction RAM sits in the north-west corner in R0, with its pins facing
 south. The data RAM sits in the south-west corner in MX, so its pins face
@@ -680,6 +683,10 @@ and the register port fill the strip beside the banks.
    * - Die (1.599:1), frozen at RTL freeze
      - 3,052.32
      - 1,908.90
+
+The top's core (3,044.64 x 1,901.34 um) and die stand as fixed figures in the
+flow's settings too, and the locked limits bound its die at 5,827,000 um2
+(5,826,474 um2 drawn).
 
 The east region grew from the planned 300 um to 360 um because at 300 um global
 routing overflowed by 8,218 tracks in the strip between the partitions and the

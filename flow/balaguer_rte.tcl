@@ -20,6 +20,10 @@ set max_signal_layer TopMetal1
 # strip is 110 um and 141 tracks remain over the adjusted capacity.
 set aspect 1.6
 set core_margin 3.78
+# Frozen at RTL freeze from the derivation above. The floorplan reports what
+# the derivation gives now but builds this outline.
+set frozen_core {3044.64 1901.34}
+set frozen_die {3052.32 1908.90}
 set layout_growth 0.18
 set partition_order {u_core0 u_core1 u_core2 u_core3}
 # Rows below the partitions' keep-out for the buffers of the broadside ports.

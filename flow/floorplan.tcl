@@ -98,8 +98,17 @@ if {![llength $hardened]} {
     set core_area [expr {$core_width * $core_height}]
 }
 
+# Frozen outline
+set derived_core [list $core_width $core_height]
+lassign $frozen_core core_width core_height
+set core_area [expr {$core_width * $core_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+lassign $frozen_die frozen_die_width frozen_die_height
+if {abs($die_width - $frozen_die_width) > 0.005 || abs($die_height - $frozen_die_height) > 0.005} {
+    error [format "die %.2f x %.2f um differs from the frozen %.2f x %.2f um" \
+        $die_width $die_height $frozen_die_width $frozen_die_height]
+}
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -333,6 +342,7 @@ run_hook floorplan
 set report [open $build_dir/reports/floorplan.txt w]
 puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um (%.0f um2)" \
     $die_width $die_height $core_width $core_height [expr {$core_width * $core_height}]]
+puts $report [format "derivation now gives a core of %.2f x %.2f um" {*}$derived_core]
 puts $report [format "cells %.0f um2 as synthesized, %.0f um2 with %d scan flops and tie cells" \
     $cell_area $scan_area $flop_count]
 puts $report [format "macros %d, %.0f um2" $macro_count $macro_area]

@@ -20,6 +20,10 @@ set utilization 0.52
 set layout_growth 0.04
 set aspect 2.0
 set core_margin 3.78
+# Frozen at RTL freeze from the derivation above. The floorplan reports what
+# the derivation gives now but builds this outline.
+set frozen_core {648.48 1296.54}
+set frozen_die {656.16 1304.10}
 
 # Macros, found by master: instruction RAM in the north-west corner with its
 # pins facing south, data RAM in the south-west corner mirrored so that its
