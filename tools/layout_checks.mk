@@ -28,9 +28,13 @@ check-floorplan-routed-$(1): $(LAYOUT_FLOW)/$(1)/final.odb
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call floorplan_routed,$(level))))
 
-# Flat timing of the top with the partitions' netlists and parasitics, one
-# session for each mode and corner
-check-flat-timing: $(LAYOUT_ROUTED)
+# Flat timing of the top with the partitions' netlists and sign-off's
+# parasitics, one session for each mode and corner
+FLAT_PARTITION_OUT ?= build/signoff/$(LAYOUT_PARTITION)
+FLAT_TOP_OUT ?= build/signoff/$(LAYOUT_TOP)
+FLAT_SDC ?= constraints/$(LAYOUT_TOP).sdc
+
+check-flat-timing:
 	@mkdir -p $(LAYOUT_CHECK_ROOT)/flat_timing
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
@@ -38,8 +42,10 @@ check-flat-timing: $(LAYOUT_ROUTED)
 	    base=$(LAYOUT_CHECK_ROOT)/flat_timing/$${mode}_$$corner; \
 	    rm -f $$base.txt; \
 	    FLOW_LEVEL=$(LAYOUT_TOP) FLOW_BUILD=$(LAYOUT_FLOW)/$(LAYOUT_TOP) SIGNOFF_MODE=$$mode CHECK_CORNER=$$corner \
+	      FLAT_PARTITION_OUT=$(FLAT_PARTITION_OUT) FLAT_TOP_OUT=$(FLAT_TOP_OUT) CHECK_SDC=$(FLAT_SDC) \
 	      CHECK_REPORTS=$(LAYOUT_CHECK_ROOT)/flat_timing $(PNR) checks/flat_timing.tcl > $$base.log 2>&1 || status=1; \
-	    if [ -s $$base.txt ]; then grep '^flat ' $$base.txt; else echo "flat timing: $$mode $$corner did not run, see $$base.log"; status=1; fi; \
+	    if [ -s $$base.txt ]; then cat $$base.txt; else echo "flat timing: $$mode $$corner did not run, see $$base.log"; status=1; fi; \
+	    grep -qE "^flat $$mode $$corner: .*, PASS$$" $$base.txt 2>/dev/null || status=1; \
 	  done; \
 	done; \
 	test $$status -eq 0 && echo "flat timing: PASS" || { echo "flat timing: FAIL"; exit 1; }
