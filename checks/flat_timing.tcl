@@ -1,16 +1,42 @@
-# Flat timing of the routed top with the routed partitions in place
+# Flat timing of the top with the partitions in place, on sign-off's parasitics
 source flow/common.tcl
 set corner $::env(CHECK_CORNER)
 set mode $::env(SIGNOFF_MODE)
 set report_dir $::env(CHECK_REPORTS)
 file mkdir $report_dir
 set report_base $report_dir/${mode}_$corner
+file delete $report_base.txt
+
+proc fail_check {reason} {
+    set line "flat $::mode $::corner: FAIL, $reason"
+    set channel [open $::report_base.txt w]
+    puts $channel $line
+    close $channel
+    puts $line
+    exit 1
+}
+
+# Sign-off's netlist and parasitics of each level
+# Sign-off names its SPEF files by the full corner (slow_1p08V_125C), so
+# exactly one file must start with the corner's short name.
+proc signoff_file {out pattern} {
+    set found [glob -nocomplain -types f -directory $out $pattern]
+    if {[llength $found] == 0} { fail_check "no $out/$pattern" }
+    if {[llength $found] > 1} { fail_check "several $out/$pattern: $found" }
+    if {[file size [lindex $found 0]] == 0} { fail_check "empty [lindex $found 0]" }
+    lindex $found 0
+}
+set top_netlist [signoff_file $::env(FLAT_TOP_OUT) layout/final.v]
+set partition_netlist [signoff_file $::env(FLAT_PARTITION_OUT) layout/final.v]
+set top_spef [signoff_file $::env(FLAT_TOP_OUT) parasitics/${corner}_*.spef]
+set partition_spef [signoff_file $::env(FLAT_PARTITION_OUT) parasitics/${corner}_*.spef]
+set sdc $::env(CHECK_SDC)
+if {![file isfile $sdc]} { fail_check "no $sdc" }
 
 # Partition views
 set partition [lindex $hardened 0]
-set partition_build [file dirname $build_dir]/$partition
 set views [interp create]
-$views eval [list source $partition_build/views.tcl]
+$views eval [list source [file dirname $build_dir]/$partition/views.tcl]
 set partition_libs [$views eval [list set lib_files($corner)]]
 set partition_macro_lefs [$views eval {set macro_lefs}]
 interp delete $views
@@ -29,82 +55,143 @@ read_lef $cell_lef
 foreach path [lsort -unique [outside_abstract [concat $macro_lefs $partition_macro_lefs]]] { read_lef $path }
 set lib_files($corner) [lsort -unique [outside_abstract [concat $lib_files($corner) $partition_libs]]]
 read_timing_views [list $corner]
-read_verilog $partition_build/final.v
-read_verilog $build_dir/final.v
+read_verilog $partition_netlist
+read_verilog $top_netlist
 link_design -hier $top
 
 # Parasitics of both levels
-read_spef $build_dir/final_$corner.spef
-foreach instance $partition_order {
-    read_spef -path $instance $partition_build/final_$corner.spef
+proc read_parasitics {} {
+    read_spef $::top_spef
+    foreach instance $::partition_order {
+        read_spef -path $instance $::partition_spef
+    }
 }
+read_parasitics
 
-# The top's constraints in the sign-off mode, clocks propagated
+# Sign-off's constraints for the mode, clocks propagated
+# The parasitics are read again after the SDC. Once the SDC has asked for
+# clock arrivals (port budgets), the timer keeps each net's reduced model,
+# and a later set_load only reaches the delays through a fresh read.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $sdc
+read_parasitics
 
 # Nets without parasitics
 # Ports that nothing reads carry no wire and are left out.
 report_parasitic_annotation -report_unannotated > $report_base.annotation.txt
 set channel [open $report_base.annotation.txt]
-set missing {}
-foreach line [split [read $channel] \n] {
-    if {![regexp {^ (\S+)$} $line -> driver]} continue
-    set pin [get_pins -quiet $driver]
-    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $driver]}]
-    if {![llength $net]} continue
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads]} { lappend missing $driver }
-}
+set annotation [split [read $channel] \n]
 close $channel
+set section ""
+set sections {}
+set missing {}
+foreach line $annotation {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial]} {
+        set section [expr {$partial eq "" ? "whole" : "partial"}]
+        lappend sections $section
+    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> driver]} {
+        lappend missing $driver
+    } elseif {$section eq "whole" && [regexp {^ (\S+)$} $line -> driver]} {
+        set pin [get_pins -quiet $driver]
+        set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $driver]}]
+        if {![llength $net]} continue
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads]} { lappend missing $driver }
+    }
+}
+if {[lsort $sections] ne {partial whole}} { fail_check "unparsed $report_base.annotation.txt" }
 
-# Slack
-# Paths from and to the top's ports are reported apart and not judged. Their
-# budgets count from the mean clock arrival at the level's own registers,
-# which here would take in the partitions' registers too; the top's sign-off
-# times them against its own.
-group_path -name top_ports -from [all_inputs]
-group_path -name top_ports -to [all_outputs]
+# Registers and SRAMs of each level
+set registers [dict create top {}]
+foreach instance $partition_order { dict set registers $instance {} }
+foreach register [all_registers] {
+    set head [lindex [split [get_full_name $register] /] 0]
+    dict lappend registers [expr {$head in $partition_order ? $head : "top"}] $register
+}
+set partition_registers {}
+foreach instance $partition_order {
+    if {![llength [dict get $registers $instance]]} { fail_check "no registers in $instance" }
+    lappend partition_registers {*}[dict get $registers $instance]
+}
+set top_registers [dict get $registers top]
+if {![llength $top_registers]} { fail_check "no registers in the top" }
+
+# Worst path of each group
+proc worst_path {delay from to} {
+    set ends [find_timing_paths -path_delay $delay -from $from -to $to -group_path_count 1 -sort_by_slack]
+    lindex $ends 0
+}
+
+proc path_line {label end} {
+    format "%-17s %+8.3f ns  %s -> %s" $label [get_property $end slack] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+}
 
 proc is_port {object} {
     llength [get_ports -quiet [get_full_name $object]]
 }
 
-proc slack_figures {delay} {
-    set worst {inside Inf ports Inf}
-    set total {inside 0.0 ports 0.0}
-    set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
-    set failing [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
-    foreach end $ends {
-        set kind [expr {[is_port [get_property $end startpoint]] || [is_port [get_property $end endpoint]] ? "ports" : "inside"}]
-        dict set worst $kind [expr {min([dict get $worst $kind], [get_property $end slack])}]
+set lines {}
+set failed 0
+set timing $report_base.timing.txt
+file delete $timing
+foreach {check delay} {setup max hold min} {
+    # Each copy is queried on its own, so that a path from one copy into
+    # another is never taken for a path inside the partition.
+    set worst {}
+    foreach instance $partition_order {
+        set end [worst_path $delay [dict get $registers $instance] [dict get $registers $instance]]
+        if {$end ne "" && ($worst eq "" || [get_property $end slack] < [get_property $worst slack])} { set worst $end }
     }
-    foreach end $failing {
-        set kind [expr {[is_port [get_property $end startpoint]] || [is_port [get_property $end endpoint]] ? "ports" : "inside"}]
-        dict set total $kind [expr {[dict get $total $kind] + [get_property $end slack]}]
+    set groups [list partition $worst]
+    lappend groups top [worst_path $delay $top_registers $top_registers]
+    lappend groups top_to_partition [worst_path $delay $top_registers $partition_registers]
+    lappend groups partition_to_top [worst_path $delay $partition_registers $top_registers]
+
+    foreach {group end} $groups {
+        if {$end eq ""} {
+            lappend lines "flat $mode $corner $check: no $group path"
+            set failed 1
+            continue
+        }
+        lappend lines "flat $mode $corner $check [path_line $group $end]"
+        if {[get_property $end slack] < 0} { set failed 1 }
+        set channel [open $timing a]
+        puts $channel "$check, $group"
+        close $channel
+        report_checks -path_delay $delay -from [get_cells -of_objects [get_property $end startpoint]] \
+            -to [get_property $end endpoint] -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $timing
     }
-    list $worst $total
+
+    # Every failing endpoint, and the ports
+    # Paths from and to the top's ports are reported apart and not judged.
+    # Their budgets count from the mean clock arrival at the level's own
+    # registers, which here takes in the partitions' registers too. The top's
+    # sign-off times them against its own.
+    set total 0.0
+    set count 0
+    foreach end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[is_port [get_property $end startpoint]] || [is_port [get_property $end endpoint]]} continue
+        set total [expr {$total + [get_property $end slack]}]
+        incr count
+    }
+    if {$count} { set failed 1 }
+    set ports {}
+    foreach end [concat [find_timing_paths -path_delay $delay -from [all_inputs] -group_path_count 1] \
+                     [find_timing_paths -path_delay $delay -to [all_outputs] -group_path_count 1]] {
+        if {$ports eq "" || [get_property $end slack] < [get_property $ports slack]} { set ports $end }
+    }
+    if {$ports ne ""} { lappend lines "flat $mode $corner $check [path_line ports $ports] (not judged)" }
+    lappend lines [format "flat %s %s %s: failing endpoints %d, TNS %.3f ns" $mode $corner $check $count $total]
 }
 
-lassign [slack_figures max] setup_worst setup_total
-lassign [slack_figures min] hold_worst hold_total
-report_checks -path_delay max -group_path_count 20 -format end > $report_base.timing.txt
-report_checks -path_delay min -group_path_count 20 -format end >> $report_base.timing.txt
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report_base.timing.txt
-report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report_base.timing.txt
-
+if {[llength $missing]} { set failed 1 }
 set cells [llength [get_cells -hierarchical *]]
-set summary [format "flat %s %s: %d cells, setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns, %d nets without parasitics" \
-    $mode $corner $cells [dict get $setup_worst inside] [dict get $setup_total inside] \
-    [dict get $hold_worst inside] [dict get $hold_total inside] [llength $missing]]
-set ports [format "flat %s %s, top port paths, not judged: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
-    $mode $corner [dict get $setup_worst ports] [dict get $setup_total ports] \
-    [dict get $hold_worst ports] [dict get $hold_total ports]]
+foreach driver [lrange $missing 0 19] { lappend lines "flat $mode $corner: no parasitics on $driver" }
+lappend lines [format "flat %s %s: %d cells, %d nets without parasitics, %s" $mode $corner $cells [llength $missing] \
+    [expr {$failed ? "FAIL" : "PASS"}]]
 set channel [open $report_base.txt w]
-puts $channel $summary
-puts $channel $ports
-foreach driver [lrange $missing 0 19] { puts $channel "no parasitics: $driver" }
+puts $channel [join $lines \n]
 close $channel
-puts $summary
-puts $ports
-if {[dict get $setup_worst inside] < 0 || [dict get $hold_worst inside] < 0 || [llength $missing]} { exit 1 }
+puts [join $lines \n]
+if {$failed} { exit 1 }
