@@ -14,6 +14,7 @@ include tools/tools.mk
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tools/checks.mk
 include tools/layout_checks.mk
 
@@ -26,6 +27,7 @@ help:
 	@echo "make model           the protocol models (outside CI)"
 	@echo "make signoff-quick   sign-off lock, design, bench, coverage and mutant checks of both levels"
 	@echo "make signoff-early   sign-off early checks of both levels on their placed layouts"
+	@echo "make handoff         hand-off views of both levels in build/handoff, checked, with a manifest"
 	@echo "make signoff         every level from a clean checkout to GDS, then the whole sign-off"
 
 # Locked limits
@@ -70,6 +72,7 @@ check-sram-pins-%:
 signoff:
 	$(MAKE) flow-packet_core-routed flow-packet_core-abstract
 	$(MAKE) flow-balaguer_rte-routed
+	$(MAKE) handoff
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
