@@ -50,7 +50,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views are written without the driver.
+if {![info exists ::env(FLOW_ABSTRACT)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {reg_ack reg_rdata[*] reg_irq}]
 

@@ -34,16 +34,10 @@ if {$view eq "layout"} {
     # One corner's timing model and parasitics
     # The model is written with one corner loaded, since with several every
     # corner gets the slow clock-to-output. It is written without the input
-    # driver, whose delay it would count into every arc. The top's SDC sets
-    # the driver even under FLOW_ABSTRACT, so driver commands are dropped
-    # while the constraints are read.
+    # driver, whose delay it would count into every arc.
     set ::env(FLOW_ABSTRACT) 1
     unset -nocomplain ::env(SIGNOFF_MODE)
-    rename ::set_driving_cell ::handoff_set_driving_cell
-    proc ::set_driving_cell {args} {}
     load_stage final [list $view]
-    rename ::set_driving_cell {}
-    rename ::handoff_set_driving_cell ::set_driving_cell
     write_sdc $handoff_dir/logs/${top}_${view}_model.sdc
 
     extract_parasitics -ext_model_file $rcx_rules -for_timing
