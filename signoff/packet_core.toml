@@ -60,3 +60,32 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 [power]
 workload = "test=workload"
+
+# Hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/packet_core/packet_core.lef"
+built = "build/handoff/packet_core.lef"
+
+[[rebuilt]]
+committed = "views/packet_core/packet_core_slow.lib"
+built = "build/handoff/packet_core_slow.lib"
+
+[[rebuilt]]
+committed = "views/packet_core/packet_core_typ.lib"
+built = "build/handoff/packet_core_typ.lib"
+
+[[rebuilt]]
+committed = "views/packet_core/packet_core_fast.lib"
+built = "build/handoff/packet_core_fast.lib"
+
+[[rebuilt]]
+committed = "views/packet_core/packet_core_func.sdc"
+built = "build/handoff/packet_core_func.sdc"
+
+[[rebuilt]]
+committed = "views/packet_core/packet_core_shift.sdc"
+built = "build/handoff/packet_core_shift.sdc"
+
+[[rebuilt]]
+committed = "views/packet_core/packet_core_pins.txt"
+built = "build/handoff/packet_core_pins.txt"
