@@ -67,6 +67,18 @@ ci:
 check-sram-pins-%:
 	CHECK_DB=$(BUILD)/flow/$*/final.odb $(PNR) checks/sram_pin_flops.tcl
 
+# Current density of each supply grid, from sign-off's static drop analysis
+SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+GRID_LEFS_packet_core := $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+GRID_LEFS_balaguer_rte := $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/flow/packet_core/abstract/packet_core.lef
+GRID_IR_DIR ?= $(BUILD)/signoff/$*/ir
+
+check-grid-current-%:
+	@mkdir -p $(BUILD)/checks/grid_current
+	python3 checks/grid_current.py $* $(BUILD)/flow/$*/final.def $(TECH_LEF) $(GRID_IR_DIR) \
+	  $(BUILD)/checks/grid_current/$*.txt $(GRID_LEFS_$*)
+
 # Every level from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks: the partition first, since the top reads its verdict
 signoff:
@@ -78,7 +90,8 @@ signoff:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	for check in check-layout check-scan-packet_core check-scan-balaguer_rte check-reset-x \
-	    check-sram-pins-packet_core check-sram-pins-balaguer_rte; do \
+	    check-sram-pins-packet_core check-sram-pins-balaguer_rte \
+	    check-grid-current-packet_core check-grid-current-balaguer_rte; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

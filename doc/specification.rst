@@ -738,6 +738,50 @@ top. At the nominal 1.2 V that is 24 mV and 12 mV.
      - TopMetal1, Metal5
      - straps over the top's cells and the banks
 
+Grid sizing
+~~~~~~~~~~~
+
+The grid is sized from the static drop budget and from the kit's DC current
+limits, which the technology LEF gives per um of width and per cut: 1 mA/um on
+Metal1, 2 mA/um on Metal2 to Metal5, 15 on TopMetal1 and 16 on TopMetal2, 0.4 mA
+a cut on Via1 to Via4, 1.4 on TopVia1 and 10 on TopVia2. A partition draws
+11.9 mW at the typical corner (run so-pc-06), or 9.9 mA on each rail at 1.2 V,
+over a core of 0.84 mm2.
+
+* **Rails.** A Metal1 rail of 0.44 um carries 0.44 mA at the limit. Each
+  segment between two TopMetal1 straps of its net, 75.6 um apart, is fed at
+  both ends and serves half a row on either side. At the partition's mean
+  density that is about 3 uA a segment. The worst segment carries 34 uA (run
+  pw-01), 8% of the limit, and drops I x R / 8 = 34 uA x 23 ohm / 8, about
+  0.1 mV, along the segment.
+* **Via stacks.** Each rail meets each TopMetal1 strap of its net through a
+  stack of five-cut arrays on Via1 to Via4 and two TopVia1 cuts, 2.0 and
+  2.8 mA at the limit. The worst stack carries 87 uA.
+* **TopMetal1 straps.** Each net has a 2.2 um strap every 75.6 um, about nine
+  across the partition, each carrying 1.2 mA against 33 mA at the limit. The
+  top's TopMetal2 straps cross them every 50 um, so a strap's own drop between
+  two feeds is about 46 uA x 0.48 ohm / 8, under 0.01 mV. The partition's own
+  drop analysis feeds the whole strap as a pin and leaves that out. The straps
+  take 5.8% of TopMetal1, which carries no partition signal.
+* **Metal5.** Straps of 1.8 um every 20 um cross the SRAMs' upright Metal4
+  supply pins. Over the rows Metal5 is left to signals. A Metal5 strap there
+  would run along the rails and could join them only where a via stack
+  stands, which the TopMetal1 straps already give, and it would take 5% of the
+  layer's tracks. The measured drop, 0.08% against the 2% share, and the rails'
+  8% of their current limit show that the rails need no more.
+* **Top.** The block draws about 76 mW, 63 mA a rail, of which 40 mA passes
+  into the four partitions through TopVia2 onto their TopMetal1 pins. TopMetal2
+  straps of 5 um every 50 um (80 mA each at the limit) carry it from the
+  chip's grid, and take 20% of TopMetal2, which holds no signal. The top's own
+  cells hang on the same rails, stacks and TopMetal1 straps as a partition's,
+  and its worst rail segment carries 67 uA, 15% of the limit (run pw-01).
+
+The drop of each level and the worst current density of each layer are
+measured on the final layouts by sign-off's static analysis and the project's
+grid-current check, and the run records give them. The SRAMs' share rests on
+their Liberty power at the typical corner and the supply pins of their LEF
+abstract, so figures on the SRAM straps and pins are estimates.
+
 Clock tree and clock gating
 ---------------------------
 
