@@ -16,6 +16,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tools/checks.mk
+include tools/netlist_sim.mk
 include tools/layout_checks.mk
 
 .PHONY: help ci lock signoff-quick signoff-early signoff equiv-packet_core
