@@ -1,0 +1,566 @@
+Balaguer-RTE integration notes
+==============================
+
+Balaguer-RTE is the real-time Ethernet engine of the SoC. Four packet cores run
+EtherCAT and PROFINET on two 100 Mb/s ports and share a 16 KB frame and
+process-data memory with the host, which reaches it through a 64-bit AXI4
+slave. The chip receives it as one hard block, ``balaguer_rte``, in IHP SG13G2.
+The block contains the four ``packet_core`` partitions (``u_core0`` to
+``u_core3``, hardened once and placed four times) and 12 SRAM macros. Its
+south edge abuts the MAC and fabric bridge block, which carries the broadside
+buses, the wire events and the AXI4 slave. Clocks, resets, scan and the
+register port enter on the north edge. Both levels are signed off (SIGNOFF
+PASS in runs so-pc-06 and so-top-07). Ports and their behaviour are specified
+in the Balaguer-RTE interface specification, and the architecture and budgets
+in the Balaguer-RTE specification.
+
+Outline and origin
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Core offset from the die's lower-left corner (um)
+   * - ``balaguer_rte``
+     - 3052.32 x 1908.90
+     - 3044.64 x 1901.34
+     - 3.84, 3.78
+   * - ``packet_core``, for reference
+     - 656.16 x 1304.10
+     - 648.48 x 1296.54
+     - 3.84, 3.78
+
+The die area is 5.83 mm2 (run so-top-07) and the aspect ratio 1.599:1 (run
+chk-02). The LEF, the GDS and the DEF have their origin at the lower-left
+corner of the die, and the GDS's top cell spans (0, 0) to (3052.32, 1908.90).
+The pin order assumes the block in R0, with its south edge against the MAC and
+fabric bridge block. Inside it the partitions stand in R0 along the south edge
+at y = 26.46 um, with ``u_core0`` at x = 3.84 um, ``u_core1`` at 680.00 um,
+``u_core2`` at 1356.16 um and ``u_core3`` at 2032.32 um. The shared memory
+fills a strip along the north edge, and a region 360 um wide at the east end
+holds the AXI slave and the event router.
+
+.. list-table:: Layers used by the block
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - Metal1
+     - cell wiring and the supply rails of the rows
+   * - Metal2 to Metal5
+     - signals, with every pin on Metal2 or Metal4, and Metal5 supply straps over the SRAMs
+   * - TopMetal1
+     - signals at the top level, and supply straps of 2.2 um every 75.6 um in both levels (the partitions' supply pins)
+   * - TopMetal2
+     - supply straps only, which are the block's supply pins
+
+The partitions route signals on Metal1 to Metal5 and the top up to TopMetal1,
+and sign-off's routing check holds both levels to these layers (runs so-pc-06
+and so-top-07).
+
+The LEF abstract obstructs each layer from Metal1 to TopMetal2 with one
+rectangle over the whole die. A router that reads it therefore puts nothing of
+the chip over the block. Nothing may run over the block on TopMetal1 or below,
+where the block has signals and supply. On TopMetal2 the block's
+straps run east to west and leave 20 um between neighbours, which chip
+wiring in the same direction could use in principle. The abstract does not
+open those gaps, so the chip must treat TopMetal2 over the block as blocked
+unless an abstract with the gaps cut out is written.
+
+Pins by edge
+------------
+
+The block has 674 signal pins, all on the south and north edges, and none on
+the west or east edge. Along each edge the pins alternate between Metal2 and
+Metal4, and each is 0.20 um wide and 0.72 um deep. The pin-order view
+(views/balaguer_rte/balaguer_rte_pins.txt) lists each pin in order along its
+edge with its direction, layer, centre position and width, and the tables
+below give the groups. Positions are pin centres, measured from the die's
+west edge.
+
+.. list-table:: South edge, west to east, 548 pins
+   :header-rows: 1
+
+   * - Group
+     - Signals
+     - Pins
+     - First and last pin x (um)
+     - Pitch (um)
+   * - ``p0rx_``
+     - MAC port 0 receive, to ``u_core0``
+     - 75
+     - 456.48 to 634.08
+     - 2.40
+   * - ``p0tx_``
+     - MAC port 0 transmit, to ``u_core1``
+     - 75
+     - 1132.80 to 1310.40
+     - 2.40
+   * - ``p1rx_``
+     - MAC port 1 receive, to ``u_core2``
+     - 75
+     - 1808.64 to 1986.24
+     - 2.40
+   * - ``p1tx_``
+     - MAC port 1 transmit, to ``u_core3``
+     - 75
+     - 2484.96 to 2662.56
+     - 2.40
+   * - ``evt_``
+     - ``evt_in[15:0]``, then ``evt_out[3:0]``
+     - 20
+     - 2749.92 to 2768.16
+     - 0.96
+   * - ``axi_aw``
+     - AXI write address
+     - 36
+     - 2769.12 to 2802.72
+     - 0.96
+   * - ``axi_w``
+     - AXI write data
+     - 75
+     - 2803.68 to 2874.72
+     - 0.96
+   * - ``axi_b``
+     - AXI write response
+     - 8
+     - 2875.68 to 2882.40
+     - 0.96
+   * - ``axi_ar``
+     - AXI read address
+     - 36
+     - 2883.36 to 2916.96
+     - 0.96
+   * - ``axi_r``
+     - AXI read data
+     - 73
+     - 2917.92 to 2987.04
+     - 0.96
+
+This is the order that the MAC and fabric bridge block fixes. Each MAC group
+lies straight below its partition and runs ``in_data[31:0]``, ``in_valid``,
+``in_flags[3:0]``, ``out_data[31:0]``, ``out_valid``, ``out_flags[3:0]`` and
+``out_ready``, west to east. Inside each AXI group the pins follow their names
+(for example ``axi_awaddr[16:0]``, ``axi_awburst``, ``axi_awid``,
+``axi_awlen``, ``axi_awready``, ``axi_awsize``, ``axi_awvalid``).
+
+.. list-table:: North edge, west to east, 126 pins at a pitch of 24 um
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - First and last pin x (um)
+   * - ``core_clk``
+     - 1
+     - 26.40
+   * - ``host_clk``
+     - 1
+     - 50.40
+   * - ``core_rst_n``
+     - 1
+     - 74.40
+   * - ``host_rst_n``
+     - 1
+     - 98.40
+   * - ``scan_en``
+     - 1
+     - 122.40
+   * - ``test_mode``
+     - 1
+     - 146.40
+   * - ``scan_in[0]`` to ``scan_in[21]``
+     - 22
+     - 170.40 to 674.40
+   * - ``scan_out[0]`` to ``scan_out[21]``
+     - 22
+     - 698.40 to 1202.40
+   * - ``reg_`` (register port, in name order)
+     - 76
+     - 1226.40 to 3026.40
+
+The supply pins ``VDD`` and ``VSS`` are the TopMetal2 straps described under
+Power.
+
+Abutment to the MAC and fabric bridge block
+-------------------------------------------
+
+All 548 south-edge pins abut the MAC and fabric bridge block: the four broadside
+groups and ``evt_`` on ``core_clk``, and the AXI4 slave on ``host_clk``. The
+bridge's pins must sit at the positions that the pin-order view gives. The
+budgets below are the external delays of the block's SDC. An input budget is
+the time from the bridge's launching clock edge to the pin, and an output
+budget is the time from the pin to the bridge's capturing edge, its setup
+included. What is left inside is the period less the budget and the setup
+uncertainty.
+
+.. list-table:: Port budgets of the abutted pins
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Budget, in and out
+     - Share of the period
+     - Left inside Balaguer-RTE
+   * - ``p0rx_``, ``p0tx_``, ``p1rx_``, ``p1tx_``, ``evt_``
+     - ``core_clk``, 8.51 ns
+     - 3.0 ns
+     - 35%
+     - 5.25 ns
+   * - ``axi_``
+     - ``host_clk``, 10.0 ns
+     - 5.0 ns
+     - 50%
+     - 4.70 ns
+
+The minimum input and output delays are 0 ns on all ports. Each budget counts
+from the mean clock arrival at the block's registers of that clock. The SDC
+views name one register at that arrival as the reference pin of each port
+delay. The chip's clock at the bridge's registers should therefore be balanced
+to that arrival, because any offset between the two comes out of the bridge's
+budget. The top's sign-off times the port paths against these budgets, and the
+worst slack over all its paths is +0.205 ns at setup and +0.067 ns at hold (run
+so-top-07).
+
+The ports on the north edge do not abut. The register port has 5.5 ns of
+``host_clk`` in and out (55% of the period). Resets, scan ports and test
+controls have a quarter of their clock's period (2.13 ns on ``core_clk``,
+2.5 ns on ``host_clk``).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - north pin at x = 26.40 um
+     - 117.5 MHz
+     - 8.51 ns
+     - 0.26 ns
+     - 50 ps
+   * - ``host_clk``
+     - north pin at x = 50.40 um
+     - 100 MHz
+     - 10.0 ns
+     - 0.30 ns
+     - 50 ps
+   * - both, in ``shift``
+     - the tester, through the same pins
+     - 25 MHz
+     - 40 ns
+     - 0.30 ns
+     - 50 ps
+
+``host_clk`` is asynchronous to ``core_clk``, and the chip must time the two
+as unrelated. Every crossing is at the top level and runs through a two-stage
+synchronizer or an asynchronous FIFO with Gray-coded pointers. The block's SDC
+bounds each crossing to 8.51 ns without clock latency and removes its hold
+check. The path from the ``core_rst_n`` pin into the ``host_clk``
+synchronizers has the same bound. Timing is checked with a 5% derate, early and
+late, on cells and nets.
+
+``core_clk`` has a separate tree in each partition, and the top's tree drives
+the four partitions' clock pins and balances the top's registers and the bank
+clock pins against the partitions' insertion delay. ``host_clk`` has a tree at
+the top only. The measured figures are these:
+
+.. list-table:: Clock arrival and skew
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Value
+     - Run
+   * - ``core_clk`` from the block's pin to ``u_core0``'s clock pin
+     - slow
+     - 0.578 ns
+     - ft-01
+   * - ``core_clk`` from ``u_core0``'s clock pin to the partition registers of three traced paths
+     - slow
+     - 1.101 to 1.217 ns
+     - ft-01
+   * - ``core_clk`` from the clock pin of ``u_core2`` or ``u_core3`` to the registers of two traced paths
+     - fast
+     - 0.479 and 0.523 ns
+     - ft-01
+   * - Mean arrival of each partition and of the banks against the top registers' mean (limit 0.5 ns)
+     - slow, fast
+     - worst ``u_core0``, 0.471 ns early at slow and 0.203 ns at fast
+     - chk-02
+   * - Skew inside the partition
+     - not stated
+     - 0.106 ns
+     - so-pc-02
+   * - Skew at the top
+     - not stated
+     - 0.314 ns
+     - so-top-03
+
+On these paths a register in ``u_core0`` sees ``core_clk`` about 1.7 to 1.8 ns
+after the block's pin at the slow corner. The two skew figures come from the
+earlier layout of commit babcd17, because no later record gives one. The insertion
+delay to the top's ``core_clk`` registers, and the insertion delay and skew
+of ``host_clk``, are in no record and have not been measured. Run ft-01 was
+timed on sign-off's parasitics of the layouts built from commit fcd886e, and
+run chk-02 on the signed-off layouts of commit 0b8cebb.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin, and each resets only
+its domain. No order between them is required. Either can be asserted and
+released while the other domain runs, and the shared memory, instruction RAM
+and data RAM keep their contents through both. After power-up the reset flag
+of whichever domain leaves reset first is set, and software clears it at boot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Entry
+     - Release
+     - Minimum low time
+   * - ``core_rst_n``
+     - cores, shared memory, timer, event router
+     - just after ``core_clk`` edge 6 (or 7) after the fall, 42.55 to 59.6 ns
+     - just after ``core_clk`` edge 3 (or 4) after the rise
+     - 8 ``core_clk`` cycles, with both clocks running
+   * - ``host_rst_n``
+     - AXI slave and register port
+     - at once
+     - through a two-stage ``host_clk`` synchronizer
+     - none given
+
+Edges count from the first rising edge after the pin changes, with one more
+where the pin changes within the first stage's aperture. A ``core_rst_n``
+pulse shorter than eight cycles either resets the core domain in the same way
+or leaves it running, and one under two cycles never resets it. Both clocks
+must run during a core reset, because the host ports learn of it through
+``host_clk`` synchronizers.
+
+While the core domain is in reset every ``p*_out_valid`` and ``evt_out`` bit is
+0 and MAC input words are ignored. The host ports stop taking AXI addresses and
+doorbell or RUN writes two or three ``host_clk`` edges after the pin falls
+(10.0 to 20.5 ns), before the core logic enters reset. Bursts already accepted
+are finished with SLVERR, and the host ports take transfers again 56 to 93 ns
+after the pin rises. While the host domain is in reset every AXI and
+register-port output is 0 and the cores keep running. In ``shift`` both
+resets come straight from their pins. The complete behaviour is in the
+Balaguer-RTE interface specification, section Reset of one domain alone, and
+the synchronizers are in the Balaguer-RTE specification, section Clock
+crossings and resets.
+
+Scan
+----
+
+The block has 22 mux-D scan chains, each with a ``scan_in`` and a
+``scan_out`` pin. No chain mixes clocks, so there are no lockup latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Clock
+     - Flops per chain
+   * - 4n to 4n + 3
+     - ``u_core`` n, for n = 0 to 3
+     - ``core_clk``
+     - 619, 619, 619, 618
+   * - 16 to 19
+     - top
+     - ``core_clk``
+     - 662, 663, 662, 663
+   * - 20, 21
+     - top
+     - ``host_clk``
+     - 455, 455
+
+The lengths are those of the floorplan check's chain trace on the layouts that
+the views come from (2,475 scan flops in each partition and 3,560 at the top).
+The longest chain, 663 flops, takes 26.5 us to load at 25 MHz. The scan shift
+check of run chk-02 shifted a 683-bit and a 727-bit pattern through each
+chain unchanged.
+
+``scan_en`` and ``test_mode`` are both 0 in ``func`` and both 1 in
+``shift``. With ``test_mode`` at 1 the SRAMs are disabled and both resets come
+straight from their pins. The clock gates' test enable follows ``scan_en``,
+so the gated flops are clocked during shift. In the ``shift`` SDC both clocks
+run at 40 ns (25 MHz) and each port has 10 ns. In shift the partition's
+sign-off reads +26.97 ns of setup slack at the slow corner (run so-pc-06), and
+flat timing of both levels reads +31.66 ns between registers at the slow
+corner and +0.067 ns of hold at the fast corner (run ft-01).
+
+No record grades the chains with ATPG, so the block has no fault coverage
+figure. Only shift is constrained, so capture with ``test_mode`` at 1 has not
+been timed.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are TopMetal2 straps 5 um wide, one of
+each net every 50 um, running east to west across the core from x = 3.84 um to
+3048.48 um. ``VSS`` straps sit at y = 26.28 + 50k um and ``VDD`` straps at
+y = 51.28 + 50k um (k = 0 to 37, lower edges), so neighbours are 25 um apart.
+One more strap of each net runs under the partitions near the south edge
+(``VDD`` at y = 7.5 um, ``VSS`` at 15.5 um) from x = 3.84 um to 2764.34 um.
+Each net has 39 shapes in the LEF. The straps take 20% of TopMetal2 and join
+the partitions' and the top's TopMetal1 straps through TopVia2. The chip's
+grid connects to them, for example at their ends on the west and east edges.
+
+The block draws 75.8 mW at the typical corner with the workload run's
+activity (runs so-top-06 and so-top-07), or about 63 mA a rail at 1.2 V. One
+partition draws 11.87 mW (run so-pc-06).
+
+The static IR drop limit is 3% of the supply on each rail. The block's budget
+shares it out as 2% inside the partition and 1% at the top, and the measured
+drops use far less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - Measured drop
+     - Run
+   * - ``packet_core``
+     - 2% (24 mV)
+     - 0.079%
+     - so-pc-06
+   * - ``balaguer_rte``
+     - 1% (12 mV)
+     - 0.103%
+     - so-top-07
+   * - Both, added
+     - 3% (36 mV)
+     - 0.182%
+     - 
+
+The two measured drops add up to 0.182%, so 2.82% of the 3% (33.8 mV at
+1.2 V) is left for the chip's grid up to the block's TopMetal2 pins. Sign-off
+feeds each TopMetal2 strap as a pin along its whole length, so the drop along
+the straps from the points where the chip feeds them is not in the block's
+figure and falls in what is left. The worst grid
+segment carries 7.8% of the kit's DC current limit in the partition and 15.1%
+at the top, both on a Metal1 rail, and TopVia2 into the partitions carries
+0.6% (run pw-01, whose top figures leave out the partitions' current). The
+sizing of both grids is in the Balaguer-RTE specification, section Grid
+sizing.
+
+Views
+-----
+
+``make handoff`` builds the hand-off views of both levels from the routed
+layouts into build/handoff. It builds a missing layout first and takes the
+others as they stand. Every view is checked before a manifest is written
+(manifest.txt, with each file's level, kind, corner or mode, size, SHA-256
+checksum, generating script and commit), and any missing view or failed check
+fails the target. ``make handoff-views`` copies the text views into
+views/balaguer_rte and views/packet_core, and the partition's sign-off
+compares its committed views with a rebuild. The committed views were written
+from the layouts of runs ft-01 and pw-01 (flow at commit fcd886e, RTL frozen at
+commit 89cffb8, the frozen outline).
+
+.. list-table:: Views of each level (``balaguer_rte`` shown, ``packet_core`` alike)
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Committed
+   * - ``balaguer_rte.gds``
+     - layout, with the kit's cells, the SRAMs and the partitions merged in
+     - no
+   * - ``balaguer_rte.lef``
+     - abstract with pins, obstructions and supply pins
+     - yes
+   * - ``balaguer_rte_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of each corner
+     - yes
+   * - ``balaguer_rte.v``, ``balaguer_rte_pg.v``
+     - netlist without and with supply pins, fill cells left out
+     - no
+   * - ``balaguer_rte_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of each corner
+     - no
+   * - ``balaguer_rte_func.sdc``, ``balaguer_rte_shift.sdc``
+     - constraints of each mode
+     - yes
+   * - ``balaguer_rte_pins.txt``
+     - pin order along each edge
+     - yes
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Conditions
+     - Used for
+   * - slow
+     - 1.08 V, 125 C
+     - setup and hold
+   * - typ
+     - nominal 1.2 V (the view gives 25 C)
+     - power and IR drop
+   * - fast
+     - 1.32 V, -40 C for the cells, with the SRAMs' fast views
+     - setup and hold
+
+Each Liberty model is written from the final layout with its extracted
+parasitics, with one corner loaded per session so that the fast model keeps
+the fast clock-to-output times. It has no input driver, so the chip's driver is
+timed by the chip. Its arcs contain the block's clock insertion. The LEF
+carries the antenna data of each pin. Each SDC reads alone on the netlist, and
+``make handoff`` checks that it gives the same endpoint timing as the session
+that wrote it. It holds the clocks, the case analysis of the mode, the derates,
+the input driver and output loads, the port budgets and the crossing bounds.
+
+The top's netlist holds the four partitions and the four shared-memory banks
+as instances of their masters, and the partition's netlist holds its two
+SRAMs the same way. The block can be timed through the top's Liberty model alone,
+or flat from the top's netlist and SPEF with the partition's netlist and SPEF
+read once for each of ``u_core0`` to ``u_core3``, as the flat-timing check
+does.
+
+The partition's model was compared with flat timing in run ft-01. Into the
+partition at setup it is 3 to 30 ps pessimistic, out of it 75 to 88 ps
+optimistic, and at hold it errs by 22 to 26 ps either way. The top's model
+has not been compared with flat timing.
+
+Open items
+----------
+
+* The views and sign-off runs come from the RTL frozen at commit 89cffb8. In
+  that RTL the host-domain copy of the core's running flag is cleared straight
+  from the ``core_rst_n`` pin, so ``axi_awready`` and ``axi_arready`` can fall
+  between ``host_clk`` edges. Sign-off does not check reset-domain crossings.
+  The bench passes at the specified clocks, but at a core period of 11.3 ns,
+  with the pin falling exactly on a host edge, its AXI checker sees both ready
+  outputs high at that edge. The same RTL enters and leaves the core reset two
+  ``core_clk`` edges after the pin changes, and needs the pin low for only four
+  cycles. Until the layouts are built from RTL that stops the host ports
+  through ``host_clk`` as described under Resets, the views do not show that
+  sequence.
+* The SPEF views come from the flow's extraction with the kit's nominal
+  rules, and the three corners differ only in the rounding of two values.
+  Sign-off extracts afresh, with 1.12 times the capacitance at the slow corner
+  and 0.88 times at the fast corner and far more resistance, and reads less
+  setup slack. The
+  flat-timing check now reads sign-off's parasitics, which agree with the
+  top's sign-off (+0.205 ns against +0.707 ns with the flow's files, run
+  ft-01), but the Liberty and SPEF views do not, so chip timing with them is
+  optimistic. How far the top's model is off at its ports has not been
+  measured. Inside the block the flow's files read 0.30 ns more slack on the
+  worst path from the top into a partition and 0.50 ns more on the top's worst
+  path (run ft-01).
+* The partition's Metal5 straps cross only the SRAMs, and its IR drop figure
+  assumes supply at its TopMetal1 pins.
