@@ -90,7 +90,7 @@ signoff:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
-	for check in check-layout check-scan-packet_core check-scan-balaguer_rte check-reset-x \
+	for check in check-layout check-scan-packet_core check-scan-balaguer_rte check-reset-x check-netlist-latency \
 	    check-sram-pins-packet_core check-sram-pins-balaguer_rte \
 	    check-grid-current-packet_core check-grid-current-balaguer_rte; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
