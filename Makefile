@@ -81,14 +81,15 @@ check-grid-current-%:
 	  $(BUILD)/checks/grid_current/$*.txt $(GRID_LEFS_$*)
 
 # Every level from a clean checkout to GDS, then the whole sign-off and the
-# project's own checks: the partition first, since the top reads its verdict
+# project's own checks: the partition first, since the top reads its verdict.
+# SIGNOFF_FLAGS passes --record or --release through.
 signoff:
 	$(MAKE) flow-packet_core-routed flow-packet_core-abstract
 	$(MAKE) flow-balaguer_rte-routed
 	$(MAKE) handoff
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for check in check-layout check-scan-packet_core check-scan-balaguer_rte check-reset-x check-netlist-latency \
 	    check-sram-pins-packet_core check-sram-pins-balaguer_rte \
