@@ -7,13 +7,19 @@ const
   --   2  a write cut by core_rst_n is answered at once, before WLAST
   --   3  acknowledges cross into host_clk through one shared handshake
   --   4  no reset flags beside the doorbells
+  --   5  the host ports stop only at the cut, when the core logic is
+  --      already in reset
+  --   6  the host cuts the link and clears the doorbells as soon as the
+  --      pin falls, while the core logic still runs
   BUG : 0;
 
   -- The doorbells and the bridge share only the resets and the slot
-  -- counter. Together they take about four minutes, so the everyday runs
-  -- switch one of them off.
+  -- counter. Together they take about fifteen minutes, so the everyday
+  -- runs switch one of them off. RUN writes share only the resets and the
+  -- port gate with the rest, and are checked beside the doorbells alone.
   DOORBELLS : true;
   BRIDGE : true;
+  RUN_WRITES : DOORBELLS & !BRIDGE;
 
   CORES : 2;
   QUEUE_DEPTH : 2;
@@ -102,6 +108,9 @@ type
 
 var
   -- reset pins and synchronizer outputs, reset_seen[clock][source]
+  -- reset_pin[CORE_CLK] is the core pin as its synchronizer sees it,
+  -- reset_seen[CORE_CLK][CORE_CLK] the core logic's own reset and
+  -- reset_seen[HOST_CLK][CORE_CLK] the inverse of core_alive.
   reset_pin : array [Domain] of boolean;
   reset_seen : array [Domain] of array [Domain] of boolean;
   resets_allowed : boolean;
@@ -115,12 +124,20 @@ var
   host_reset_flag : array [CoreId] of boolean;
   engine : Engine;
   running : boolean;
+  run_bits : boolean;
+  run_ack : boolean;
+  run_request_sync : boolean;
 
   -- host_clk
   req : array [CoreId] of boolean;
   ack_sync : array [CoreId] of boolean;
   core_reset_flag : boolean;
   running_sync : boolean;
+  core_accept : boolean;
+  run_pending : boolean;
+  run_request : boolean;
+  run_value : boolean;
+  run_ack_sync : boolean;
   slave : Slave;
 
   -- crossings
@@ -168,6 +185,18 @@ begin
     return ack_host[i];
   end;
   return ack_sync[i];
+end;
+
+-- Host ports into the core domain
+
+function port_open() : boolean;
+begin
+  return core_accept & !reset_seen[HOST_CLK][CORE_CLK];
+end;
+
+procedure port_take();
+begin
+  assert !core_logic_reset() "transfer taken while the core logic is in reset";
 end;
 
 -- Queues
@@ -301,16 +330,16 @@ begin
   undefine master.read_may_fail;
 end;
 
--- Reset assertion
+-- Host reset
 
 -- Assertion is asynchronous in both clocks, so it is one step here. The
 -- two reset flags are set while the other domain's reset is seen, and the
 -- flag of the domain being reset is cleared unless that reset is held.
-procedure assert_reset(source : Domain);
+procedure host_reset();
 begin
-  reset_pin[source] := true;
-  reset_seen[CORE_CLK][source] := true;
-  reset_seen[HOST_CLK][source] := true;
+  reset_pin[HOST_CLK] := true;
+  reset_seen[CORE_CLK][HOST_CLK] := true;
+  reset_seen[HOST_CLK][HOST_CLK] := true;
 
   fifo_reset();
   engine_reset();
@@ -325,31 +354,88 @@ begin
   handshake_busy := false;
   undefine handshake_core;
 
-  if source = CORE_CLK then
-    slot := 0;
-    running := false;
-    core_reset_flag := (BUG != 4);
-    for i : CoreId do
-      core_clear(i);
-      host_reset_flag[i] := (BUG != 4) & reset_seen[CORE_CLK][HOST_CLK];
-    end;
-    if master.write_state != MW_IDLE then
-      master.write_may_fail := true;
-    end;
-    if master.reading then
-      master.read_may_fail := true;
-    end;
-  else
-    slave_reset();
-    master_write_done();
-    master_read_done();
-    core_reset_flag := (BUG != 4) & reset_seen[HOST_CLK][CORE_CLK];
-    for i : CoreId do
-      ringing[i] := false;
-      undefine acknowledged[i];
-      host_reset_flag[i] := (BUG != 4);
-    end;
+  slave_reset();
+  master_write_done();
+  master_read_done();
+
+  -- The RUN handshake clears on both sides, as a doorbell pair does. The
+  -- core drops its acknowledge once it sees the request fall, which is
+  -- before the link comes back.
+  run_pending := false;
+  run_request := false;
+  run_request_sync := false;
+  run_ack := false;
+  run_ack_sync := false;
+  undefine run_value;
+  core_reset_flag := (BUG != 4) & reset_seen[HOST_CLK][CORE_CLK];
+  for i : CoreId do
+    ringing[i] := false;
+    undefine acknowledged[i];
+    host_reset_flag[i] := (BUG != 4);
   end;
+end;
+
+-- Core reset steps
+
+-- Cut, once core_alive falls in host_clk
+procedure core_cut();
+begin
+  reset_seen[HOST_CLK][CORE_CLK] := true;
+  fifo_reset();
+  running_sync := false;
+  for i : CoreId do
+    req[i] := false;
+    ack_sync[i] := false;
+    ack_host[i] := false;
+  end;
+  core_reset_flag := (BUG != 4);
+  run_request := false;
+  if master.write_state != MW_IDLE then
+    master.write_may_fail := true;
+  end;
+  if master.reading then
+    master.read_may_fail := true;
+  end;
+  if BUG = 5 then
+    core_accept := false;
+  end;
+end;
+
+-- Stop, at the pin's fall
+procedure core_stop();
+begin
+  reset_pin[CORE_CLK] := true;
+  if BUG != 5 then
+    core_accept := false;
+  end;
+  if BUG = 6 & !reset_seen[HOST_CLK][CORE_CLK] then
+    core_cut();
+  end;
+end;
+
+-- Entry of the core logic
+-- The host ends of the FIFOs keep their entries until the cut. The core side
+-- takes nothing from them before the link comes back, and the host can
+-- still drain R beats and a B that were written before the entry.
+procedure core_enter();
+begin
+  reset_seen[CORE_CLK][CORE_CLK] := true;
+  engine_reset();
+  slot := 0;
+  running := false;
+  -- The core takes a RUN request only once the link is back, and by then
+  -- its copy of the request has followed the cut.
+  run_bits := false;
+  run_ack := false;
+  run_request_sync := false;
+  for i : CoreId do
+    core_clear(i);
+    ack[i] := false;
+    req_sync[i] := false;
+    host_reset_flag[i] := (BUG != 4) & reset_seen[CORE_CLK][HOST_CLK];
+  end;
+  handshake_busy := false;
+  undefine handshake_core;
 end;
 
 -- Start
@@ -378,8 +464,16 @@ begin
   end;
   engine_reset();
   running := true;
+  run_bits := false;
+  run_ack := false;
+  run_request_sync := false;
   core_reset_flag := false;
   running_sync := true;
+  core_accept := true;
+  run_pending := false;
+  run_request := false;
+  undefine run_value;
+  run_ack_sync := false;
   slave_reset();
   fifo_clear();
   handshake_busy := false;
@@ -394,35 +488,80 @@ end;
 
 -- Resets
 
-ruleset source : Domain do
-  rule "reset asserted"
-    resets_allowed & !reset_pin[source]
-  ==>
-  begin
-    assert_reset(source);
-  end;
+rule "host reset asserted"
+  resets_allowed & !reset_pin[HOST_CLK]
+==>
+begin
+  host_reset();
+end;
 
+rule "core reset pin falls"
+  resets_allowed & !reset_pin[CORE_CLK]
+==>
+begin
+  core_stop();
+end;
+
+-- A pulse that ends before this step leaves the core logic running.
+rule "core logic enters reset"
+  reset_pin[CORE_CLK] & !core_logic_reset()
+==>
+begin
+  core_enter();
+end;
+
+rule "core_alive falls"
+  core_logic_reset() & !reset_seen[HOST_CLK][CORE_CLK]
+==>
+begin
+  core_cut();
+end;
+
+ruleset source : Domain do
   rule "reset pin released"
     reset_pin[source]
   ==>
   begin
     reset_pin[source] := false;
   end;
+end;
 
-  -- A synchronizer holds its output for two edges of its own clock after
-  -- the pin releases, so the slave always latches a cut burst before the
-  -- core reset leaves host_clk.
-  ruleset clock : Domain do
-    rule "reset synchronizer released"
-      !reset_pin[source] & reset_seen[clock][source]
-      & !(clock = HOST_CLK & source = CORE_CLK & !host_logic_reset()
-          & ((slave.write_state != W_IDLE & !slave.write_cut)
-             | (slave.reading & !slave.read_cut)))
-    ==>
-    begin
-      reset_seen[clock][source] := false;
-    end;
+ruleset clock : Domain do
+  rule "host reset synchronizer released"
+    !reset_pin[HOST_CLK] & reset_seen[clock][HOST_CLK]
+  ==>
+  begin
+    reset_seen[clock][HOST_CLK] := false;
   end;
+end;
+
+-- The sequencer holds the core logic in reset for four cycles at least, so
+-- core_alive always falls first.
+rule "core logic leaves reset"
+  !reset_pin[CORE_CLK] & core_logic_reset() & reset_seen[HOST_CLK][CORE_CLK]
+==>
+begin
+  reset_seen[CORE_CLK][CORE_CLK] := false;
+end;
+
+-- core_alive stays low for more than one host edge, so the slave, which
+-- latches a cut at the next edge, always does so first.
+rule "core_alive rises"
+  reset_seen[HOST_CLK][CORE_CLK] & !core_logic_reset()
+  & (host_logic_reset()
+     | !((slave.write_state != W_IDLE & !slave.write_cut)
+         | (slave.reading & !slave.read_cut)))
+==>
+begin
+  reset_seen[HOST_CLK][CORE_CLK] := false;
+end;
+
+rule "core_accept rises"
+  !core_accept & !reset_pin[CORE_CLK] & !core_logic_reset()
+  & !reset_seen[HOST_CLK][CORE_CLK]
+==>
+begin
+  core_accept := true;
 end;
 
 -- Liveness is only asked of runs in which resets have stopped, so every
@@ -624,8 +763,13 @@ ruleset i : CoreId do
     req_sync[i] := req[i];
   end;
 
+  -- The RTL can bring a bit cleared by the core logic's entry across one
+  -- host edge ahead of core_alive, and DB_PENDING then shows a cancelled
+  -- ring as answered for that edge. We hold the copy until the cut, which
+  -- host software cannot tell apart as long as it reads RESET_FLAGS after
+  -- DB_PENDING, in a later access.
   rule "acknowledge crosses"
-    BUG != 3 & !host_side_reset() & ack_sync[i] != ack[i]
+    BUG != 3 & !host_side_reset() & !core_logic_reset() & ack_sync[i] != ack[i]
   ==>
   begin
     ack_sync[i] := ack[i];
@@ -643,12 +787,14 @@ end;
 
 -- Host firmware
 
+-- A DB_REQ write waits on the port while core_accept or core_alive is low.
 -- Request writes are ignored while the core reset flag is set, so a ring
 -- made between a core reset and the host's next read of the flag is
 -- dropped together with the older ones.
 procedure ring(i : CoreId);
 begin
-  if !host_side_reset() & !core_reset_flag then
+  port_take();
+  if !core_reset_flag then
     req[i] := !req[i];
   end;
   ringing[i] := true;
@@ -657,7 +803,8 @@ end;
 
 ruleset i : CoreId do
   rule "host rings"
-    DOORBELLS & !host_logic_reset() & !ringing[i] & req[i] = host_sees_ack(i)
+    DOORBELLS & !host_logic_reset() & port_open()
+    & !ringing[i] & req[i] = host_sees_ack(i)
   ==>
   begin
     ring(i);
@@ -675,7 +822,7 @@ ruleset i : CoreId do
 end;
 
 rule "host rings both cores"
-  DOORBELLS & !host_logic_reset()
+  DOORBELLS & !host_logic_reset() & port_open()
   & forall i : CoreId do !ringing[i] & req[i] = host_sees_ack(i) end
 ==>
 begin
@@ -695,15 +842,80 @@ begin
   core_reset_flag := false;
 end;
 
+-- Run control
+
+-- The port holds a RUN write until the core domain has answered it, and
+-- acknowledges it only while core_accept is high, because a reset may
+-- follow an answer that comes after the ports stop.
+ruleset value : boolean do
+  rule "host writes RUN"
+    RUN_WRITES & !host_logic_reset() & port_open() & !run_pending
+  ==>
+  begin
+    port_take();
+    run_pending := true;
+    run_value := value;
+  end;
+end;
+
+rule "RUN request raised"
+  !host_logic_reset() & !reset_seen[HOST_CLK][CORE_CLK]
+  & run_pending & !run_request & !run_ack_sync
+==>
+begin
+  run_request := true;
+end;
+
+rule "RUN request crosses"
+  !core_side_reset() & run_request_sync != run_request
+==>
+begin
+  run_request_sync := run_request;
+end;
+
+rule "core takes the RUN request"
+  !core_side_reset() & run_request_sync & !run_ack
+==>
+begin
+  run_ack := true;
+  run_bits := run_value;
+end;
+
+rule "core drops the RUN acknowledge"
+  !core_logic_reset() & run_ack & !run_request_sync
+==>
+begin
+  run_ack := false;
+end;
+
+rule "RUN acknowledge crosses"
+  run_ack_sync != run_ack
+==>
+begin
+  run_ack_sync := run_ack;
+end;
+
+rule "RUN write acknowledged"
+  !host_logic_reset() & port_open() & run_pending & run_request & run_ack_sync
+==>
+begin
+  assert !core_logic_reset() & run_bits = run_value
+    "RUN write acknowledged without its run bits";
+  run_pending := false;
+  run_request := false;
+  undefine run_value;
+end;
+
 -- AXI master and slave
 
 ruleset n : BurstLength do
   rule "AW handshake"
     BRIDGE & !host_logic_reset() & master.write_state = MW_IDLE
-    & running_sync & slave.write_state = W_IDLE & !aw_fifo.valid
+    & running_sync & core_accept & slave.write_state = W_IDLE & !aw_fifo.valid
   ==>
   begin
     assert !host_side_reset() "write address accepted into a FIFO in reset";
+    port_take();
     master.write_state := MW_DATA;
     master.write_length := n;
     master.write_sent := 0;
@@ -721,10 +933,11 @@ ruleset n : BurstLength do
 
   rule "AR handshake"
     BRIDGE & !host_logic_reset() & !master.reading
-    & running_sync & !slave.reading & !ar_fifo.valid
+    & running_sync & core_accept & !slave.reading & !ar_fifo.valid
   ==>
   begin
     assert !host_side_reset() "read address accepted into a FIFO in reset";
+    port_take();
     master.reading := true;
     master.read_length := n;
     master.read_received := 0;
@@ -741,9 +954,9 @@ ruleset n : BurstLength do
   end;
 end;
 
--- A beat taken while the core reset is seen but not yet latched as a cut
--- goes into a FIFO held in reset and is lost. The latch follows before the
--- reset leaves host_clk, and the burst ends in SLVERR.
+-- A beat taken after the core logic enters reset but before the slave
+-- latches the cut is lost with the FIFO's host end. The latch follows
+-- before core_alive rises, and the burst ends in SLVERR.
 rule "W handshake"
   !host_logic_reset() & master.write_state = MW_DATA
   & slave.write_state = W_DATA
@@ -862,8 +1075,9 @@ ruleset i : CoreId do
     !ringing[i] | resets_allowed;
 end;
 
+-- The engine is cleared at the core logic's entry, the W beats only at the cut.
 invariant "every write beat has its address"
-  w_fifo.count = 0 | engine.writing | aw_fifo.valid;
+  w_fifo.count = 0 | engine.writing | aw_fifo.valid | core_logic_reset();
 
 -- Scenarios that must stay reachable
 
@@ -876,6 +1090,20 @@ cover "a cut read ends in SLVERR beats"
 cover "an address waits for the core side to leave reset"
   !BRIDGE | (aw_fifo.valid & core_side_reset() & !core_logic_reset());
 
+cover "a write burst is served after the ports stop"
+  !BRIDGE | (engine.writing & !core_accept & !core_logic_reset());
+
+cover "a W beat is taken after the core logic enters reset"
+  !BRIDGE | (w_fifo.count > 0 & core_logic_reset()
+             & !reset_seen[HOST_CLK][CORE_CLK]);
+
+cover "a burst is still served after a pulse too short for a reset"
+  !BRIDGE | (engine.writing & !core_accept & !reset_pin[CORE_CLK]);
+
+cover "a RUN answer waits for core_accept"
+  !RUN_WRITES | (run_pending & run_request & run_ack_sync & !core_accept
+                 & !core_logic_reset());
+
 cover "an acknowledge waits behind the host reset flag"
   !DOORBELLS | (queue[0].count > 0 & queue[0].kind[0] = BELL_ACK
                 & host_reset_flag[0]);
@@ -887,6 +1115,9 @@ cover "a ring is dropped behind the core reset flag"
 cover "both cores acknowledged before the host looks"
   !DOORBELLS | forall i : CoreId do
     ringing[i] & acknowledged[i] & req[i] = host_sees_ack(i) end;
+
+liveness "every RUN write is acknowledged"
+  !run_pending | resets_allowed;
 
 liveness "every write gets its B"
   master.write_state = MW_IDLE | resets_allowed;
