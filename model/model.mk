@@ -24,7 +24,8 @@ model: model-tools
 	@$(MODEL_RUN) $(SHM_MODEL) shm_bridge pass DOORBELLS=false
 	@$(MODEL_RUN) $(PIPELINE_MODEL) access_pipeline pass
 
-# Doorbells and bridge in one state space
+# Doorbells and bridge in one state space, about 15 minutes on 4 threads
+model-full: MODEL_TIMEOUT = 1800
 model-full: model-tools
 	@$(MODEL_RUN) $(SHM_MODEL) shm_protocol pass
 
@@ -34,6 +35,10 @@ model-variants: model-tools
 	@$(MODEL_RUN) $(SHM_MODEL) shm_bug2 fail BUG=2 DOORBELLS=false
 	@$(MODEL_RUN) $(SHM_MODEL) shm_bug3 fail BUG=3 BRIDGE=false
 	@$(MODEL_RUN) $(SHM_MODEL) shm_bug4 fail BUG=4 BRIDGE=false
+	@$(MODEL_RUN) $(SHM_MODEL) shm_bug5_bridge fail BUG=5 DOORBELLS=false
+	@$(MODEL_RUN) $(SHM_MODEL) shm_bug5_doorbells fail BUG=5 BRIDGE=false
+	@$(MODEL_RUN) $(SHM_MODEL) shm_bug6_bridge fail BUG=6 DOORBELLS=false
+	@$(MODEL_RUN) $(SHM_MODEL) shm_bug6_doorbells fail BUG=6 BRIDGE=false
 	@$(MODEL_RUN) $(PIPELINE_MODEL) access_pipeline_bug1 fail BUG=1
 	@$(MODEL_RUN) $(PIPELINE_MODEL) access_pipeline_bug2 fail BUG=2
 	@$(MODEL_RUN) $(PIPELINE_MODEL) access_pipeline_bug3 fail BUG=3
