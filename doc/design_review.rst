@@ -275,6 +275,137 @@ to fail on a copy of the RTL with that behaviour broken.
        outcome after it, and RUN writes during and across a core reset.
      - ``+test=protocol`` passed at 673491a; failed on an RTL copy with the case broken
 
+Third review
+------------
+
+The core reset's crossing into the host domain changed the reset
+architecture, so the change was reviewed like the plan. R16 is the fault that
+started it, seen in the bench. The proposed fix went, with the requirements
+and the specifications, to a reviewer who had no part in it, and R17 to R21
+are what that review showed. R22 and R23 came from the shared-memory protocol
+model once it took the core reset in its steps (run model-02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 27 20 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - R16
+     - high
+     - The host-domain copy of the core's running flag is cleared straight
+       from ``core_rst_n``, and it gates AWREADY and ARREADY and feeds the
+       register port. At a core period of 11.3 ns the bench sees AWREADY high
+       at the host edge where the pin falls, so the slave and a master can
+       disagree on a handshake, and host flops fed from the copy can go
+       metastable.
+     - Two host copies. ``core_accept`` has three stages and only the first
+       is cleared by the pin, so the ports stop two or three host edges after
+       the pin falls and every output moves only at host edges. The core
+       domain enters reset only after the synchronized pin reads low at four
+       successive edges, at least 42.55 ns after the fall, so the ports have
+       stopped before the logic behind them is in reset. ``core_alive``
+       follows the core domain's own reset.
+     - ``+test=core_reset``: the AXI and register-port checkers fail on any
+       output change away from a rising host edge; a sweep of the pin's fall
+       over a host period in 0.5 ns steps at core periods of 8.51 and
+       11.3 ns, idle, in a read burst, in a write burst and with a DB_REQ
+       write, checks the stop edge, the core logic's entry edge, the cut
+       edge and the first access after the reset
+     - ``+test=core_reset`` passed with the change; failed on the frozen RTL at both core periods (AWREADY changed between host edges)
+   * - R17
+     - high
+     - With the proposal, the host clears its doorbell request bits as soon
+       as it sees the pin, while the cores still run for two or three cycles.
+       A core that had answered then sees its pair differ, raises the doorbell
+       event and may answer a ring that nobody made.
+     - Everything that a core reset clears on the host side (the link, the
+       FIFO ends, the cut, the doorbell requests, the run request,
+       CORE_RESET) follows ``core_alive``, the core domain's own reset, so it
+       happens only once the cores are in reset. ``core_accept`` only stops
+       new transfers.
+     - ``+test=core_reset``, the sweep's doorbell case and cut-edge check
+     - passed with the change; the sweep failed on the frozen RTL
+   * - R18
+     - high
+     - A host FIFO end cleared at the pin, while the core end still runs, is
+       seen there as a pointer that moved, and the engine pops an older
+       burst's entry and writes it.
+     - Already handled: each FIFO's read side takes a word only while the far
+       side's link flag is seen up, and the far pointer has one register more
+       than that flag, so a pointer that a reset throws away always arrives
+       after the flag that hides it. With R17 the host ends also clear only
+       once the core domain is in reset.
+     - ``+test=core_reset``, the cut-edge check in the read and write bursts
+       and the memory compared with the model after every reset
+     - passed with the change
+   * - R19
+     - medium
+     - The proposed entry (the reset output ORed from the synchronized pin and
+       its copy three edges back) is not a filter: a 40 ns pulse resets the
+       core domain after the pin has risen, and a reset of one cycle can be
+       missed by the host, which then never brings the link down and up.
+     - The entry takes four successive low samples, the reset holds for at
+       least four cycles and ends one edge after the pin is seen high, and
+       ``core_accept`` comes back only from a level that is high once the
+       core domain is out of reset or has seen the pin high without entering
+       it. A shorter pulse resets the core domain fully or not at all.
+     - ``+test=core_reset``, pulses of 0.5 to 50 ns: the core domain is reset
+       fully or not at all, and the link comes back after each
+     - passed with the change; on a copy of the proposal the link never came back after a short pulse
+   * - R20
+     - medium
+     - A RUN write taken just before the reset is seen reaches the running
+       core domain, whose answer the host would acknowledge although the
+       reset then clears the bits.
+     - The register port does not acknowledge a RUN answer while
+       ``core_accept`` is low. The write is raised again after the reset and
+       acknowledged then, or at once after a pulse that left the core domain
+       running.
+     - ``+test=core_reset``, a RUN write taken at the stop edge in the idle
+       case, and ``+test=protocol``, RUN writes cut by a reset
+     - passed with the change
+   * - R21
+     - medium
+     - The host clock must now run during a core reset, and several outcomes
+       (the last edge at which a transfer is taken, the cut edge, W beats
+       between them, the return) were not stated.
+     - The interface specification states the stop, cut and return edges
+       with the synchronizers' uncertainty, the W beats, and that both clocks
+       must run while the pin is low (section Reset of one domain alone).
+     - ``+test=core_reset``, every edge of the sweep against the interface
+       specification's figures
+     - passed with the change; the sweep failed on the frozen RTL
+   * - R22
+     - medium
+     - A core reset clears the acknowledge bits, which cross into
+       ``host_clk`` beside ``core_alive``. Either can arrive an edge first, so
+       for one edge DB_PENDING shows a ring that nobody made while CORE_RESET
+       still reads 0, and a second ring cancelled by the reset can read as
+       answered (run model-02).
+     - The acknowledge bits cross through three stages, one more than
+       ``core_alive``, so DB_ACK, DB_PENDING and IRQ_STATUS never see the
+       cleared bits before CORE_RESET is set.
+     - The protocol model (run model-02); ``+test=protocol``, R22 checks:
+       DB_PENDING and RESET_FLAGS read at every host edge around the cut at
+       eight phases
+     - the model passed (model-02) and failed with the copies crossing unordered; ``+test=protocol`` passed, and failed only on a copy with a one-stage synchronizer, since a zero-delay simulation resolves no first stage early
+   * - R23
+     - medium
+     - A host reset clears the held run bits at once, but the core domain can
+       still take the RUN request in the edges that its synchronizer needs to
+       see the drop, and then loads zeros, which halts every core although a
+       host reset leaves them running.
+     - The held run bits take no reset, so the core domain loads the written
+       bits if it takes the request at all.
+     - ``+test=protocol``, R23 checks: host resets in 80 steps of 1.53 ns
+       through a RUN write's handshake, the run bits then old or written
+     - ``+test=protocol`` passed with the change; failed on a copy whose run bits the host reset clears
+
 Found sound
 -----------
 

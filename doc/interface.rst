@@ -42,16 +42,26 @@ Clocks and resets
      - in, out
      - Scan chains. Chains 4n to 4n+3 run through core n, chains 16 to 19 through the top's ``core_clk`` flops and chains 20 and 21 through its ``host_clk`` flops.
 
-Inside the core domain, ``core_rst_n`` is synchronized on both edges: its
-assertion reaches the logic two ``core_clk`` edges after the pin falls, and its
-release two edges after the pin rises. Counting the first rising edge after the
-pin rises as edge 1, the logic leaves reset just after edge 2, so edge 3 is the
-first at which it samples an input. A MAC word or wire event held during the
-cycle that ends at edge 3 is the first one taken. The core clock must therefore run
-while ``core_rst_n`` is held low for at least four cycles. Because every flop
-of the core domain sees a reset that changes just after a clock edge, no SRAM
-pin ever moves between edges (review finding R8). ``host_rst_n`` is asserted
-asynchronously in the host domain and released through a two-stage
+Inside the core domain, ``core_rst_n`` goes through a two-stage synchronizer
+and a short sequencer, so every flop of the core domain sees a reset that
+changes just after a ``core_clk`` edge, and no SRAM pin ever moves between
+edges (review finding R8). Counting the first rising edge after the pin changes
+as edge 1, and allowing one more edge where the pin changes within the first
+stage's aperture before edge 1:
+
+* the core logic enters reset just after edge 6 (or 7) after the pin falls,
+  once the synchronized pin has read low at four successive edges. At
+  117.5 MHz that is 42.55 to 51.06 ns after the fall (plus one period);
+* it stays in reset while the pin is low, and for at least four cycles;
+* it leaves reset just after edge 3 (or 4) after the pin rises, so edge 4 is
+  the first at which it samples an input, and a MAC word or wire event held
+  during the cycle that ends at edge 4 is the first one taken.
+
+The pin must be held low for at least eight ``core_clk`` cycles, with both
+clocks running, for a reset. A shorter pulse either resets the core domain in
+the same way or leaves it running. A pulse of under two cycles never resets it.
+In either case the host ports pause as described below. ``host_rst_n`` is
+asserted asynchronously in the host domain and released through a two-stage
 synchronizer. In scan shift (``test_mode`` = 1) both resets come straight from
 their pins and every SRAM is disabled.
 
@@ -73,20 +83,50 @@ While ``core_rst_n`` holds the core domain in reset:
   and is answered with one B response of SLVERR after its last beat;
 * both bits of every doorbell pair are cleared.
 
-The slave follows a core-domain running flag that is synchronized into
-``host_clk``. That copy is cleared asynchronously when ``core_rst_n`` falls, so
-no address is taken once the pin is asserted, before the core logic itself is
-in reset. Addresses are taken again at the second or third rising edge of ``host_clk``
-after the core domain leaves reset, depending on the phase of the two clocks. The slave cuts the bursts it holds at the first
-``host_clk`` edge at which the core reset is seen. An R beat or B response that
-leaves its FIFO at that edge goes out with its own response, and every later
-beat of a cut burst is SLVERR. A W beat taken between the
-pin's fall and that edge is dropped, and its burst ends in SLVERR. A cut write
-is answered SLVERR after its last beat even if its data was already written.
+The host domain learns of a core reset only through two ``host_clk``
+synchronizers, so every AXI and register-port output changes only just after a
+``host_clk`` edge while ``host_rst_n`` is high. Host edges below count from the
+first rising edge of ``host_clk`` after the event, with one more edge where the
+event falls within a first stage's aperture.
 
-After either reset the bridge's link between the domains comes back up in
-about ten cycles. Doorbell toggles and RUN writes take effect from then on, so
-a doorbell rung in that window arrives when the link is up.
+* **Stop.** The pin clears the first stage of the ``core_accept`` copy at once.
+  ``core_accept`` falls just after host edge 2 (or 3) after the pin falls, 10.0
+  to 20.5 ns at 100 MHz. An AW or AR handshake, a DB_REQ write or a RUN write
+  can still be taken at that edge and none after it. The core logic enters
+  reset at least 42.55 ns after the fall, so every transfer is taken while the
+  logic behind it runs. The order holds while two host periods and the
+  aperture are shorter than five core periods (a host clock above 48 MHz at the
+  specified core clock).
+* **Cut.** The ``core_alive`` copy follows the core domain's own reset and falls
+  just after host edge 2 (or 3) after the core logic enters reset. From that
+  edge RUN_STATUS bit 8 reads 0 and CORE_RESET reads 1. At the next edge the
+  slave cuts the bursts it holds, the doorbell request bits clear and a pending
+  RUN request is dropped. An R beat or B response that leaves its FIFO at the
+  cut edge goes out with its own response, and every later beat of a cut burst
+  is SLVERR. W beats taken before the cut are carried to the core domain and
+  may be written while it still runs. Later ones are dropped. A cut write is
+  answered SLVERR after its last beat even if its data was already written.
+* **Return.** ``core_alive`` rises just after host edge 2 (or 3) after the core
+  logic leaves reset, and the bridge's link on the host side with it.
+  ``core_accept`` rises just after host edge 3 (or 4) after core edge 4 (or 5)
+  from the pin's rise, which is always later. The first AW or AR handshake, and
+  the first DB_REQ or RUN write, can be taken at the next host edge. At the
+  specified clocks that edge falls 56 to 93 ns after the pin rises. The bridge's
+  core side starts just after core edge 3 (or 4) after the host side's link
+  flag, which follows ``core_alive`` by one host edge, so an address taken at
+  once waits that long in its FIFO.
+
+A doorbell rung, or a RUN write taken, before ``core_accept`` falls reaches a
+core domain that still runs, and the reset then clears it like any other
+state. A RUN write that the core domain answers while ``core_accept`` is low is
+held until the flag is back: after a reset it is raised again and
+acknowledged then, and after a pulse that left the core domain running it is
+acknowledged at once.
+
+A pulse too short to reset the core domain still stops the host ports until
+``core_accept`` is back, 3 (or 4) host edges after the pin rises and the
+synchronized pin reads high again, and changes nothing else: ``core_alive``,
+the link, the doorbells and CORE_RESET are untouched.
 
 While ``host_rst_n`` holds the host domain in reset:
 
@@ -94,8 +134,14 @@ While ``host_rst_n`` holds the host domain in reset:
 * the host slot of the shared memory goes unused;
 * a host access already in the core pipeline completes, and its answer is dropped;
 * the cores keep running, because their run bits are held in the core domain
-  (see Run control);
+  (see Run control). A RUN write whose handshake the host reset cuts may or
+  may not take effect, and if it does, the core domain loads the bits that
+  were written;
 * both bits of every doorbell pair are cleared.
+
+After a host reset the slave takes addresses again from host edge 4 (or 5)
+after ``host_rst_n`` rises, where the host side's link flag rises, and the
+bridge's core side is live just after core edge 3 (or 4) after that flag.
 
 Each asynchronous FIFO of the AXI bridge, and the bridge's core-side engine,
 is reset as a whole whenever either domain is reset, and leaves reset only when
@@ -167,12 +213,13 @@ sees ``reg_ack``. It may present the next request in the cycle after the ack, so
 one access takes two cycles. Outside the ack cycle ``reg_rdata`` is 0.
 
 A write to DB_REQ or to RUN reaches logic that a core-domain reset clears, so
-the port does not take it while that reset is seen in ``host_clk`` (RUN_STATUS
-bit 8 clear). The request waits with ``reg_ack`` low until the reset is no longer
-seen, and is then taken by the rules below: a DB_REQ write is then acknowledged
-and ignored, because CORE_RESET is still set, and a RUN write is carried to the
-core domain and acknowledged once taken there. Reads, and writes to the other
-registers, are taken during a core reset as at any other time.
+the port does not take it from the edge where ``core_accept`` falls until both
+host copies of the core domain's state are back (section Reset of one domain
+alone). The request waits with ``reg_ack`` low, and is then taken by the rules
+below: a DB_REQ write is then acknowledged and ignored if CORE_RESET is still
+set, and a RUN write is carried to the core domain and acknowledged once taken
+there. Reads, and writes to the other registers, are taken during a core reset
+as at any other time.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +301,7 @@ registers, are taken during a core reset as at any other time.
      - RESET_FLAGS
      - R, W1C
      - see Doorbells
-     - Bit 0 (CORE_RESET) is set while the core domain's reset is seen in ``host_clk``. Writing 1 clears it once that reset is no longer seen. While it is set, writes to DB_REQ are acknowledged and ignored.
+     - Bit 0 (CORE_RESET) is set while the core domain's reset is seen in ``host_clk`` (``core_alive`` low). Writing 1 clears it once that reset is no longer seen. While it is set, writes to DB_REQ are acknowledged and ignored. A pulse on ``core_rst_n`` that leaves the core domain running does not set it.
 
 Any other offset reads 0 and ignores writes.
 
@@ -522,11 +569,14 @@ pending while the two bits differ. Each bit reaches the other domain as a
 level through its own two-stage synchronizer. A toggle of a request bit is seen
 in the register window's DB_REQ, and raises the doorbell event in core n, at
 most three ``core_clk`` cycles after the ``host_clk`` edge that wrote it. A toggle
-of an acknowledge bit is seen in the register port's DB_ACK at most three
+of an acknowledge bit is seen in the register port's DB_ACK at most four
 ``host_clk`` cycles after the ``core_clk`` edge that wrote it. Measured on the
 RTL, a request toggle arrives two to three ``core_clk`` edges after the
-``host_clk`` edge that wrote it, and an acknowledge toggle two to three
-``host_clk`` edges after the end of the store's c2. A reset of either domain
+``host_clk`` edge that wrote it, and an acknowledge toggle three to four
+``host_clk`` edges after the end of the store's c2. The acknowledge bits cross
+through three stages, one more than the copy of the core domain's reset, so an
+acknowledge that a core reset clears never shows in DB_ACK, DB_PENDING or
+IRQ_STATUS before CORE_RESET does. A reset of either domain
 clears both bits of every pair, and a DB_PENDING bit cleared that way does not
 set IRQ_STATUS.
 
@@ -822,11 +872,12 @@ A core runs while its RUN bit is set. The run bits are held in the core
 domain, so a reset of the host domain leaves them, and the cores, running. A
 reset of the core domain clears them, so every core is halted when the core
 domain leaves reset until the host sets its bit again. A write to RUN is not
-taken while the core domain's reset is seen in ``host_clk``: it waits on the
-register port and is carried over once that reset has ended. A core reset that
-begins during a RUN write's handshake drops the request, which is raised again
-once the reset has ended, so the write takes effect and is acknowledged only
-then. When a core's bit is
+taken from the edge where ``core_accept`` falls until the reset has ended: it
+waits on the register port and is carried over then. A core reset that begins
+during a RUN write's handshake drops the request, which is raised again once
+the reset has ended, so the write takes effect and is acknowledged only then.
+A RUN write acknowledged before ``core_accept`` fell took effect, and the reset
+then clears it. When a core's bit is
 cleared, the core completes the instruction in X, lets its shared-memory queue
 and outstanding loads drain, and then halts. When the bit is set again, the
 core starts from reset state: context 0 at PC 0, every other context waiting

@@ -400,7 +400,8 @@ Clock crossings and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 All crossings are at the top and go through ``sync_cell``, a two-stage
-synchronizer wrapper. The partitions have only ``core_clk``.
+synchronizer wrapper (three stages for the pin's copy of the core reset and
+for the doorbell acknowledge bits). The partitions have only ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -419,13 +420,16 @@ synchronizer wrapper. The partitions have only ``core_clk``.
      - one level per bit, each bit through a synchronizer
    * - Doorbell acknowledge bits
      - core to host
-     - one level per bit, each bit through a synchronizer
+     - one level per bit, each bit through a three-stage synchronizer, one stage more than ``core_alive`` (finding R22)
    * - Run control and halted state
      - both
      - request and acknowledge handshake
-   * - Core-domain running flag
+   * - Core reset pin (``core_accept``)
+     - pin to host
+     - three stages, the first cleared by ``core_rst_n``; stops the host ports before the core domain enters reset
+   * - Core-domain reset (``core_alive``)
      - core to host
-     - synchronized level that gates the slave's address ready
+     - two stages from the core domain's own reset; drops the link, the doorbells and the run request once the core logic is in reset
    * - ``core_rst_n``, ``host_rst_n``
      - both
      - each reset synchronized into both clocks
@@ -437,7 +441,41 @@ in the constraints.
 Inside the core domain ``core_rst_n`` is synchronized on both edges, as the
 interface specification states (section Clocks and resets). A core-domain
 flop therefore sees its reset change just after a clock edge, and no SRAM pin
-can move between edges (finding R8). Flops that drive SRAM pins have no reset
+can move between edges (finding R8).
+
+A core reset reaches the host side along two paths (finding R16). The pin
+clears the first stage of ``core_accept`` at once, and the host ports stop
+taking transfers two or three host edges later. The core domain's own entry
+waits until the synchronized pin has read low at four successive edges, at
+least five core periods after the fall. So the ports have stopped before the
+logic behind them is in reset:
+
+.. list-table:: Core reset entry at the specified clocks
+   :header-rows: 1
+
+   * - Event
+     - Edge after the pin falls
+     - Time after the fall (ns)
+   * - Host ports stop (``core_accept`` low)
+     - host edge 2 or 3
+     - 10.0 to 20.5
+   * - Core logic in reset
+     - core edge 6 or 7
+     - 42.55 to 59.6
+   * - Link, doorbells and run request dropped (``core_alive`` low)
+     - host edge 2 or 3 after that
+     - 52.6 to 80.1
+
+The margin of at least 22 ns holds while two host periods and the aperture
+are shorter than five core periods. ``core_alive`` follows the core domain's
+reset itself, so nothing on the host side that a core reset clears (the
+doorbell requests, the run request, the FIFO ends) is cleared while the cores
+still run, and a core never sees a doorbell move that the host did not ring.
+The entry sequencer also holds the reset for at least four cycles, so that
+``core_alive`` always sees it. ``core_accept`` comes back only once the core
+domain has left reset, or has read the pin high again without entering it. The
+interface specification gives the edges of the return (section Reset of one
+domain alone). Flops that drive SRAM pins have no reset
 at all. ``host_rst_n`` is asserted asynchronously in the host domain and
 released through a synchronizer.
 

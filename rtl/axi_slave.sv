@@ -3,11 +3,13 @@
 // accepted bursts, and R and B responses go out in acceptance order. When the
 // bridge link drops (the core domain is in reset), every queued burst is
 // marked cut and finished here: SLVERR read beats through RLAST, remaining W
-// beats taken and discarded, then one SLVERR B response.
+// beats taken and discarded, then one SLVERR B response. New addresses also
+// wait on accept, which falls ahead of a core reset.
 module axi_slave (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         link_up,
+  input  logic         accept,
 
   // AXI4 write address, data and response
   input  logic [3:0]   axi_awid,
@@ -80,7 +82,7 @@ module axi_slave (
   assign write_data_cut = write_cut[write_data[1:0]];
   assign write_data_last = write_beat == write_len[write_data[1:0]];
 
-  assign axi_awready = link_up & ~write_queue_full;
+  assign axi_awready = link_up & accept & ~write_queue_full;
   assign aw_take = axi_awvalid & axi_awready;
   assign aw_push = aw_take;
   assign aw_word = {axi_awaddr, axi_awlen, axi_awsize, axi_awburst};
@@ -165,7 +167,7 @@ module axi_slave (
   assign read_head_cut = read_cut[read_head[1:0]];
   assign read_head_last = read_beat == read_len[read_head[1:0]];
 
-  assign axi_arready = link_up & ~read_queue_full;
+  assign axi_arready = link_up & accept & ~read_queue_full;
   assign ar_take = axi_arvalid & axi_arready;
   assign ar_push = ar_take;
   assign ar_word = {axi_araddr, axi_arlen, axi_arsize, axi_arburst};

@@ -89,6 +89,7 @@ module balaguer_rte (
 
   // Resets
   logic core_reset_synced_n;
+  logic core_reset_settled;
   logic core_reset_n;
   logic host_reset_synced_n;
   logic host_reset_n;
@@ -98,6 +99,7 @@ module balaguer_rte (
     .reset_pin_n (core_rst_n),
     .test_mode   (test_mode),
     .synced_n    (core_reset_synced_n),
+    .settled     (core_reset_settled),
     .rst_n       (core_reset_n)
   );
 
@@ -106,19 +108,30 @@ module balaguer_rte (
     .reset_pin_n (host_rst_n),
     .test_mode   (test_mode),
     .synced_n    (host_reset_synced_n),
+    .settled     (),
     .rst_n       (host_reset_n)
   );
 
   // Core-domain reset seen in the host domain
-  // The pin clears this copy at once, before the core domain enters reset,
-  // so the slave takes no address once the pin has fallen. The copy comes
-  // back only after the core domain has left reset, and at least two host
-  // edges after the pin rises, so the slave always latches its cut.
+  // Two copies. The pin clears the first stage of core_accept at once, so the
+  // ports stop taking transfers two or three host edges after the pin falls,
+  // before the core domain enters reset. It returns only once the core domain
+  // has left reset, or has seen the pin high again without entering it.
+  // core_alive follows the core domain's reset itself, and drops the link,
+  // the doorbells and the run request only once the core logic is in reset.
+  logic core_accept;
   logic core_alive;
 
-  sync_cell #(.CLEAR(1'b1)) u_core_alive_sync (
+  sync_cell #(.CLEAR_FIRST(1'b1)) u_core_accept_sync (
     .clk   (host_clk),
     .rst_n (core_rst_n),
+    .d     (core_reset_settled),
+    .q     (core_accept)
+  );
+
+  sync_cell u_core_alive_sync (
+    .clk   (host_clk),
+    .rst_n (1'b1),
     .d     (core_reset_synced_n),
     .q     (core_alive)
   );
@@ -512,6 +525,7 @@ module balaguer_rte (
     .clk         (host_clk),
     .rst_n       (host_reset_n),
     .link_up     (link_up),
+    .accept      (core_accept),
     .axi_awid    (axi_awid),
     .axi_awaddr  (axi_awaddr),
     .axi_awlen   (axi_awlen),
@@ -610,6 +624,7 @@ module balaguer_rte (
     .clk                  (host_clk),
     .rst_n                (host_reset_n),
     .core_alive           (core_alive),
+    .core_accept          (core_accept),
     .link_up              (link_up),
     .reg_req              (reg_req),
     .reg_write            (reg_write),
@@ -636,7 +651,10 @@ module balaguer_rte (
       .q     (doorbell_request_seen[n])
     );
 
-    sync_cell u_acknowledge_sync (
+    // One stage more than core_alive's, so an acknowledge that a core reset
+    // clears never reaches DB_ACK, DB_PENDING or IRQ_STATUS before the reset
+    // itself is seen there
+    sync_cell #(.STAGES(3)) u_acknowledge_sync (
       .clk   (host_clk),
       .rst_n (1'b1),
       .d     (doorbell_acknowledge[n]),

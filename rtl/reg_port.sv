@@ -2,13 +2,14 @@
 // the host interrupt.
 // The run bits live in the core domain; a RUN write raises a request level
 // with the new bits held beside it, and is acknowledged on the port once the
-// core domain has answered. A write to DB_REQ or RUN is not taken while the
-// core domain's reset is seen here, because the logic behind it is in reset:
-// it waits on the port until that reset has ended.
+// core domain has answered. A write to DB_REQ or RUN is not taken from the
+// edge where core_accept falls, ahead of a core reset, until the reset has
+// ended: it waits on the port.
 module reg_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_alive,
+  input  logic        core_accept,
   input  logic        link_up,
 
   input  logic        reg_req,
@@ -42,7 +43,7 @@ module reg_port (
 
   // Request decode
   // A write whose target lives in the core domain waits while that domain is
-  // in reset, and is taken once the reset is no longer seen here.
+  // in reset or about to enter it, and is taken once both flags are back.
   logic       run_pending;
   logic       core_write;
   logic       take;
@@ -51,7 +52,7 @@ module reg_port (
 
   assign word = reg_addr[7:2];
   assign core_write = reg_write & ((word == ADDR_DB_REQ) | (word == ADDR_RUN));
-  assign take = reg_req & ~reg_ack & ~run_pending & ~(core_write & ~core_alive);
+  assign take = reg_req & ~reg_ack & ~run_pending & ~(core_write & ~(core_alive & core_accept));
   assign take_write = take & reg_write;
 
   // Core reset flag
@@ -105,12 +106,13 @@ module reg_port (
   // Port handshake; a RUN write waits for the core domain
   // A core reset during the handshake drops the request level; it is raised
   // again once that reset has ended, so the write still takes effect and is
-  // acknowledged only then.
+  // acknowledged only then. An answer that comes while core_accept is down
+  // waits, since a reset may follow it.
   logic run_write;
   logic run_done;
 
   assign run_write = take_write & (word == ADDR_RUN);
-  assign run_done = run_pending & run_request & run_acknowledge & core_alive;
+  assign run_done = run_pending & run_request & run_acknowledge & core_alive & core_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,7 +120,6 @@ module reg_port (
       reg_rdata <= '0;
       run_pending <= 1'b0;
       run_request <= 1'b0;
-      run_value <= '0;
     end else begin
       reg_ack <= (take & ~run_write) | run_done;
       reg_rdata <= (take & ~reg_write) ? read_value : 32'd0;
@@ -134,8 +135,17 @@ module reg_port (
         run_request <= 1'b0;
       end else if (run_pending && !run_request && !run_acknowledge) begin
         run_request <= 1'b1;
-        run_value <= reg_wdata[3:0];
       end
+    end
+  end
+
+  // The run bits beside the request take no reset. A host reset drops the
+  // request at once, but the core domain can still take it in the edges
+  // that its synchronizer needs to see the drop, and must then load the
+  // bits that were written, not zeros that would halt every core.
+  always_ff @(posedge clk) begin
+    if (rst_n && run_pending && !run_request && !run_acknowledge && core_alive && !run_done) begin
+      run_value <= reg_wdata[3:0];
     end
   end
 

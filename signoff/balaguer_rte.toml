@@ -47,8 +47,14 @@ reason = "the AXI slave counts burst beats itself and does not read WLAST; the r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.core_run", "u_bridge.host_up", "u_core*.host_halted", "u_reg_port.doorbell_request", "u_reg_port.run_request", "u_run_control.acknowledge", "u_run_control.run", "u_window.acknowledge"]
+from = ["u_bridge.core_run", "u_bridge.host_up", "u_core*.host_halted", "u_reg_port.doorbell_request", "u_reg_port.run_request", "u_run_control.acknowledge", "u_run_control.run"]
 reason = "single-bit levels and four-phase handshake signals, each into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_window.acknowledge"]
+stages = 3
+reason = "doorbell acknowledge levels, each into a three-stage synchronizer, one stage more than core_alive's, so an acknowledge that a core reset clears never shows before the reset does"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -58,15 +64,22 @@ reason = "Gray-coded FIFO pointers, which change one bit at a time"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_alive_sync.meta", "u_core_alive_sync.q"]
+to = ["u_core_accept_sync.meta"]
 modes = ["func"]
-reason = "the core reset pin clears the host clock's copy of the core domain's state at once, so the AXI slave stops taking addresses as soon as the pin falls"
+reason = "the core reset pin clears only the first stage of the host's core_accept copy, which two more host stages follow, so the host ports stop two or three host edges after the pin falls and their outputs still change only at host edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.settled"]
+to = ["u_core_accept_sync.meta"]
+stages = 3
+reason = "the core domain's settled level, which core_accept waits for after a reset, enters a three-stage synchronizer whose first stage the pin also clears"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.g_sync_assert.u_sync.q", "u_host_reset.g_async_assert.u_sync.q"]
+from = ["u_core_reset.synced_n", "u_host_reset.g_async_assert.u_sync.q"]
 modes = ["func"]
-reason = "each domain's synchronized reset is carried into the other clock by a two-stage synchronizer, for the CORE_RESET and host reset flags"
+reason = "each domain's synchronized reset is carried into the other clock by a two-stage synchronizer, for core_alive, the CORE_RESET and host reset flags"
 
 [[crossing]]
 scheme = "qualified"
@@ -79,3 +92,32 @@ scheme = "qualified"
 from = ["u_bridge.u_ar_fifo.storage", "u_bridge.u_aw_fifo.storage", "u_bridge.u_b_fifo.storage", "u_bridge.u_r_fifo.storage", "u_bridge.u_w_fifo.storage"]
 to = ["u_bridge.u_ar_fifo.read_data", "u_bridge.u_aw_fifo.read_data", "u_bridge.u_b_fifo.read_data", "u_bridge.u_r_fifo.read_data", "u_bridge.u_w_fifo.read_data"]
 reason = "FIFO words, written before the Gray write pointer moves and read under a load that the synchronized pointer qualifies"
+
+# Hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/balaguer_rte/balaguer_rte.lef"
+built = "build/handoff/balaguer_rte.lef"
+
+[[rebuilt]]
+committed = "views/balaguer_rte/balaguer_rte_slow.lib"
+built = "build/handoff/balaguer_rte_slow.lib"
+
+[[rebuilt]]
+committed = "views/balaguer_rte/balaguer_rte_typ.lib"
+built = "build/handoff/balaguer_rte_typ.lib"
+
+[[rebuilt]]
+committed = "views/balaguer_rte/balaguer_rte_fast.lib"
+built = "build/handoff/balaguer_rte_fast.lib"
+
+[[rebuilt]]
+committed = "views/balaguer_rte/balaguer_rte_func.sdc"
+built = "build/handoff/balaguer_rte_func.sdc"
+
+[[rebuilt]]
+committed = "views/balaguer_rte/balaguer_rte_shift.sdc"
+built = "build/handoff/balaguer_rte_shift.sdc"
+
+[[rebuilt]]
+committed = "views/balaguer_rte/balaguer_rte_pins.txt"
+built = "build/handoff/balaguer_rte_pins.txt"
