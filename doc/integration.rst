@@ -10,7 +10,7 @@ The block contains the four ``packet_core`` partitions (``u_core0`` to
 south edge abuts the MAC and fabric bridge block, which carries the broadside
 buses, the wire events and the AXI4 slave. Clocks, resets, scan and the
 register port enter on the north edge. Both levels are signed off (SIGNOFF
-PASS in runs so-pc-06 and so-top-07). Ports and their behaviour are specified
+PASS in runs so-pc-07 and so-top-08). Ports and their behaviour are specified
 in the Balaguer-RTE interface specification, and the architecture and budgets
 in the Balaguer-RTE specification.
 
@@ -33,8 +33,8 @@ Outline and origin
      - 648.48 x 1296.54
      - 3.84, 3.78
 
-The die area is 5.83 mm2 (run so-top-07) and the aspect ratio 1.599:1 (run
-chk-02). The LEF, the GDS and the DEF have their origin at the lower-left
+The die area is 5.83 mm2 (run so-top-08) and the aspect ratio 1.599:1 (run
+chk-03). The LEF, the GDS and the DEF have their origin at the lower-left
 corner of the die, and the GDS's top cell spans (0, 0) to (3052.32, 1908.90).
 The pin order assumes the block in R0, with its south edge against the MAC and
 fabric bridge block. Inside it the partitions stand in R0 along the south edge
@@ -58,8 +58,8 @@ holds the AXI slave and the event router.
      - supply straps only, which are the block's supply pins
 
 The partitions route signals on Metal1 to Metal5 and the top up to TopMetal1,
-and sign-off's routing check holds both levels to these layers (runs so-pc-06
-and so-top-07).
+and sign-off's routing check holds both levels to these layers (runs so-pc-07
+and so-top-08).
 
 The LEF abstract obstructs each layer from Metal1 to TopMetal2 with one
 rectangle over the whole die. A router that reads it therefore puts nothing of
@@ -221,8 +221,8 @@ views name one register at that arrival as the reference pin of each port
 delay. The chip's clock at the bridge's registers should therefore be balanced
 to that arrival, because any offset between the two comes out of the bridge's
 budget. The top's sign-off times the port paths against these budgets, and the
-worst slack over all its paths is +0.205 ns at setup and +0.067 ns at hold (run
-so-top-07).
+worst slack over all its paths is +0.155 ns at setup and +0.069 ns at hold (run
+so-top-08).
 
 The ports on the north edge do not abut. The register port has 5.5 ns of
 ``host_clk`` in and out (55% of the period). Resets, scan ports and test
@@ -294,24 +294,26 @@ the top only. The measured figures are these:
      - ft-01
    * - Mean arrival of each partition and of the banks against the top registers' mean (limit 0.5 ns)
      - slow, fast
-     - worst ``u_core0``, 0.471 ns early at slow and 0.203 ns at fast
-     - chk-02
-   * - Skew inside the partition
-     - not stated
-     - 0.106 ns
-     - so-pc-02
-   * - Skew at the top
-     - not stated
-     - 0.314 ns
-     - so-top-03
+     - worst ``u_core0``, 0.369 ns early at slow and 0.164 ns at fast
+     - chk-03
+   * - Insertion delay and skew of ``core_clk`` inside the partition, as sign-off reports them
+     - slow
+     - 1.165 ns, skew 0.093 ns
+     - so-pc-07
+   * - Insertion delay and skew of the top's own registers, as sign-off reports them
+     - slow
+     - 2.071 ns, skew 0.175 ns
+     - so-top-08
+   * - Mean ``core_clk`` arrival at the top's registers
+     - slow, fast
+     - 1.952 ns and 0.872 ns
+     - chk-03
 
 On these paths a register in ``u_core0`` sees ``core_clk`` about 1.7 to 1.8 ns
-after the block's pin at the slow corner. The two skew figures come from the
-earlier layout of commit babcd17, because no later record gives one. The insertion
-delay to the top's ``core_clk`` registers, and the insertion delay and skew
-of ``host_clk``, are in no record and have not been measured. Run ft-01 was
-timed on sign-off's parasitics of the layouts built from commit fcd886e, and
-run chk-02 on the signed-off layouts of commit 0b8cebb.
+after the block's pin at the slow corner. The insertion delay and skew of ``host_clk`` on its own are in no record and
+have not been measured. Run ft-01 was timed on sign-off's parasitics of the
+layouts built from commit fcd886e, and runs so-pc-07, so-top-08 and chk-03 on
+the signed-off layouts of commit f81743a.
 
 Resets
 ------
@@ -380,7 +382,7 @@ The block has 22 mux-D scan chains, each with a ``scan_in`` and a
    * - 16 to 19
      - top
      - ``core_clk``
-     - 662, 663, 662, 663
+     - 664, 665, 664, 665
    * - 20, 21
      - top
      - ``host_clk``
@@ -388,8 +390,8 @@ The block has 22 mux-D scan chains, each with a ``scan_in`` and a
 
 The lengths are those of the floorplan check's chain trace on the layouts that
 the views come from (2,475 scan flops in each partition and 3,560 at the top).
-The longest chain, 663 flops, takes 26.5 us to load at 25 MHz. The scan shift
-check of run chk-02 shifted a 683-bit and a 727-bit pattern through each
+The longest chain, 665 flops, takes 26.6 us to load at 25 MHz. The scan shift
+check of run chk-03 shifted a 683-bit and a 729-bit pattern through each
 chain unchanged.
 
 ``scan_en`` and ``test_mode`` are both 0 in ``func`` and both 1 in
@@ -397,7 +399,7 @@ chain unchanged.
 straight from their pins. The clock gates' test enable follows ``scan_en``,
 so the gated flops are clocked during shift. In the ``shift`` SDC both clocks
 run at 40 ns (25 MHz) and each port has 10 ns. In shift the partition's
-sign-off reads +26.97 ns of setup slack at the slow corner (run so-pc-06), and
+sign-off reads +26.97 ns of setup slack at the slow corner (run so-pc-07), and
 flat timing of both levels reads +31.66 ns between registers at the slow
 corner and +0.067 ns of hold at the fast corner (run ft-01).
 
@@ -419,8 +421,8 @@ the partitions' and the top's TopMetal1 straps through TopVia2. The chip's
 grid connects to them, for example at their ends on the west and east edges.
 
 The block draws 75.8 mW at the typical corner with the workload run's
-activity (runs so-top-06 and so-top-07), or about 63 mA a rail at 1.2 V. One
-partition draws 11.87 mW (run so-pc-06).
+activity (run so-top-08), or about 63 mA a rail at 1.2 V. One
+partition draws 11.87 mW (run so-pc-07).
 
 The static IR drop limit is 3% of the supply on each rail. The block's budget
 shares it out as 2% inside the partition and 1% at the top, and the measured
@@ -436,24 +438,24 @@ drops use far less.
    * - ``packet_core``
      - 2% (24 mV)
      - 0.079%
-     - so-pc-06
+     - so-pc-07
    * - ``balaguer_rte``
      - 1% (12 mV)
-     - 0.103%
-     - so-top-07
+     - 0.093%
+     - so-top-08
    * - Both, added
      - 3% (36 mV)
-     - 0.182%
+     - 0.172%
      - 
 
-The two measured drops add up to 0.182%, so 2.82% of the 3% (33.8 mV at
+The two measured drops add up to 0.172%, so 2.83% of the 3% (33.9 mV at
 1.2 V) is left for the chip's grid up to the block's TopMetal2 pins. Sign-off
 feeds each TopMetal2 strap as a pin along its whole length, so the drop along
 the straps from the points where the chip feeds them is not in the block's
 figure and falls in what is left. The worst grid
-segment carries 7.8% of the kit's DC current limit in the partition and 15.1%
+segment carries 7.8% of the kit's DC current limit in the partition and 9.3%
 at the top, both on a Metal1 rail, and TopVia2 into the partitions carries
-0.6% (run pw-01, whose top figures leave out the partitions' current). The
+1.7% (run chk-03). The
 sizing of both grids is in the Balaguer-RTE specification, section Grid
 sizing.
 
@@ -467,9 +469,9 @@ others as they stand. Every view is checked before a manifest is written
 checksum, generating script and commit), and any missing view or failed check
 fails the target. ``make handoff-views`` copies the text views into
 views/balaguer_rte and views/packet_core, and the partition's sign-off
-compares its committed views with a rebuild. The committed views were written
-from the layouts of runs ft-01 and pw-01 (flow at commit fcd886e, RTL frozen at
-commit 89cffb8, the frozen outline).
+compares its committed views with a rebuild at both levels. The committed
+views were written from the layouts that the flow built from commit f81743a,
+with the reset logic of commit d9b0d97 and the frozen outline.
 
 .. list-table:: Views of each level (``balaguer_rte`` shown, ``packet_core`` alike)
    :header-rows: 1
@@ -539,17 +541,6 @@ has not been compared with flat timing.
 Open items
 ----------
 
-* The views and sign-off runs come from the RTL frozen at commit 89cffb8. In
-  that RTL the host-domain copy of the core's running flag is cleared straight
-  from the ``core_rst_n`` pin, so ``axi_awready`` and ``axi_arready`` can fall
-  between ``host_clk`` edges. Sign-off does not check reset-domain crossings.
-  The bench passes at the specified clocks, but at a core period of 11.3 ns,
-  with the pin falling exactly on a host edge, its AXI checker sees both ready
-  outputs high at that edge. The same RTL enters and leaves the core reset two
-  ``core_clk`` edges after the pin changes, and needs the pin low for only four
-  cycles. Until the layouts are built from RTL that stops the host ports
-  through ``host_clk`` as described under Resets, the views do not show that
-  sequence.
 * The SPEF views come from the flow's extraction with the kit's nominal
   rules, and the three corners differ only in the rounding of two values.
   Sign-off extracts afresh, with 1.12 times the capacitance at the slow corner
@@ -562,5 +553,9 @@ Open items
   measured. Inside the block the flow's files read 0.30 ns more slack on the
   worst path from the top into a partition and 0.50 ns more on the top's worst
   path (run ft-01).
-* The partition's Metal5 straps cross only the SRAMs, and its IR drop figure
-  assumes supply at its TopMetal1 pins.
+* Each level's IR drop figure feeds its top straps (TopMetal1 in the
+  partition, TopMetal2 at the top) as pins along their whole length. The
+  drop along the partition's straps between the top's feeds is derived in the
+  Balaguer-RTE specification, section Grid sizing (under 0.01 mV), not
+  measured, and the drop along the top's straps falls in what the chip has
+  left.

@@ -364,6 +364,127 @@ standard-cell area without fill, with the utilization of the core.
      -
      - mutants 28 of 30 and 17 of 20 (partition), 28 of 30 and 20 of 20 (top); coverage 100%
      -
+   * - ft-01
+     - both
+     - fcd886e
+     - flat timing on sign-off's parasitics (timing group of each level)
+     - +0.205 (flat, top)
+     - 0
+     - +0.067 (flat)
+     -
+     -
+     - inside partition +0.553, top to partition +0.787, partition to top +1.836
+     - `ft-01.rst`_
+   * - pw-01
+     - both
+     - fcd886e
+     - power and static drop, grid current density
+     -
+     -
+     -
+     -
+     -
+     - drop 0.08% and 0.10%; worst rail 7.8% and 15.1% of its current limit
+     - `pw-01.rst`_
+   * - gl-01
+     - both
+     - fcd886e, bench 0c6c4b2
+     - latency and address-map run on the flat final netlist
+     -
+     -
+     -
+     -
+     -
+     - FIGURE shm_load_latency_cycles 6; 8,192 words compared, X and two random starts
+     - `gl-01.rst`_
+   * - model-02
+     - both
+     - a73a842
+     - protocol model with the core reset in steps
+     -
+     -
+     -
+     -
+     -
+     - 46,195,264 states, no error; variants 5 and 6 fail
+     - `model-02.rst`_
+   * - mut-01
+     - both
+     - fcd886e, 51e5a65
+     - surviving mutants: checks and proofs
+     -
+     -
+     -
+     -
+     -
+     - partition 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20 (at 51e5a65)
+     - `mut-01.rst`_
+   * - rdc-01
+     - balaguer_rte
+     - d9b0d97
+     - core reset crossing checks, frozen and fixed RTL
+     -
+     -
+     -
+     -
+     -
+     - 160 resets swept, all edges within the specification
+     - `rdc-01.rst`_
+   * - x2
+     - balaguer_rte
+     - d9b0d97 (working tree)
+     - crossings, structure, equivalence, RTL, slack, electrical and clocks on the new layout: all pass
+     - +0.155 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     -
+     -
+     -
+     - `rdc-01.rst`_
+   * - so-pc-07
+     - packet_core
+     - f81743a
+     - make signoff, whole sign-off with --record: SIGNOFF PASS
+     - +0.554 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     -
+     - 0
+     - 307,432 um2, 51.9%
+     - `so-top-08.rst`_
+   * - so-top-08
+     - balaguer_rte
+     - f81743a
+     - make signoff, whole sign-off with --record: SIGNOFF PASS
+     - +0.155 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     -
+     - 0
+     - 382,460 um2; mutants 30 of 30 and 20 of 20
+     - `so-top-08.rst`_
+   * - chk-03
+     - both
+     - f81743a
+     - own checks in make signoff, all pass
+     - +0.156 (flat, sign-off's parasitics)
+     - 0
+     - +0.069 (flat)
+     -
+     -
+     - flat final-netlist latency 6; grid current 7.8% and 9.3% of the limit
+     - `so-top-08.rst`_
+   * - rel-pc
+     - packet_core
+     - f81743a
+     - signoff run --release: SIGNOFF PASS
+     - +0.554 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     -
+     - 0
+     - record compared
+     - `so-top-08.rst`_
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
@@ -378,3 +499,10 @@ standard-cell area without fill, with the utilization of the core.
 .. _so-top-05.rst: so-top-05.rst
 .. _so-top-06.rst: so-top-06.rst
 .. _so-top-07.rst: so-top-07.rst
+.. _ft-01.rst: ft-01.rst
+.. _pw-01.rst: pw-01.rst
+.. _gl-01.rst: gl-01.rst
+.. _model-02.rst: model-02.rst
+.. _mut-01.rst: mut-01.rst
+.. _rdc-01.rst: rdc-01.rst
+.. _so-top-08.rst: so-top-08.rst
