@@ -812,7 +812,8 @@ over a core of 0.84 mm2.
   straps of 5 um every 50 um (80 mA each at the limit) carry it from the
   chip's grid, and take 20% of TopMetal2, which holds no signal. The top's own
   cells hang on the same rails, stacks and TopMetal1 straps as a partition's,
-  and its worst rail segment carries 67 uA, 15% of the limit (run pw-01).
+  and its worst rail segment carries 41 uA, 9.3% of the limit, and its worst
+  TopVia2 pair 0.34 mA, 1.7% (run chk-03).
 
 The drop of each level and the worst current density of each layer are
 measured on the final layouts by sign-off's static analysis and the project's
