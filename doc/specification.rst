@@ -724,7 +724,7 @@ and the register port fill the strip beside the banks.
 
 The top's core (3,044.64 x 1,901.34 um) and die stand as fixed figures in the
 flow's settings too, and the locked limits bound its die at 5,827,000 um2
-(5,826,474 um2 drawn).
+(5,826,574 um2 drawn).
 
 The east region grew from the planned 300 um to 360 um because at 300 um global
 routing overflowed by 8,218 tracks in the strip between the partitions and the

@@ -485,6 +485,17 @@ standard-cell area without fill, with the utilization of the core.
      - 0
      - record compared
      - `so-top-08.rst`_
+   * - rel-top
+     - balaguer_rte
+     - f81743a
+     - signoff run --release: SIGNOFF PASS
+     - +0.155 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     -
+     - 0
+     - record compared
+     - `so-top-08.rst`_
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst

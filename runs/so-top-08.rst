@@ -105,5 +105,11 @@ All ran in the same ``make signoff`` on the same layouts, and all passed:
 * SRAM pin flops, 64 and 548, none with a live reset;
 * grid current density of both levels, worst 7.8% and 9.3% of the limit.
 
-Not run here: the ``--release`` run of the top was still running when this
-record was written.
+Release runs
+------------
+
+``signoff run signoff/balaguer_rte.toml --release --out build/signoff/rel-top``
+on the same checkout, after so-top-08, gave
+``SIGNOFF PASS balaguer_rte: 32 passed; not applicable: frozen, faults``, with
+the levels check reading so-pc-07 and the record compared with the file that
+so-top-08 wrote.
