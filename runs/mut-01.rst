@@ -7,31 +7,42 @@ fail a bench check, and we proved three equivalent. Mutant 17 is still open.
 
 The scores come from sign-off's mutant check alone
 (``signoff run signoff/LEVEL.toml --only mutants``), each run in a clean clone
-with its own ``--out`` folder. The runs before (mut-pc-0, mut-top-0) were made
-at commit fcd886e, the runs after (mut-pc-2, mut-top-2) at commit 51e5a65,
-which holds both new checks.
+with its own ``--out`` folder. The runs before were made at commit fcd886e.
+The runs after were made at commit 51e5a65, which holds both new checks, and
+again at commit 21e93a6, where the core reset enters later (review findings
+R16 to R23).
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - All, before
-     - Control, before
-     - All, after
-     - Control, after
-     - Survivors after
-   * - packet_core
+   * - Runs
+     - Commit
+     - packet_core, all
+     - packet_core, control
+     - balaguer_rte, all
+     - balaguer_rte, control
+   * - mut-pc-0, mut-top-0
+     - fcd886e
      - 28 of 30 (93.3%)
      - 17 of 20 (85.0%)
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+   * - mut-pc-2, mut-top-2
+     - 51e5a65
      - 28 of 30 (93.3%)
      - 19 of 20 (95.0%)
-     - 17, 24, 97
-   * - balaguer_rte
      - 29 of 30 (96.7%)
      - 20 of 20 (100%)
-     - 29 of 30 (96.7%)
+   * - mut-pc-3, mut-top-3
+     - 21e93a6
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%)
+     - 30 of 30 (100%)
      - 20 of 20 (100%)
-     - 27
+
+The partition's survivors after are 17, 24 and 97 at both commits. The top's
+only survivor at 51e5a65 was ``host_down_seen`` inverted, which the reset
+change's checks catch at 21e93a6.
 
 Mutants 24 and 97 still count as survivors in sign-off's figures, because its
 own proof judges the partition's ports alone, under any reset.
@@ -83,8 +94,8 @@ while context 0 is still stalled, so it never sees both lines in one cause::
     stalled wake: core 0 context 2 never took both lines in one cause, though context 0 was stalled
 
 Unmutated, the cores take both lines in one cause in 2 to 5 of the 8 trials.
-Sign-off's runs mut-pc-1 (the same checks before they were committed) and
-mut-pc-2 list mutant 90 as caught by ``test=contexts``.
+Sign-off's runs mut-pc-1 (the same checks before they were committed),
+mut-pc-2 and mut-pc-3 list mutant 90 as caught by ``test=contexts``.
 
 Mutant 98 and the cut of a core RAM write
 -----------------------------------------
@@ -95,10 +106,13 @@ RAM makes two 32-bit accesses, ``host_req`` high in the first and second
 cycles after the beat's host slot, so the RAM takes the low word at the end of
 the second cycle after the slot and the high word at the end of the third.
 
-When ``core_rst_n`` falls, the core domain enters reset just after the second
-rising ``core_clk`` edge after the fall, and every access whose RAM edge comes
-later is lost. The request registered at that second edge is cleared before
-it acts. So, counting from the beat's host slot S:
+When ``core_rst_n`` falls, the core domain enters reset just after edge N
+after the fall, counting the first rising ``core_clk`` edge after it as edge
+1, and every access whose RAM edge comes later is lost. The request registered
+at edge N is cleared before it acts. N is 6 since commit d9b0d97 and was 2
+before it. The synchronizer adds one edge where the pin falls within its
+resolution window before edge 1, so N is 6 or 7. Counting cycles from the
+beat's host slot S, with the pin falling in cycle S + k (edge 1 ends it):
 
 .. list-table::
    :header-rows: 1
@@ -106,38 +120,42 @@ it acts. So, counting from the beat's host slot S:
    * - The pin falls
      - Low word
      - High word
-   * - in cycle S or earlier
+     - At N = 6
+   * - k < 3 - N
      - lost
      - lost
-   * - in cycle S + 1
+     - cycle S - 4 or earlier
+   * - k = 3 - N
      - written
      - lost
-   * - in cycle S + 2 or later
+     - cycle S - 3
+   * - k > 3 - N
      - written
      - written
+     - cycle S - 2 or later
 
-A beat is left half written exactly when the pin falls in the cycle after its
-host slot. The synchronizer adds one cycle of uncertainty: a pin that falls
-within its resolution window before an edge may be taken one edge later, and
-then one more word is written. Host slots end at every fifth ``core_clk`` edge
-after the release, counting edge 2 of the release as 0 (edge 7, 12, 17 and so
-on after the pin rises). The words written are always a run from the start of
-the burst, only from beats whose W handshake came before the pin fell, and the
-B response is SLVERR either way.
+A beat is left half written exactly when the pin falls N - 3 cycles before
+its host slot, which at N = 2 was the cycle after the slot. When N is 7, one
+more word may be written. Host slots end at every fifth ``core_clk`` edge
+after the release, the first cycle after it being core 0's slot. The words
+written are always a run from the start of the burst, only from beats taken
+before the host side's cut, and the B response is SLVERR either way.
 
 Mutant 98 keeps ``request_q`` through the reset, so the request registered at
-edge 2 still writes the RAM at edge 3, and the cut moves one cycle later. The
-axi run now ends with fifteen 16-beat writes to core 0's instruction RAM, the
-pin falling after each of the five slots in turn. The bench reads the words
-back and checks the run of new words, the beats' handshake times, and that a
-half-written beat comes only with the pin after the host slot. Unmutated, the
-two trials with the pin after the host slot wrote 9 and 11 words, and the other
-thirteen an even number. With the mutant::
+edge N still writes the RAM at edge N + 1, and the cut moves one cycle later.
+The axi run now ends with fifteen 16-beat writes to core 0's instruction RAM,
+the pin falling after each of the five slots in turn. The bench reads the
+words back and checks the run of new words, the beats' handshake times, and
+that a half-written beat comes only with the pin after the one slot that the
+rule gives. At commit 51e5a65 the two trials with the pin after the host slot
+wrote 9 and 11 words and the other thirteen an even number. At commit 21e93a6
+one trial leaves a beat half written. With the mutant at that commit::
 
-    core RAM cut, trial 8: pin after the edge ending slot 3, 11 words written
-    core RAM cut, trial 8: beat 5 half written, the pin fell after the edge ending slot 3, not slot 4
+    core RAM cut, trial 9: pin after the edge ending slot 4, 11 words written
+    core RAM cut, trial 9: beat 5 half written, the pin fell after the edge ending slot 4, not slot 0
 
-Sign-off's runs mut-pc-1 and mut-pc-2 list mutant 98 as caught by ``test=axi``.
+Sign-off's runs mut-pc-1, mut-pc-2 and mut-pc-3 list mutant 98 as caught by
+``test=axi``, and a hand-made copy at each commit fails the same way.
 
 Equivalence proofs
 ------------------
@@ -169,21 +187,22 @@ all the macro reads then. Without that, the only difference is the banks'
 top, so no port of the top can change.
 
 The four-state reset check ran on copies of the top's RTL with each lost
-reset, from the project's root::
+reset, from the project's root, at both commits (m24 and m97 at 51e5a65, m24n
+and m97n at 21e93a6)::
 
-    make check-reset-x-rtl BUILD=build/mut/rx-m24 RESET_X_RTL_LIST=build/mut/rx/m24/rtl.f
-    make check-reset-x-rtl BUILD=build/mut/rx-m97 RESET_X_RTL_LIST=build/mut/rx/m97/rtl.f
+    make check-reset-x-rtl BUILD=build/mut/rx-m24n RESET_X_RTL_LIST=build/mut/rx/m24n/rtl.f
+    make check-reset-x-rtl BUILD=build/mut/rx-m97n RESET_X_RTL_LIST=build/mut/rx/m97n/rtl.f
 
-Both pass, with the X start and all eight random starts giving the same
+All four pass, with the X start and all eight random starts giving the same
 samples::
 
-    reset x: rtl, X start: PASS (740 samples, 0 s, build/mut/rx-m24/checks/reset_x/rtl/x.log)
-    reset x: rtl, random start 8: PASS (740 samples, 0 s, build/mut/rx-m24/checks/reset_x/rtl/8.log)
-    reset x: rtl, X start: PASS (740 samples, 0 s, build/mut/rx-m97/checks/reset_x/rtl/x.log)
-    reset x: rtl, random start 8: PASS (740 samples, 0 s, build/mut/rx-m97/checks/reset_x/rtl/8.log)
+    reset x: rtl, X start: PASS (740 samples, 0 s, build/mut/rx-m24n/checks/reset_x/rtl/x.log)
+    reset x: rtl, random start 8: PASS (740 samples, 1 s, build/mut/rx-m24n/checks/reset_x/rtl/8.log)
+    reset x: rtl, X start: PASS (740 samples, 0 s, build/mut/rx-m97n/checks/reset_x/rtl/x.log)
+    reset x: rtl, random start 8: PASS (740 samples, 0 s, build/mut/rx-m97n/checks/reset_x/rtl/8.log)
 
 A copy in which ``mac_out_valid`` loses its reset fails the same check at the
-X start and at six of the eight random starts.
+X start and at six of the eight random starts, at both commits.
 
 packet_core 24 keeps ``stage2_data`` for the cycle between the reset's
 assertion and the next edge, where it loads 0 because ``request_q`` is held
@@ -203,7 +222,8 @@ With ``A_REN`` held on, a host write to the instruction RAM writes its word
 through to the RAM output, which the instruction register takes while the
 core is halted and ``x_valid`` is 0. The next read, or the read of word 0 at a
 start, replaces it before any instruction runs, and every register that
-takes a decoded field on the way is qualified by ``x_valid`` or ``x_fire``.
+takes a decoded field on the way is used only beside ``x_valid``, ``x_fire``
+or a valid bit that they set.
 We found no proof of this. The copy for the proofs keeps the RAM as it is,
 with its pins taken as 0 while it is disabled as for the banks above, and
 lets the instruction register take a free input instead of the RAM output
@@ -212,13 +232,19 @@ checker gave no answer within 860 s. The open tools did no better on the
 same pair (the RAMs cut out as shared ports, every flop starting at 0): SBY
 with ABC's PDR was stopped after 13 minutes, ABC's ``dprove`` left 5,687 of
 9,845 latches and no answer after 1,403 s, and PDR on what it left reached
-its limit of 3,600 s in frame 12. The mutant stays a survivor. If our reading
-is right, no test can catch it.
+its limit of 3,600 s in frame 12. A second model, with the clock gates
+turned into enables so that one clock remains, left ``dprove`` 4,834 latches
+and no answer after 609 s. K-induction over every pair of flops, those that
+the free input reaches compared only beside the bits that qualify their use,
+with two invariants of the halted core added, found no proof at depth 6
+within 40 minutes. The mutant stays a survivor. If our reading is right, no
+test can catch it.
 
 Not checked
 -----------
 
-Top mutant 27 (``host_down_seen`` inverted) survives every run and was not
-part of this work. The cut figure above is checked in RTL simulation only,
-where the synchronizer always takes the pin at the first edge, so the
-uncertain case is not exercised.
+The equivalence proofs were made on the partition, the crossbar and the
+bridge's engine at commit 51e5a65, and the reset change left these as they
+were. The cut figure above is checked in RTL simulation only, where the
+synchronizer always takes the pin at the first edge, so the case N = 7 is not
+exercised.
