@@ -116,6 +116,16 @@ event falls within a first stage's aperture.
   flag, which follows ``core_alive`` by one host edge, so an address taken at
   once waits that long in its FIFO.
 
+An AXI write to a halted core's instruction or data RAM makes two 32-bit
+accesses for each beat: the RAM takes the low word at the end of the second
+``core_clk`` cycle after the beat's host slot S, and the high word at the end of
+the third. A word whose RAM edge comes after the core logic enters reset is
+lost. With the entry just after core edge N after the pin falls (N = 6, or 7),
+and the pin falling in cycle S + k, the low word is written if k >= 3 - N and
+the high word if k >= 4 - N, so a beat is left half written exactly when the
+pin falls N - 3 cycles before its slot. The words written form a run from the
+start of the burst, and the burst is answered SLVERR.
+
 A doorbell rung, or a RUN write taken, before ``core_accept`` falls reaches a
 core domain that still runs, and the reset then clears it like any other
 state. A RUN write that the core domain answers while ``core_accept`` is low is
