@@ -19,8 +19,7 @@ set ::env(SIGNOFF_MODE) func
 if {![llength $hardened]} { set ::env(FLOW_ABSTRACT) 1 }
 set ::clock_tree_built 1
 set layout_margins 0
-load_stage final [list $corner]
-read_spef $build_dir/final_$corner.spef
+load_stage final [list $corner] final
 set clock [get_clocks core_clk]
 
 # Early and late arrival at each core clock register pin, and its midpoint

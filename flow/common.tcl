@@ -42,11 +42,42 @@ proc read_constraints {} {
     run_hook constraints
 }
 
-proc load_stage {stage {corners {slow fast}}} {
+# A routed stage's parasitics are read before the constraints, since the
+# port budgets take their reference register from the clock arrivals at that
+# time, and again after them, since set_load reaches the delays only through
+# a fresh read.
+proc load_stage {stage {corners {slow fast}} {parasitics ""}} {
     read_timing_views $corners
     read_db $::build_dir/$stage.odb
+    if {$parasitics ne ""} { read_corner_parasitics $parasitics $corners }
     read_constraints
+    if {$parasitics ne ""} { read_corner_parasitics $parasitics $corners }
     set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
+}
+
+# Parasitics of a routed stage, each corner from its own file
+proc read_corner_parasitics {stage {corners {slow fast}}} {
+    foreach corner $corners {
+        read_spef -corner $corner $::build_dir/${stage}_$corner.spef
+    }
+}
+
+# A view written from the final layout names that layout by its DEF's checksum
+proc layout_checksum {} {
+    lindex [exec sha256sum $::build_dir/final.def] 0
+}
+
+# The checksum goes in as the second line, below the generator's
+proc mark_layout {path opening {closing ""}} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set first [string first \n $text]
+    set channel [open $path w]
+    puts $channel [string range $text 0 $first-1]
+    puts $channel [string trimright "$opening layout sha256 [layout_checksum] $closing"]
+    puts -nonewline $channel [string range $text $first+1 end]
+    close $channel
 }
 
 proc save_stage {stage} {

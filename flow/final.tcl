@@ -1,4 +1,4 @@
-# Final views of the routed level, and its timing against the SDC alone
+# Final views of the routed level
 source flow/common.tcl
 set ::clock_tree_built 1
 set layout_margins 0
@@ -16,12 +16,3 @@ puts $channel "def $build_dir/final.def"
 foreach path [concat [list $tech_lef $cell_lef] $macro_lefs] { puts $channel "lef $path" }
 foreach path $gds_files { puts $channel "gds $path" }
 close $channel
-
-# Parasitics of each timing corner
-# The extraction rules hold one model, so both files come from one extraction.
-extract_parasitics -ext_model_file $rcx_rules -for_timing
-foreach corner {slow fast} { write_spef $build_dir/final_$corner.spef }
-report_timing_summary final ""
-report_clock_skew > $build_dir/reports/final_clock.txt
-report_clock_arrivals $build_dir/reports/final_clock_arrivals.txt
-report_design_area > $build_dir/reports/final_area.txt

@@ -8,6 +8,11 @@ FLOW_ROUTE_STAGES := cts route_global route_detail eco final
 LAYOUT_VIEWER ?= openroad
 KLAYOUT ?= klayout
 PYTHON ?= python3
+export PYTHON
+
+# Routed layouts are extracted in OpenROAD from their DEF, as sign-off does
+EXTRACT ?= openroad -no_splash -no_init -threads $(THREADS) -exit
+FLOW_CORNERS := slow typ fast
 
 flow_sources = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 flow_common = flow/project.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).sdc $(wildcard tools/hooks/*.tcl)
@@ -28,10 +33,10 @@ define run_logged
 		|| { tail -n 30 $(FLOW_ROOT)/$(1)/logs/$(2).log; echo "flow: $(1) $(2) failed, see $(FLOW_ROOT)/$(1)/logs/$(2).log"; exit 1; }
 endef
 
-# $(call pnr_stage,level,stage,previous stage)
+# $(call pnr_stage,level,stage,previous stage[,more inputs])
 define pnr_stage
-$(FLOW_ROOT)/$(1)/stamps/$(2).hash: FORCE $(FLOW_ROOT)/$(1)/$(3).odb
-	$$(call update_stamp,flow/$(2).tcl $(call flow_common,$(1)) $(FLOW_ROOT)/$(1)/views.tcl $(FLOW_ROOT)/$(1)/$(3).odb)
+$(FLOW_ROOT)/$(1)/stamps/$(2).hash: FORCE $(FLOW_ROOT)/$(1)/$(3).odb $(4)
+	$$(call update_stamp,flow/$(2).tcl $(call flow_common,$(1)) $(FLOW_ROOT)/$(1)/views.tcl $(FLOW_ROOT)/$(1)/$(3).odb $(4))
 
 $(FLOW_ROOT)/$(1)/$(2).odb: $(FLOW_ROOT)/$(1)/stamps/$(2).hash
 	$$(call run_logged,$(1),$(2),$(PNR) flow/$(2).tcl)
@@ -39,10 +44,22 @@ $(FLOW_ROOT)/$(1)/$(2).odb: $(FLOW_ROOT)/$(1)/stamps/$(2).hash
 flow-$(1)-$(2): $(FLOW_ROOT)/$(1)/$(2).odb
 endef
 
+# $(call extract_stage,level,stage): the stage's parasitics at each corner
+define extract_stage
+$(FLOW_ROOT)/$(1)/$(2).def: $(FLOW_ROOT)/$(1)/$(2).odb
+
+$(FLOW_ROOT)/$(1)/stamps/$(2)_extract.hash: FORCE $(FLOW_ROOT)/$(1)/$(2).def
+	$$(call update_stamp,flow/extract.tcl flow/spef_corner.py flow/project.tcl $(FLOW_ROOT)/$(1)/views.tcl $(FLOW_ROOT)/$(1)/$(2).def)
+
+$(foreach corner,$(FLOW_CORNERS),$(FLOW_ROOT)/$(1)/$(2)_$(corner).spef) &: $(FLOW_ROOT)/$(1)/stamps/$(2)_extract.hash
+	$$(call run_logged,$(1),$(2)_extract,FLOW_STAGE=$(2) $(EXTRACT) flow/extract.tcl)
+endef
+
 define flow_level
 $(FLOW_ROOT)/$(1)/stamps/setup.hash: FORCE $(if $(filter-out $(FLOW_PARTITION),$(1)),$(FLOW_ROOT)/$(FLOW_PARTITION)/abstract/views.done)
 	$$(call update_stamp,flow/setup.tcl flow/project.tcl flow/$(1).tcl designs/$(1).json \
-		$(if $(filter-out $(FLOW_PARTITION),$(1)),$(wildcard $(FLOW_ROOT)/$(FLOW_PARTITION)/abstract/$(FLOW_PARTITION)*)))
+		$(if $(filter-out $(FLOW_PARTITION),$(1)),$(FLOW_ROOT)/$(FLOW_PARTITION)/final.def \
+		$(wildcard $(FLOW_ROOT)/$(FLOW_PARTITION)/abstract/$(FLOW_PARTITION)*)))
 
 $(FLOW_ROOT)/$(1)/views.tcl: $(FLOW_ROOT)/$(1)/stamps/setup.hash
 	$$(call run_logged,$(1),setup,tclsh flow/setup.tcl)
@@ -75,8 +92,17 @@ $(FLOW_ROOT)/$(1)/placed.png: $(FLOW_ROOT)/$(1)/place_detail.odb flow/picture.tc
 $(eval $(call pnr_stage,$(1),cts,place_detail))
 $(eval $(call pnr_stage,$(1),route_global,cts))
 $(eval $(call pnr_stage,$(1),route_detail,route_global))
-$(eval $(call pnr_stage,$(1),eco,route_detail))
+$(eval $(call extract_stage,$(1),route_detail))
+$(eval $(call pnr_stage,$(1),eco,route_detail,$(foreach corner,slow fast,$(FLOW_ROOT)/$(1)/route_detail_$(corner).spef)))
 $(eval $(call pnr_stage,$(1),final,eco))
+$(eval $(call extract_stage,$(1),final))
+
+$(FLOW_ROOT)/$(1)/stamps/final_report.hash: FORCE $(FLOW_ROOT)/$(1)/final_slow.spef $(FLOW_ROOT)/$(1)/final_fast.spef
+	$$(call update_stamp,flow/final_report.tcl $(call flow_common,$(1)) $(FLOW_ROOT)/$(1)/views.tcl $(FLOW_ROOT)/$(1)/final.odb \
+		$(FLOW_ROOT)/$(1)/final_slow.spef $(FLOW_ROOT)/$(1)/final_fast.spef)
+
+$(FLOW_ROOT)/$(1)/reports/final_timing.txt: $(FLOW_ROOT)/$(1)/stamps/final_report.hash
+	$$(call run_logged,$(1),final_report,$(PNR) flow/final_report.tcl)
 
 $(FLOW_ROOT)/$(1)/final.gds: $(FLOW_ROOT)/$(1)/final.odb flow/write_gds.py \
 		$(if $(filter-out $(FLOW_PARTITION),$(1)),$(FLOW_ROOT)/$(FLOW_PARTITION)/final.gds)
@@ -92,7 +118,7 @@ flow-$(1)-floorplan: $(FLOW_ROOT)/$(1)/floorplan.odb
 flow-$(1)-picture: $(FLOW_ROOT)/$(1)/placed.png
 flow-$(1)-gds: $(FLOW_ROOT)/$(1)/final.gds
 flow-$(1): $(FLOW_ROOT)/$(1)/place_detail.odb $(FLOW_ROOT)/$(1)/placed.png
-flow-$(1)-routed: $(FLOW_ROOT)/$(1)/final.gds $(FLOW_ROOT)/$(1)/routed.png
+flow-$(1)-routed: $(FLOW_ROOT)/$(1)/final.gds $(FLOW_ROOT)/$(1)/routed.png $(FLOW_ROOT)/$(1)/reports/final_timing.txt
 
 .PHONY: $(foreach stage,$(FLOW_STAGES) $(FLOW_ROUTE_STAGES) picture gds routed,flow-$(1)-$(stage)) flow-$(1)
 endef
@@ -102,8 +128,10 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 # Partition views for the top, from its routed layout, each corner in a
 # session of its own
 FLOW_ABSTRACT_DIR := $(FLOW_ROOT)/$(FLOW_PARTITION)/abstract
-$(FLOW_ROOT)/$(FLOW_PARTITION)/stamps/abstract.hash: FORCE $(FLOW_ROOT)/$(FLOW_PARTITION)/final.odb
-	$(call update_stamp,flow/abstract.tcl $(call flow_common,$(FLOW_PARTITION)) $(FLOW_ROOT)/$(FLOW_PARTITION)/views.tcl $(FLOW_ROOT)/$(FLOW_PARTITION)/final.odb)
+FLOW_PARTITION_SPEF := $(foreach corner,$(FLOW_CORNERS),$(FLOW_ROOT)/$(FLOW_PARTITION)/final_$(corner).spef)
+$(FLOW_ROOT)/$(FLOW_PARTITION)/stamps/abstract.hash: FORCE $(FLOW_ROOT)/$(FLOW_PARTITION)/final.odb $(FLOW_PARTITION_SPEF)
+	$(call update_stamp,flow/abstract.tcl $(call flow_common,$(FLOW_PARTITION)) $(FLOW_ROOT)/$(FLOW_PARTITION)/views.tcl \
+		$(FLOW_ROOT)/$(FLOW_PARTITION)/final.odb $(FLOW_ROOT)/$(FLOW_PARTITION)/final.def $(FLOW_PARTITION_SPEF))
 
 $(FLOW_ABSTRACT_DIR)/views.done: $(FLOW_ROOT)/$(FLOW_PARTITION)/stamps/abstract.hash
 	$(call run_logged,$(FLOW_PARTITION),abstract_lef,FLOW_VIEW=lef $(PNR) flow/abstract.tcl)

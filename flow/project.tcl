@@ -6,7 +6,13 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set rc_script $platform_dir/setRC.tcl
-set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+
+# Extraction corners
+# Routed wires are extracted once with the kit's nominal rules, as sign-off
+# does, and each timing corner takes that capacitance scaled: 12% more at
+# slow and 12% less at fast, resistance unchanged.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 
 # Corners: name, cell Liberty suffix, SRAM Liberty suffix
 set corner_views {
@@ -52,7 +58,6 @@ set scan_twins {
 set hardened_dir [file dirname $::env(FLOW_BUILD)]
 
 # Load and slew limits
-# Sign-off reads the slow corner with about 11% more wire capacitance than
-# the flow's extraction rules, so repairs on routes keep 15% of each limit in
-# hand.
+# Repairs keep 15% of each limit in hand, since before routing they work on
+# estimated wires, and in the routed repair a new net has no extracted wire.
 set design_margin 15

@@ -1,4 +1,4 @@
-# Detailed routing, then timing on extracted wires
+# Detailed routing
 source flow/common.tcl
 set ::clock_tree_built 1
 load_stage route_global
@@ -6,9 +6,6 @@ load_stage route_global
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/route_antennas.txt
 
-# Extraction drops the router's patches, so the layout is saved first
+# The layout goes to extraction as DEF
 save_stage route_detail
-
-extract_parasitics -ext_model_file $rcx_rules -for_timing
-write_spef $build_dir/route_detail.spef
-report_timing_summary route_detail ""
+write_def $build_dir/route_detail.def
