@@ -8,13 +8,14 @@ file mkdir $build_dir/abstract
 if {$view eq "lef"} {
     load_stage final slow
     write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$top.lef
+    mark_layout $build_dir/abstract/$top.lef "#"
 } else {
     # One corner per session: with several loaded, every view would get the
     # slow corner's clock-to-output, which hides hold at the top. The SDC
     # leaves out the input driver here (FLOW_ABSTRACT), since the model would
     # count its delay into every arc.
-    load_stage final [list $view]
-    extract_parasitics -ext_model_file $rcx_rules -for_timing
+    load_stage final [list $view] final
     write_timing_model -corner $view -library_name ${top}_$view $build_dir/abstract/${top}_$view.lib
+    mark_layout $build_dir/abstract/${top}_$view.lib "/*" "*/"
     report_clock_latency > $build_dir/reports/abstract_${view}_clock.txt
 }

@@ -25,9 +25,9 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)
 # Routed layouts are taken as they stand, and only missing ones are built
 handoff_layout = $(foreach file,$(2),$(if $(wildcard $(FLOW_ROOT)/$(1)/$(file)),,$(FLOW_ROOT)/$(1)/$(file)))
 
-# $(call handoff_view,level,view,files), one session of flow/handoff.tcl
+# $(call handoff_view,level,view,files[,more layout files]), one session of flow/handoff.tcl
 define handoff_view
-$(addprefix $(HANDOFF_DIR)/,$(3)) &: $(call handoff_layout,$(1),final.odb) flow/handoff.tcl $(call flow_common,$(1))
+$(addprefix $(HANDOFF_DIR)/,$(3)) &: $(call handoff_layout,$(1),final.odb $(4)) flow/handoff.tcl $(call flow_common,$(1))
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "handoff: $(1) $(2)"
 	@FLOW_VIEW=$(2) FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_ROOT)/$(1) HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -44,7 +44,7 @@ $(HANDOFF_DIR)/$(1).gds: $(call handoff_layout,$(1),final.gds)
 	cp -f $(FLOW_ROOT)/$(1)/final.gds $$@
 
 $(eval $(call handoff_view,$(1),layout,$(1).lef $(1).v $(1)_pg.v))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(1),$(corner),$(1)_$(corner).lib $(1)_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(1),$(corner),$(1)_$(corner).lib $(1)_$(corner).spef,final_$(corner).spef)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(1),$(mode),$(1)_$(mode).sdc logs/$(1)_$(mode)_timing.txt)))
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)_$(mode).sdc): $(HANDOFF_DIR)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)_fast.spef
 
@@ -90,9 +90,9 @@ handoff:
 	rm -rf $(HANDOFF_DIR)
 	$(MAKE) $(foreach level,$(HANDOFF_LEVELS),handoff-check-$(level))
 	$(PYTHON) flow/handoff_check.py manifest --dir $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) \
-	  --files $(HANDOFF_FILES) --out $(HANDOFF_DIR)/manifest.txt.new
+	  --files $(HANDOFF_FILES) --flow $(FLOW_ROOT) --out $(HANDOFF_DIR)/manifest.txt.new
 	$(PYTHON) flow/handoff_check.py manifest-check --dir $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) \
-	  --files $(HANDOFF_FILES) --manifest $(HANDOFF_DIR)/manifest.txt.new
+	  --files $(HANDOFF_FILES) --flow $(FLOW_ROOT) --manifest $(HANDOFF_DIR)/manifest.txt.new
 	@mv -f $(HANDOFF_DIR)/manifest.txt.new $(HANDOFF_DIR)/manifest.txt
 	@echo "handoff: PASS, $(words $(HANDOFF_FILES)) views in $(HANDOFF_DIR)"
 

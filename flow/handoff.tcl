@@ -27,6 +27,7 @@ if {$view eq "layout"} {
     load_stage final [list slow]
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
     head_view $handoff_dir/$top.lef "#"
+    mark_layout $handoff_dir/$top.lef "#"
     write_verilog -remove_cells $fill_cells $handoff_dir/$top.v
     write_verilog -include_pwr_gnd -remove_cells $fill_cells $handoff_dir/${top}_pg.v
 
@@ -37,25 +38,23 @@ if {$view eq "layout"} {
     # driver, whose delay it would count into every arc.
     set ::env(FLOW_ABSTRACT) 1
     unset -nocomplain ::env(SIGNOFF_MODE)
-    load_stage final [list $view]
+    load_stage final [list $view] final
     write_sdc $handoff_dir/logs/${top}_${view}_model.sdc
-
-    extract_parasitics -ext_model_file $rcx_rules -for_timing
-    write_spef $handoff_dir/${top}_$view.spef
+    file copy -force $build_dir/final_$view.spef $handoff_dir/${top}_$view.spef
     write_timing_model -corner $view -library_name ${top}_$view $handoff_dir/${top}_$view.lib
     head_view $handoff_dir/${top}_$view.lib "/*" "*/"
+    mark_layout $handoff_dir/${top}_$view.lib "/*" "*/"
 
 } elseif {$view in {func shift}} {
     # One mode's constraints, resolved against this layout
     set ::env(SIGNOFF_MODE) $view
     unset -nocomplain ::env(FLOW_ABSTRACT)
-    load_stage final
+    load_stage final {slow fast} final
     write_sdc $handoff_dir/${top}_$view.sdc
     head_view $handoff_dir/${top}_$view.sdc "#"
 
     # Endpoints that the same constraints read back alone must give again,
     # on the same parasitics
-    foreach corner {slow fast} { read_spef -corner $corner $handoff_dir/${top}_$corner.spef }
     set path $handoff_dir/logs/${top}_${view}_timing.txt
     report_checks -path_delay min_max -group_count 20 -format end -digits 3 > $path
     report_checks -path_delay min_max -from [all_inputs -no_clocks] -group_count 10000 -format end -digits 3 >> $path

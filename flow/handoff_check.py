@@ -36,6 +36,25 @@ def generator_line(path, text, comment):
          "%s begins with %r, not its generator" % (path, first))
 
 
+def layout_line(path, text, layout):
+    """The view's second line names the layout that it was written from"""
+    lines = text.split("\n", 2)
+    found = re.search(r"layout sha256 ([0-9a-f]{64})", lines[1] if len(lines) > 1 else "")
+    need(found, "%s names no layout in its second line" % path)
+    need(found.group(1) == digest(layout), "%s was written from another layout than %s" % (path, layout))
+
+
+def corner_factors():
+    """Capacitance factor of each corner, as the flow's settings give it"""
+    text = read(os.path.join(os.path.dirname(os.path.abspath(__file__)), "project.tcl"))
+    found = re.search(r"^set rc_corner_capacitance \{([^}]*)\}", text, re.M)
+    need(found, "flow/project.tcl sets no rc_corner_capacitance")
+    values = found.group(1).split()
+    factors = {corner: float(factor) for corner, factor in zip(values[0::2], values[1::2])}
+    need(set(factors) == set(CORNERS), "rc_corner_capacitance names %s" % sorted(factors))
+    return factors
+
+
 # Verilog ports of one module, bit by bit
 def verilog_ports(path, module):
     text = read(path)
@@ -185,6 +204,8 @@ def check_liberty(arguments):
     for corner in CORNERS:
         path = os.path.join(arguments.dir, "%s_%s.lib" % (level, corner))
         generator_line(path, read(path), "/* %s */")
+        need(arguments.def_file, "no DEF to hold %s against" % path)
+        layout_line(path, read(path), arguments.def_file)
         root = liberty_groups(path)
         libraries = [group for group in root[3] if group[0] == "library"]
         need(len(libraries) == 1 and libraries[0][1] == "%s_%s" % (level, corner),
@@ -212,15 +233,28 @@ def check_liberty(arguments):
 def check_spef(arguments):
     level = arguments.level
     counts = {}
+    totals = {}
     for corner in CORNERS:
         path = os.path.join(arguments.dir, "%s_%s.spef" % (level, corner))
         text = read(path)
         design = re.search(r'^\*DESIGN "([^"]*)"', text, re.M)
         need(design and design.group(1) == level, "%s is not of design %s" % (path, level))
-        counts[corner] = len(re.findall(r"^\*D_NET ", text, re.M))
+        need(re.search(r"^\*C_UNIT 1 PF$", text, re.M), "%s does not count capacitance in pF" % path)
+        nets = re.findall(r"^\*D_NET \S+ (\S+)$", text, re.M)
+        counts[corner] = len(nets)
         need(counts[corner], "%s holds no net" % path)
+        totals[corner] = sum(float(value) for value in nets)
     need(len(set(counts.values())) == 1, "nets differ between corners: %s" % counts)
-    return "%d nets in each corner" % counts[CORNERS[0]]
+
+    # Each corner's wire capacitance stands to the typical one as its factor
+    factors = corner_factors()
+    for corner in CORNERS:
+        ratio = totals[corner] / totals["typ"]
+        expected = factors[corner] / factors["typ"]
+        need(abs(ratio - expected) <= 0.001 * expected, "%s wire capacitance is %.4f of typical, not %.4f"
+             % (corner, ratio, expected))
+    return "%d nets in each corner, wire capacitance %s pF" % (
+        counts[CORNERS[0]], ", ".join("%s %.2f" % (corner, totals[corner]) for corner in CORNERS))
 
 
 def check_sdc(arguments):
@@ -313,7 +347,14 @@ def commit():
     return head.stdout.strip() + ("-dirty" if status.stdout.strip() else "")
 
 
-MANIFEST_COLUMNS = ("file", "level", "kind", "corner_or_mode", "bytes", "sha256", "generator", "commit")
+MANIFEST_COLUMNS = ("file", "level", "kind", "corner_or_mode", "bytes", "sha256", "generator", "commit",
+                    "layout_sha256")
+
+
+def layout_of(arguments, level):
+    path = os.path.join(arguments.flow, level, "final.def")
+    need(os.path.isfile(path), "missing %s" % path)
+    return digest(path)
 
 
 def write_manifest(arguments):
@@ -324,7 +365,7 @@ def write_manifest(arguments):
         size = os.path.getsize(path) if os.path.isfile(path) else 0
         need(size, "missing or empty %s" % path)
         level, kind, tag, generator = describe(name, arguments.levels)
-        table.append((name, level, kind, tag, str(size), digest(path), generator, revision))
+        table.append((name, level, kind, tag, str(size), digest(path), generator, revision, layout_of(arguments, level)))
     widths = [max(len(row[column]) for row in table) for column in range(len(MANIFEST_COLUMNS))]
     with open(arguments.out, "w") as channel:
         for row in table:
@@ -349,6 +390,7 @@ def check_manifest(arguments):
         need(row[5] == digest(path), "%s checksum differs from the manifest's" % name)
         need(tuple(row[1:4]) + (row[6],) == describe(name, arguments.levels), "%s is described wrongly" % name)
         need(row[7] == revision, "%s was listed at %s, the tree is at %s" % (name, row[7], revision))
+        need(row[8] == layout_of(arguments, row[1]), "%s was listed from another layout than the final one" % name)
     return "%d views match their sizes and checksums" % len(listed)
 
 
@@ -373,6 +415,7 @@ for name, function in (("manifest", write_manifest), ("manifest-check", check_ma
     command.add_argument("--dir", required=True)
     command.add_argument("--levels", nargs="+", required=True)
     command.add_argument("--files", nargs="+", required=True)
+    command.add_argument("--flow", required=True)
     command.add_argument("--out" if name == "manifest" else "--manifest", required=True)
 arguments = parser.parse_args()
 

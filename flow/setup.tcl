@@ -40,6 +40,24 @@ set macro_lefs {}
 foreach macro $macros { lappend macro_lefs [need_file $sram_dir/lef/$macro.lef] }
 foreach block $hardened { lappend macro_lefs [need_file $hardened_dir/$block/abstract/$block.lef] }
 
+# A partition's views must come from its current final layout
+proc recorded_layout {path} {
+    set channel [open $path]
+    set head [read $channel 4096]
+    close $channel
+    if {![regexp {layout sha256 ([0-9a-f]{64})} $head match checksum]} { fail "$path names no layout" }
+    return $checksum
+}
+foreach block $hardened {
+    set layout [need_file $hardened_dir/$block/final.def]
+    set current [lindex [exec sha256sum $layout] 0]
+    set views [list $hardened_dir/$block/abstract/$block.lef]
+    foreach {corner cell_suffix sram_suffix} $corner_views { lappend views $hardened_dir/$block/abstract/${block}_$corner.lib }
+    foreach path $views {
+        if {[recorded_layout [need_file $path]] ne $current} { fail "$path was written from another layout than $layout" }
+    }
+}
+
 # Layouts for the GDS, kit cells first
 set gds_files [list [need_file $cell_gds]]
 foreach macro $macros { lappend gds_files [need_file $sram_dir/gds/$macro.gds] }
