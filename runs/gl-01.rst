@@ -115,16 +115,16 @@ bank 0's 512 rows onto the other half. Every start failed::
     memory after core write pass 2: 256 words differ in all
     memory after core write pass 3: 256 words differ in all
     FIGURE shm_load_latency_cycles 6
-    netlist latency: X start: FAIL, exit 1, mismatch with the model (WORDS compared 8192, distinct 2048 of 2048, stray beats 0, 41.09 s, 350 MB, /work/main/build/netlist-sim-scratch/bad-run/x.log)
-    netlist latency: random start 1: FAIL, exit 1, mismatch with the model (WORDS compared 8192, distinct 2048 of 2048, stray beats 0, 59.52 s, 2011 MB, /work/main/build/netlist-sim-scratch/bad-run/1.log)
-    netlist latency: random start 2: FAIL, exit 1, mismatch with the model (WORDS compared 8192, distinct 2048 of 2048, stray beats 0, 55.35 s, 2076 MB, /work/main/build/netlist-sim-scratch/bad-run/2.log)
+    netlist latency: X start: FAIL, exit 1, mismatch with the model (WORDS compared 8192, distinct 2048 of 2048, stray beats 0, 41.09 s, 350 MB, build/netlist-sim-scratch/bad-run/x.log)
+    netlist latency: random start 1: FAIL, exit 1, mismatch with the model (WORDS compared 8192, distinct 2048 of 2048, stray beats 0, 59.52 s, 2011 MB, build/netlist-sim-scratch/bad-run/1.log)
+    netlist latency: random start 2: FAIL, exit 1, mismatch with the model (WORDS compared 8192, distinct 2048 of 2048, stray beats 0, 55.35 s, 2076 MB, build/netlist-sim-scratch/bad-run/2.log)
 
 The target also failed on a partition netlist that was not there, on a
 time-out set to 15 s, and on a latency limit lowered to 5 cycles::
 
-    netlist latency: /work/main/build/netlist-sim-scratch/none/final.v is missing: FAIL
-    netlist latency: X start: FAIL, time-out after 15 s, no verdict, not every word compared (WORDS missing, 15.04 s, 315 MB, /work/main/build/netlist-sim-scratch/timeout-run/x.log)
-    netlist latency: X start: FAIL, latency 6 over 5 cycles (WORDS compared 8192, distinct 2048 of 2048, stray beats 0, 32.44 s, 332 MB, /work/main/build/netlist-sim-scratch/limit-run/x.log)
+    netlist latency: build/netlist-sim-scratch/none/final.v is missing: FAIL
+    netlist latency: X start: FAIL, time-out after 15 s, no verdict, not every word compared (WORDS missing, 15.04 s, 315 MB, build/netlist-sim-scratch/timeout-run/x.log)
+    netlist latency: X start: FAIL, latency 6 over 5 cycles (WORDS compared 8192, distinct 2048 of 2048, stray beats 0, 32.44 s, 332 MB, build/netlist-sim-scratch/limit-run/x.log)
 
 Not covered
 -----------

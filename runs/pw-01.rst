@@ -45,9 +45,10 @@ No Metal5 strap was added across the partition's rows: with the rails at 8% of
 their limit and the drop at 0.08% of the supply against the partition's 2%,
 the rails need none (specification, section Grid sizing).
 
-The check was seen to fail on two bad inputs: with ``VDD.current.csv`` missing
-(``grid current: FAIL, no /tmp/badir/VDD.current.csv``), and with every VDD
-current scaled by 20::
+The check was seen to fail on two bad inputs: with an ir folder in a scratch
+folder that held no ``VDD.current.csv`` (``grid current: FAIL, no
+SCRATCH/VDD.current.csv``, SCRATCH standing for that folder), and with every
+VDD current scaled by 20::
 
     FAIL packet_core VDD Metal1     worst   0.5712 mA,   1.2982 mA/um, 0.44 um wide at least, limit 1, 129.82% of it
     FAIL packet_core VDD Metal5     worst   1.5384 mA,   2.4813 mA/um, 0.62 um wide at least, limit 2, 124.06% of it
