@@ -75,9 +75,14 @@ GRID_LEFS_packet_core := $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(S
 GRID_LEFS_balaguer_rte := $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/flow/packet_core/abstract/packet_core.lef
 GRID_IR_DIR ?= $(BUILD)/signoff/$*/ir
 
+# The chip's grid is taken to feed the top's TopMetal2 straps at their west and
+# east ends. The partition's feeds, the top's TopVia2 over its straps, are not
+# in its own data, so its straps are held to their whole load.
+GRID_FEED_balaguer_rte := --feed west,east
+
 check-grid-current-%:
 	@mkdir -p $(BUILD)/checks/grid_current
-	python3 checks/grid_current.py $* $(BUILD)/flow/$*/final.def $(TECH_LEF) $(GRID_IR_DIR) \
+	python3 checks/grid_current.py $(GRID_FEED_$*) $* $(BUILD)/flow/$*/final.def $(TECH_LEF) $(GRID_IR_DIR) \
 	  $(BUILD)/checks/grid_current/$*.txt $(GRID_LEFS_$*)
 
 # Every level from a clean checkout to GDS, then the whole sign-off and the

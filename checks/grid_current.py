@@ -9,7 +9,12 @@ so each figure is an upper bound. A layer that carries no supply wire of the
 level's own, such as an SRAM's Metal4 supply pins, is held against the
 narrowest supply pin shape in the macro LEFs given.
 
-    grid_current.py LEVEL DEF TECH_LEF IR_FOLDER REPORT [MACRO_LEF ...]
+Sign-off feeds the level's supply pins as ideal sources, so their own
+segments carry no current in its output. Each pin strap's current is built
+instead from the via currents under it, fed at its ends on the edges that
+--feed names, or without --feed bounded by the strap's whole load.
+
+    grid_current.py [--feed EDGE,...] LEVEL DEF TECH_LEF IR_FOLDER REPORT [MACRO_LEF ...]
 """
 import csv
 import re
@@ -84,6 +89,8 @@ def read_def(def_path, nets):
             match = re.search(r"\)\s+([A-Za-z]\S*)\s*;?\s*$", line)
             if match:
                 vias_used.add(match.group(1))
+    straps = read_pins(text, nets, units, def_path)
+
     cuts = {}
     for via in vias_used:
         if via in via_cuts:
@@ -91,7 +98,82 @@ def read_def(def_path, nets):
             cuts[layer] = min(cuts.get(layer, count), count)
     if not widths:
         fail(f"no supply wires of {', '.join(nets)} in {def_path}")
-    return widths, cuts
+    return widths, cuts, straps
+
+
+def read_pins(text, nets, units, def_path):
+    """Supply pin shapes of each net, as (layer, x1, y1, x2, y2) in um."""
+    straps = {net: [] for net in nets}
+    pins = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S)
+    if not pins:
+        fail(f"no PINS in {def_path}")
+    for entry in re.split(r"\n\s*- ", pins.group(1))[1:]:
+        net = re.search(r"\+ NET (\S+)", entry)
+        if not net or net.group(1) not in nets:
+            continue
+        for port in re.split(r"\+ PORT", entry):
+            place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            shapes = re.findall(r"\+ LAYER (\S+)(?: \+ \S+ \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            if not shapes:
+                continue
+            if not place:
+                fail(f"unplaced supply pin of {net.group(1)} in {def_path}")
+            if place.group(3) != "N":
+                fail(f"supply pin of {net.group(1)} in {def_path} has orientation {place.group(3)}, only N is read")
+            dx, dy = int(place.group(1)), int(place.group(2))
+            for layer, x1, y1, x2, y2 in shapes:
+                straps[net.group(1)].append((layer, (int(x1) + dx) / units, (int(y1) + dy) / units,
+                                             (int(x2) + dx) / units, (int(y2) + dy) / units))
+    for net in nets:
+        if not straps[net]:
+            fail(f"no supply pin of {net} in {def_path}, so the feed of its grid is unknown")
+    return straps
+
+
+def strap_currents(net, straps, loads, feed_edges, path):
+    """Worst current of each pin strap, in A, with its width, where and how it is fed."""
+    results = []
+    for layer in sorted({strap[0] for strap in straps}):
+        shapes = [strap[1:] for strap in straps if strap[0] == layer]
+        for index, (x1, y1, x2, y2) in enumerate(shapes):
+            across = x2 - x1 >= y2 - y1
+            start, end = (x1, x2) if across else (y1, y2)
+            width = (y2 - y1) if across else (x2 - x1)
+            where = f"{'y' if across else 'x'} = {(y1 if across else x1):.2f} um"
+            strap_loads = sorted((position, amps) for key, position, amps in loads if key == (layer, index))
+            if not any(amps for _, amps in strap_loads):
+                fail(f"{net} strap on {layer} at {where} draws no current through the vias under it in {path}, "
+                     "so its current is not known")
+
+            # Feeds: strap ends flush with the outermost end of the net's straps on a named edge
+            same = [shape for shape in shapes if (shape[2] - shape[0] >= shape[3] - shape[1]) == across]
+            low_edge, high_edge = ("west", "east") if across else ("south", "north")
+            feeds = []
+            if low_edge in feed_edges and abs(start - min(shape[0 if across else 1] for shape in same)) < 1e-3:
+                feeds.append((start, low_edge))
+            if high_edge in feed_edges and abs(end - max(shape[2 if across else 3] for shape in same)) < 1e-3:
+                feeds.append((end, high_edge))
+
+            if not feed_edges:
+                amps = sum(abs(value) for _, value in strap_loads)
+                how = "with its feed unknown, so its whole load as a bound"
+            elif not feeds:
+                fail(f"{net} strap on {layer} at {where} has no end on the {' or '.join(feed_edges)} edge, "
+                     "so its current was not computed")
+            elif len(feeds) == 1:
+                amps = abs(sum(value for _, value in strap_loads))
+                how = f"fed at its {feeds[0][1]} end"
+            else:
+                # Two feeds at one voltage share each load in inverse ratio to its distance from them
+                length = end - start
+                current = sum(value * (end - position) / length for position, value in strap_loads)
+                amps = abs(current)
+                for _, value in strap_loads:
+                    current -= value
+                    amps = max(amps, abs(current))
+                how = f"fed at its {feeds[0][1]} and {feeds[1][1]} ends"
+            results.append((layer, amps, width, where, how))
+    return results
 
 
 def read_macro_pins(lef_paths, widths):
@@ -124,9 +206,20 @@ def cut_layer(lower, upper, kinds, order):
 
 
 def main():
-    if len(sys.argv) < 6:
-        fail("usage: grid_current.py LEVEL DEF TECH_LEF IR_FOLDER REPORT [MACRO_LEF ...]")
-    level, def_path, tech_lef, ir_folder, report_path = sys.argv[1:6]
+    arguments = sys.argv[1:]
+    feed_edges = []
+    if "--feed" in arguments:
+        index = arguments.index("--feed")
+        if index + 1 >= len(arguments):
+            fail("--feed needs a list of edges")
+        feed_edges = arguments[index + 1].split(",")
+        del arguments[index:index + 2]
+        for edge in feed_edges:
+            if edge not in ("west", "east", "south", "north"):
+                fail(f"unknown edge {edge} in --feed")
+    if len(arguments) < 5:
+        fail("usage: grid_current.py [--feed EDGE,...] LEVEL DEF TECH_LEF IR_FOLDER REPORT [MACRO_LEF ...]")
+    level, def_path, tech_lef, ir_folder, report_path = arguments[:5]
     limits, kinds = read_limits(tech_lef)
     order = []
     with open(tech_lef) as channel:
@@ -136,8 +229,8 @@ def main():
                 order.append(words[1])
 
     nets = ["VDD", "VSS"]
-    widths, cuts = read_def(def_path, nets)
-    read_macro_pins(sys.argv[6:], widths)
+    widths, cuts, straps = read_def(def_path, nets)
+    read_macro_pins(arguments[5:], widths)
 
     lines = []
     failures = 0
@@ -145,6 +238,10 @@ def main():
         path = f"{ir_folder}/{net}.current.csv"
         worst = {}
         count = 0
+        shapes = {}
+        for strap in straps[net]:
+            shapes.setdefault(strap[0], []).append(strap[1:])
+        loads = []
         try:
             with open(path) as channel:
                 for row in csv.DictReader(channel):
@@ -152,9 +249,23 @@ def main():
                         lower = row["Node0 Layer"]
                         upper = row["Node1 Layer"]
                         amps = abs(float(row["Current"]))
-                    except (KeyError, ValueError):
+                        nodes = [(lower, float(row["Node0 X location"]), float(row["Node0 Y location"])),
+                                 (upper, float(row["Node1 X location"]), float(row["Node1 Y location"]))]
+                    except (KeyError, ValueError, TypeError):
                         fail(f"unreadable row in {path}: {row}")
                     count += 1
+
+                    # Via onto a pin strap: a load of that strap at the pin node
+                    if (lower in shapes) != (upper in shapes):
+                        layer, x, y = nodes[0] if lower in shapes else nodes[1]
+                        sign = -1.0 if lower in shapes else 1.0
+                        inside = [index for index, (x1, y1, x2, y2) in enumerate(shapes[layer])
+                                  if x1 - 1e-3 <= x <= x2 + 1e-3 and y1 - 1e-3 <= y <= y2 + 1e-3]
+                        if not inside:
+                            fail(f"via onto {layer} at ({x}, {y}) in {path} lies on no supply pin of {net}")
+                        left, bottom, right, top = shapes[layer][inside[0]]
+                        position = x if right - left >= top - bottom else y
+                        loads.append(((layer, inside[0]), position, sign * float(row["Current"])))
                     if lower == upper:
                         key = lower
                     else:
@@ -168,25 +279,40 @@ def main():
         if count == 0:
             fail(f"{path} holds no segment")
 
+        pinned = {}
+        for layer, amps, width, where, how in strap_currents(net, straps[net], loads, feed_edges, path):
+            if layer not in pinned or amps / width > pinned[layer][0] / pinned[layer][1]:
+                pinned[layer] = (amps, width, where, how)
+        for layer in pinned:
+            worst.setdefault(layer, 0.0)
+
         for layer in sorted(worst, key=order.index):
             milliamps = worst[layer] * 1e3
             if layer not in limits:
                 fail(f"{layer} has no current limit in {tech_lef}")
-            if kinds.get(layer) == "CUT":
+            if layer in pinned and pinned[layer][0] / pinned[layer][1] >= worst[layer] / widths.get(layer, 1e-9):
+                amps, width, where, how = pinned[layer]
+                milliamps = amps * 1e3
+                density = milliamps / width
+                unit = f"mA/um, {width:.2f} um wide"
+                strap = f", strap at {where} {how}"
+            elif kinds.get(layer) == "CUT":
                 if layer not in cuts:
                     fail(f"no supply via of {net} on {layer} in {def_path}")
                 density = milliamps / cuts[layer]
                 unit = f"mA a cut, {cuts[layer]} cuts at least"
+                strap = ""
             else:
                 if layer not in widths:
                     fail(f"no supply wire on {layer} in {def_path}")
                 density = milliamps / widths[layer]
                 unit = f"mA/um, {widths[layer]:.2f} um wide at least"
+                strap = ""
             ratio = density / limits[layer]
             ok = ratio <= 1.0
             failures += not ok
             lines.append(f"{'PASS' if ok else 'FAIL'} {level} {net} {layer:10s} worst {milliamps:8.4f} mA, "
-                         f"{density:8.4f} {unit}, limit {limits[layer]:g}, {100 * ratio:6.2f}% of it")
+                         f"{density:8.4f} {unit}, limit {limits[layer]:g}, {100 * ratio:6.2f}% of it{strap}")
     worst_line = max(lines, key=lambda line: float(line.split("%")[0].split()[-1]))
     lines.append(f"worst {level}: {worst_line.split(' ', 2)[2]}")
     with open(report_path, "w") as channel:
