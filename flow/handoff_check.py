@@ -12,6 +12,7 @@ DEFAULT_GENERATOR = "flow/handoff.tcl"
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
 SUPPLY_PINS = {"VDD", "VSS"}
+STRAP_LAYER = "TopMetal2"
 
 
 class Failure(Exception):
@@ -118,11 +119,14 @@ def check_lef(arguments):
 
     # Pins against the netlist with supply pins
     pins = {}
+    supply_shapes = {}
     for name, pin in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", body, re.M | re.S):
         need(name not in pins, "%s has pin %s twice" % (path, name))
         need(re.search(r"^\s+LAYER \S+ ;\s*\n\s+RECT ", pin, re.M), "%s pin %s has no shape" % (path, name))
         use = re.search(r"^\s+USE (\S+) ;", pin, re.M)
         pins[name] = use.group(1) if use else "SIGNAL"
+        if pins[name] in ("POWER", "GROUND"):
+            supply_shapes[name] = lef_shapes(pin, "%s pin %s" % (path, name), units)
     ports, _, _ = verilog_ports(os.path.join(arguments.dir, level + "_pg.v"), level)
     need(len(pins) == len(ports), "%s has %d pins, %s_pg.v %d ports" % (path, len(pins), level, len(ports)))
     compare_names("%s pins against %s_pg.v" % (path, level), pins, ports)
@@ -133,8 +137,157 @@ def check_lef(arguments):
     need(obstruction, "%s has no obstructions" % path)
     layers = re.findall(r"^\s+LAYER (\S+) ;", obstruction.group(1), re.M)
     need(layers, "%s has obstructions on no layer" % path)
-    return "%d pins as the netlist's ports, %s um, obstructions on %s" % (len(pins), " x ".join(size.groups()),
-                                                                          " ".join(layers))
+    blocked = lef_shapes(obstruction.group(1), "%s obstructions" % path, units).get(STRAP_LAYER, [])
+
+    # The strap layer: each strap of the layout is a supply pin, and only
+    # metal drawn beside the pins is obstructed
+    straps = def_supply_wires(arguments.def_file, STRAP_LAYER)
+    for net, wires in sorted(straps.items()):
+        need(net in supply_shapes, "%s: %s has %d %s straps in the DEF, but no supply pin"
+             % (path, net, len(wires), STRAP_LAYER))
+        pin_rects = supply_shapes[net].get(STRAP_LAYER, [])
+        for wire in wires:
+            covered = union_area([clip(rect, wire) for rect in pin_rects if overlap(rect, wire)])
+            need(covered == area(wire), "%s: the %s strap %s of the DEF is %.1f%% covered by its pin"
+                 % (path, net, microns(wire, units), 100.0 * covered / area(wire)))
+    for name, shapes in sorted(supply_shapes.items()):
+        for pin_rect in shapes.get(STRAP_LAYER, []):
+            for rect in blocked:
+                need(not overlap(rect, pin_rect), "%s: the %s obstruction %s covers pin %s at %s"
+                     % (path, STRAP_LAYER, microns(rect, units), name, microns(pin_rect, units)))
+    die_area = area(die)
+    blocked_area = union_area(blocked)
+    need(blocked_area < die_area, "%s obstructs %s over the whole die" % (path, STRAP_LAYER))
+    return ("%d pins as the netlist's ports, %s um, obstructions on %s; %d %s straps as pins, %.1f um2 (%.2f%%) "
+            "of it obstructed" % (len(pins), " x ".join(size.groups()), " ".join(layers),
+                                  sum(len(wires) for wires in straps.values()), STRAP_LAYER,
+                                  blocked_area / units ** 2, 100.0 * blocked_area / die_area))
+
+
+# Rectangles are (x1, y1, x2, y2) in the DEF's units
+def area(rect):
+    return (rect[2] - rect[0]) * (rect[3] - rect[1])
+
+
+def overlap(first, second):
+    return min(first[2], second[2]) > max(first[0], second[0]) and min(first[3], second[3]) > max(first[1], second[1])
+
+
+def clip(rect, window):
+    return (max(rect[0], window[0]), max(rect[1], window[1]), min(rect[2], window[2]), min(rect[3], window[3]))
+
+
+def union_area(rects):
+    edges = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    total = 0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right)
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                total += (high - low) * (right - left)
+                top = high
+            elif high > top:
+                total += (high - top) * (right - left)
+                top = high
+    return total
+
+
+def microns(rect, units):
+    return "(%s)" % " ".join("%g" % (value / units) for value in rect)
+
+
+def lef_shapes(text, what, units):
+    """Rectangles by layer of one pin's ports or of the obstructions"""
+    shapes = {}
+    layer = None
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0] in ("DIRECTION", "USE", "SHAPE", "PORT", "END"):
+            continue
+        if words[0] == "LAYER" and len(words) == 3:
+            layer = words[1]
+        elif words[0] == "RECT" and len(words) == 6 and words[5] == ";" and layer:
+            shapes.setdefault(layer, []).append(tuple(round(float(value) * units) for value in words[1:5]))
+        else:
+            raise Failure("%s: unparsed line %r" % (what, line.strip()))
+    return shapes
+
+
+def def_supply_wires(path, layer):
+    """Wires on one layer of the DEF's power and ground nets, by net"""
+    wires = {}
+    statement = []
+    section = False
+    with open(path) as channel:
+        for line in channel:
+            if not section:
+                section = line.startswith("SPECIALNETS ")
+                continue
+            if line.startswith("END SPECIALNETS"):
+                break
+            statement += line.split()
+            if statement and statement[-1] == ";":
+                net, use, rects = special_net(statement, layer, path)
+                if use in ("POWER", "GROUND"):
+                    wires.setdefault(net, []).extend(rects)
+                statement = []
+        else:
+            raise Failure("%s has no whole SPECIALNETS section" % path)
+    return wires
+
+
+def special_net(tokens, layer, path):
+    """Name, use and wires on one layer of one special net's statement"""
+    need(tokens[0] == "-", "%s: special net statement begins with %r" % (path, tokens[0]))
+    net, use, rects = tokens[1], None, []
+    wire = None
+    index = 2
+    while index < len(tokens):
+        token = tokens[index]
+        following = tokens[index + 1] if index + 1 < len(tokens) else ""
+        if token == "NEW" or (token == "+" and following in ("ROUTED", "FIXED", "COVER")):
+            start = index + 1 if token == "NEW" else index + 2
+            wire = {"layer": tokens[start], "width": int(tokens[start + 1]), "last": None}
+            index = start + 2
+        elif token == "+" and following in ("SHAPE", "STYLE", "MASK") and wire:
+            index += 3
+        elif token == "+":
+            need(following not in ("POLYGON", "SHIELD") or layer not in tokens[index + 2:index + 4],
+                 "%s: %s wiring of %s on %s is not read" % (path, following, net, layer))
+            if following == "USE":
+                use = tokens[index + 2]
+            elif following == "RECT" and tokens[index + 2] == layer:
+                corners = [int(value) for value in tokens[index + 4:index + 6] + tokens[index + 8:index + 10]]
+                rects.append((min(corners[0], corners[2]), min(corners[1], corners[3]),
+                              max(corners[0], corners[2]), max(corners[1], corners[3])))
+            wire = None
+            index += 2
+        elif token == "(" and wire:
+            end = tokens.index(")", index)
+            values = tokens[index + 1:end]
+            need(len(values) == 2 or wire["layer"] != layer,
+                 "%s: %s wire point %s has an extension, which is not read" % (path, net, " ".join(values)))
+            last = wire["last"]
+            need(last or "*" not in values, "%s: %s wire begins at %s" % (path, net, " ".join(values)))
+            point = tuple(int(value) if value != "*" else last[axis] for axis, value in enumerate(values[:2]))
+            if last and wire["layer"] == layer and point != last:
+                half = wire["width"] / 2
+                need(point[0] == last[0] or point[1] == last[1],
+                     "%s: %s wire from %s to %s is not straight" % (path, net, last, point))
+                low = (min(point[0], last[0]), min(point[1], last[1]))
+                high = (max(point[0], last[0]), max(point[1], last[1]))
+                if point[1] == last[1]:
+                    rects.append((low[0], low[1] - half, high[0], high[1] + half))
+                else:
+                    rects.append((low[0] - half, low[1], high[0] + half, high[1]))
+            wire["last"] = point
+            index = end + 1
+        elif token == "(":
+            index = tokens.index(")", index) + 1
+        else:
+            index += 1
+    return net, use, rects
 
 
 def def_die(path):
