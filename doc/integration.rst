@@ -43,32 +43,38 @@ at y = 26.46 um, with ``u_core0`` at x = 3.84 um, ``u_core1`` at 680.00 um,
 fills a strip along the north edge, and a region 360 um wide at the east end
 holds the AXI slave and the event router.
 
-.. list-table:: Layers used by the block
+.. list-table:: Layers of the block, and what the chip may draw over it
    :header-rows: 1
 
    * - Layer
-     - Use
+     - Use in the block
+     - Chip over the block
    * - Metal1
      - cell wiring and the supply rails of the rows
+     - nothing
    * - Metal2 to Metal5
      - signals, with every pin on Metal2 or Metal4, and Metal5 supply straps over the SRAMs
+     - nothing
    * - TopMetal1
      - signals at the top level, and supply straps of 2.2 um every 75.6 um in both levels (the partitions' supply pins)
+     - nothing
    * - TopMetal2
      - supply straps only, which are the block's supply pins
+     - east-west wires in the gaps between the straps, and its own supply grid joined to the straps
 
 The partitions route signals on Metal1 to Metal5 and the top up to TopMetal1,
 and sign-off's routing check holds both levels to these layers (runs so-pc-07
 and so-top-08).
 
-The LEF abstract obstructs each layer from Metal1 to TopMetal2 with one
-rectangle over the whole die. A router that reads it therefore puts nothing of
-the chip over the block. Nothing may run over the block on TopMetal1 or below,
-where the block has signals and supply. On TopMetal2 the block's
-straps run east to west and leave 20 um between neighbours, which chip
-wiring in the same direction could use in principle. The abstract does not
-open those gaps, so the chip must treat TopMetal2 over the block as blocked
-unless an abstract with the gaps cut out is written.
+The LEF abstract obstructs each layer from Metal1 to TopMetal1 with one
+rectangle over the whole die, so a router that reads it puts nothing of the
+chip on those layers over the block. TopMetal2 carries no obstruction, because
+the block draws nothing on it but its straps, and each strap is a shape of the
+pin ``VDD`` or ``VSS``. A router therefore keeps its TopMetal2 wires at the
+layer's spacing from the straps, runs them through the gaps, and joins the
+chip's ``VDD`` and ``VSS`` to the straps of the same net. The straps run east
+to west across the whole core, so no chip wire can cross the block from north
+to south. Their positions and gaps are given under Power.
 
 Pins by edge
 ------------
@@ -413,12 +419,25 @@ Power
 The supply pins ``VDD`` and ``VSS`` are TopMetal2 straps 5 um wide, one of
 each net every 50 um, running east to west across the core from x = 3.84 um to
 3048.48 um. ``VSS`` straps sit at y = 26.28 + 50k um and ``VDD`` straps at
-y = 51.28 + 50k um (k = 0 to 37, lower edges), so neighbours are 25 um apart.
-One more strap of each net runs under the partitions near the south edge
-(``VDD`` at y = 7.5 um, ``VSS`` at 15.5 um) from x = 3.84 um to 2764.34 um.
-Each net has 39 shapes in the LEF. The straps take 20% of TopMetal2 and join
-the partitions' and the top's TopMetal1 straps through TopVia2. The chip's
-grid connects to them, for example at their ends on the west and east edges.
+y = 51.28 + 50k um (k = 0 to 37, lower edges), so neighbours are 25 um apart
+and leave a gap of 20 um between them. One more strap of each net runs near
+the south edge (``VDD`` at y = 7.5 um, ``VSS`` at 15.5 um) from x = 3.84 um to
+2764.34 um. These two are 3 um apart, and the south ``VSS`` strap is 5.78 um
+below the first one of the regular row. Each net has 39 shapes in the LEF,
+all of them pin shapes with no obstruction over them. The straps take 20% of
+TopMetal2 and join the partitions' and the top's TopMetal1 straps through
+TopVia2. These figures are read from the top's LEF as the release 1.1 hand-off
+writes it. That LEF comes from the routed layout of release 1.0 (commit
+f81743a), since only the way the abstract is written has changed.
+
+The chip's grid connects to the straps on TopMetal2. A chip strap may overlap
+a block strap of the same net anywhere along its length, for example where
+the chip's own east-west straps continue the block's across its west and east
+edges (the block's straps end 3.84 um inside the die there). The chip may also
+route TopMetal2 wires east to west through the 75 gaps of 20 um. With the 2 um
+minimum width and spacing that the kit's technology LEF gives for TopMetal2, a
+gap holds up to four such wires, and the two narrow gaps near the south edge
+hold none.
 
 The block draws 75.8 mW at the typical corner with the workload run's
 activity (run so-top-08), or about 63 mA a rail at 1.2 V. One
