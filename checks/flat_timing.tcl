@@ -32,9 +32,49 @@ set top_spef [signoff_file $::env(FLAT_TOP_OUT) parasitics/${corner}_*.spef]
 set partition_spef [signoff_file $::env(FLAT_PARTITION_OUT) parasitics/${corner}_*.spef]
 set sdc $::env(CHECK_SDC)
 if {![file isfile $sdc]} { fail_check "no $sdc" }
+set partition [lindex $hardened 0]
+
+# Sign-off's out folders against the layouts given here
+# Each report.json maps the inputs that sign-off read, by path from the
+# checkout, to their sha256. The map must hold only such pairs, so that
+# nothing in it goes unread.
+proc sha256 {path} {
+    if {![file isfile $path] || ![file size $path]} { fail_check "missing or empty $path" }
+    lindex [exec sha256sum $path] 0
+}
+
+proc signoff_inputs {out} {
+    set path $out/report.json
+    if {![file isfile $path] || ![file size $path]} { fail_check "no $path" }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set maps [regexp -all -inline {"inputs"\s*:\s*\{([^{}]*)\}} $text]
+    if {[llength $maps] != 2} { fail_check "no single inputs map in $path" }
+    set body [lindex $maps 1]
+    set pair {"([^"\\]+)"\s*:\s*"([0-9a-f]{64})"}
+    set inputs [dict create]
+    foreach {match name sum} [regexp -all -inline $pair $body] { dict set inputs $name $sum }
+    regsub -all $pair $body {} rest
+    if {[string trim $rest " \t\r\n,"] ne ""} { fail_check "unparsed inputs map in $path" }
+    return $inputs
+}
+
+set flow_root [file dirname $build_dir]
+set expected [list $::env(FLAT_PARTITION_OUT) build/flow/$partition/final.def $flow_root/$partition/final.def \
+                  $::env(FLAT_TOP_OUT) build/flow/$top/final.def $flow_root/$top/final.def]
+set abstract_views [lsearch -all -inline -glob [dict keys [signoff_inputs $::env(FLAT_TOP_OUT)]] build/flow/$partition/abstract/*]
+if {![llength $abstract_views]} { fail_check "$::env(FLAT_TOP_OUT)/report.json lists no abstract of $partition" }
+foreach name $abstract_views {
+    lappend expected $::env(FLAT_TOP_OUT) $name $flow_root/$partition/abstract/[file tail $name]
+}
+foreach {out name path} $expected {
+    set inputs [signoff_inputs $out]
+    if {![dict exists $inputs $name]} { fail_check "$out/report.json lists no $name" }
+    if {[dict get $inputs $name] ne [sha256 $path]} { fail_check "$out was signed off on another $name than $path" }
+}
 
 # Partition views
-set partition [lindex $hardened 0]
 set views [interp create]
 $views eval [list source [file dirname $build_dir]/$partition/views.tcl]
 set partition_libs [$views eval [list set lib_files($corner)]]
@@ -131,7 +171,7 @@ proc is_port {object} {
     llength [get_ports -quiet [get_full_name $object]]
 }
 
-set lines {}
+set lines [list "flat $mode $corner: sign-off folders belong to $flow_root/$top/final.def and $flow_root/$partition/final.def"]
 set failed 0
 set timing $report_base.timing.txt
 file delete $timing
