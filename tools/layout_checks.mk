@@ -1,4 +1,4 @@
-# Checks of the routed layouts: floorplan targets, flat timing and clock levels
+# Checks of the routed layouts: floorplan targets, flat timing, timing views and clock levels
 
 LAYOUT_CHECK_ROOT := build/checks
 LAYOUT_FLOW := build/flow
@@ -9,10 +9,11 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 LAYOUT_ROUTED := $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_FLOW)/$(level)/final.odb)
 
-.PHONY: check-layout check-flat-timing check-clock-levels \
+.PHONY: check-layout check-flat-timing check-abstract-timing check-clock-levels \
 	$(foreach level,$(LAYOUT_LEVELS),check-floorplan-routed-$(level))
 
-check-layout: $(foreach level,$(LAYOUT_LEVELS),check-floorplan-routed-$(level)) check-flat-timing check-clock-levels
+check-layout: $(foreach level,$(LAYOUT_LEVELS),check-floorplan-routed-$(level)) check-flat-timing check-abstract-timing \
+	check-clock-levels
 
 # Floorplan and scan targets on the routed database
 define floorplan_routed
@@ -49,6 +50,39 @@ check-flat-timing:
 	  done; \
 	done; \
 	test $$status -eq 0 && echo "flat timing: PASS" || { echo "flat timing: FAIL"; exit 1; }
+
+# The partition's abstract and the top's hand-off Liberty against flat timing
+# of the layouts they were written from, in func mode. The layout checksums
+# come first, and with ABSTRACT_TIME_ANYWAY=1 the views are timed even where
+# those fail.
+ABSTRACT_FLOW ?= $(LAYOUT_FLOW)
+ABSTRACT_PARTITION_OUT ?= $(FLAT_PARTITION_OUT)
+ABSTRACT_TOP_OUT ?= $(FLAT_TOP_OUT)
+ABSTRACT_HANDOFF ?= build/handoff
+ABSTRACT_SDC ?= constraints/$(LAYOUT_TOP).sdc
+ABSTRACT_TIME_ANYWAY ?= 0
+ABSTRACT_REPORTS := $(LAYOUT_CHECK_ROOT)/abstract_timing
+
+check-abstract-timing:
+	@rm -rf $(ABSTRACT_REPORTS)
+	@mkdir -p $(ABSTRACT_REPORTS)
+	@step() { \
+	  FLOW_LEVEL=$(LAYOUT_TOP) FLOW_BUILD=$(ABSTRACT_FLOW)/$(LAYOUT_TOP) ABSTRACT_PARTITION=$(LAYOUT_PARTITION) \
+	  ABSTRACT_FLOW=$(ABSTRACT_FLOW) ABSTRACT_PARTITION_OUT=$(ABSTRACT_PARTITION_OUT) ABSTRACT_TOP_OUT=$(ABSTRACT_TOP_OUT) \
+	  ABSTRACT_HANDOFF=$(ABSTRACT_HANDOFF) ABSTRACT_TIME_ANYWAY=$(ABSTRACT_TIME_ANYWAY) CHECK_SDC=$(ABSTRACT_SDC) \
+	  CHECK_REPORTS=$(ABSTRACT_REPORTS) ABSTRACT_STEP=$$1 CHECK_CORNER=$${2:-} \
+	  $(PNR) checks/abstract_timing.tcl > $(ABSTRACT_REPORTS)/$$1$${2:+_$$2}.log 2>&1; \
+	}; \
+	if step sums || [ "$(ABSTRACT_TIME_ANYWAY)" = 1 ]; then \
+	  for corner in $(FLAT_CORNERS); do \
+	    for view in abstract flat handoff; do step $$view $$corner || true; done; \
+	  done; \
+	fi; \
+	step compare || true; \
+	report=$(ABSTRACT_REPORTS)/report.txt; \
+	if [ ! -s $$report ]; then echo "abstract timing: FAIL, no $$report, see $(ABSTRACT_REPORTS)/compare.log"; exit 1; fi; \
+	cat $$report; \
+	test "$$(tail -n 1 $$report)" = "abstract timing: PASS"
 
 # Core clock arrival: the partition's own insertion first, then the top
 check-clock-levels: $(LAYOUT_ROUTED)
