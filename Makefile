@@ -85,6 +85,24 @@ check-grid-current-%:
 	python3 checks/grid_current.py $(GRID_FEED_$*) $* $(BUILD)/flow/$*/final.def $(TECH_LEF) $(GRID_IR_DIR) \
 	  $(BUILD)/checks/grid_current/$*.txt $(GRID_LEFS_$*)
 
+# The flow's final timing beside sign-off's, by mode and corner
+SIGNOFF_OUT_packet_core ?= $(BUILD)/signoff/packet_core
+SIGNOFF_OUT_balaguer_rte ?= $(BUILD)/signoff/balaguer_rte
+
+check-correlation-%:
+	@mkdir -p $(BUILD)/checks/correlation
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    base=$(BUILD)/checks/correlation/$*_$${mode}_$$corner; \
+	    FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/flow/$* CHECK_CORNER=$$corner SIGNOFF_MODE=$$mode \
+	      SIGNOFF_OUT=$(SIGNOFF_OUT_$*) CHECK_REPORTS=$(BUILD)/checks/correlation \
+	      $(PNR) checks/correlation.tcl > $$base.log 2>&1 || status=1; \
+	    if [ -s $$base.txt ]; then tail -n 1 $$base.txt; else echo "correlation: $* $$mode $$corner did not run, see $$base.log"; status=1; fi; \
+	  done; \
+	done; \
+	exit $$status
+
 # Every level from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks: the partition first, since the top reads its verdict.
 # SIGNOFF_FLAGS passes --record or --release through.
@@ -98,7 +116,8 @@ signoff:
 	done; \
 	for check in check-layout check-scan-packet_core check-scan-balaguer_rte check-reset-x check-netlist-latency \
 	    check-sram-pins-packet_core check-sram-pins-balaguer_rte \
-	    check-grid-current-packet_core check-grid-current-balaguer_rte; do \
+	    check-grid-current-packet_core check-grid-current-balaguer_rte \
+	    check-correlation-packet_core check-correlation-balaguer_rte; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
