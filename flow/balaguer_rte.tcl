@@ -104,9 +104,8 @@ set scan_chains {core_clk {16 17 18 19} host_clk {20 21}}
 set route_layer_adjustments {Metal2 0.50 Metal3 0.30 Metal4 0.15 Metal5 0.10 TopMetal1 0.10}
 
 # Repair on the routed layout
-# Slack that the last repair aims for, on the flow's own extraction. Sign-off
-# reads the fast corner with 11% less wire capacitance than the flow's rules,
-# so hold keeps 20 ps in hand. At the top sign-off read the worst hold, a
-# scan input into its first flop, 41 ps below the flow, so the top keeps 60.
-set eco_setup_margin 0.0
-set eco_hold_margin 0.06
+# Slack that the last repair aims for, on the corner extraction. The repair
+# times the nets that it reroutes by estimate, so it keeps 50 ps of setup and
+# 30 ps of hold in hand.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03

@@ -86,8 +86,8 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set scan_chains {core_clk {0 1 2 3}}
 
 # Repair on the routed layout
-# Slack that the last repair aims for, on the flow's own extraction. Sign-off
-# reads the fast corner with 11% less wire capacitance than the flow's rules,
-# so hold keeps 20 ps in hand.
-set eco_setup_margin 0.0
-set eco_hold_margin 0.02
+# Slack that the last repair aims for, on the corner extraction. The repair
+# times the nets that it reroutes by estimate, so it keeps 50 ps of setup and
+# 30 ps of hold in hand.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
