@@ -175,6 +175,44 @@ repair_tie_fanout -separation 0.5
 # buffered anew, which left 0.5 ns more setup slack than repairing only the
 # nets over a limit.
 buffer_ports
+
+# Input ports that still reach their first cell far from the pin get a
+# buffer at the pin. Global placement's repair buffers some input nets, and
+# buffer_ports passes over a port that already drives a buffer, however far
+# that buffer was placed. A level's timing model can only show such a wire as
+# a lumped pin load, which read hold at the top's scan_in[10] 20 ps better
+# than flat timing.
+set port_reach 20.0
+set port_buffer_cell sg13g2_buf_2
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [plain_name [$bterm getName]] in $clock_ports} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend nearest [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    }
+    if {![llength $nearest] || [microns [tcl::mathfunc::min {*}$nearest]] <= $port_reach} continue
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [dbu 5])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [dbu 5])}]
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -location [list [microns $x] [microns $y]] \
+        -buffer_name port_buffer -net_name [plain_name [$bterm getName]]_buffered
+    incr port_buffers
+}
+puts "port buffers at far input pins: $port_buffers"
+
 estimate_parasitics -placement
 repair_design -pre_placement
 
