@@ -437,13 +437,31 @@ def report_lines(path):
     return lines
 
 
+def tie_free(lines):
+    """Endpoints of equal slack may come in either order, so each run of
+    lines that end in one slack is taken in sorted order"""
+    slack = re.compile(r"(-?\d+\.\d+) \((?:MET|VIOLATED)\)$")
+    ordered = []
+    run = []
+    for line in lines + [""]:
+        found = slack.search(line)
+        if run and (not found or found.group(1) != slack.search(run[0]).group(1)):
+            ordered.extend(sorted(run))
+            run = []
+        if found:
+            run.append(line)
+        elif line:
+            ordered.append(line)
+    return ordered
+
+
 def check_timing(arguments):
     session, alone = report_lines(arguments.session), report_lines(arguments.alone)
-    for index, (first, second) in enumerate(zip(session, alone)):
-        need(first == second, "%s and %s differ at line %d:\n  %s\n  %s"
-             % (arguments.session, arguments.alone, index + 1, first, second))
     need(len(session) == len(alone), "%s has %d lines, %s %d"
          % (arguments.session, len(session), arguments.alone, len(alone)))
+    for index, (first, second) in enumerate(zip(tie_free(session), tie_free(alone))):
+        need(first == second, "%s and %s differ at line %d (endpoints of equal slack sorted):\n  %s\n  %s"
+             % (arguments.session, arguments.alone, index + 1, first, second))
     return "%d report lines alike, %s" % (len(session), ", ".join(line for line in session if line.startswith("worst")))
 
 
