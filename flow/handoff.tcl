@@ -38,8 +38,16 @@ if {$view eq "layout"} {
 } elseif {$view in {slow typ fast}} {
     # One corner's timing model and parasitics
     # The model is written with one corner loaded, since with several every
-    # corner gets the slow clock-to-output. It is written without the input
-    # driver, whose delay it would count into every arc.
+    # corner gets the slow clock-to-output. The writer takes no driver or
+    # input slew from the SDC (the Liberty comes out the same with the driver
+    # set), and each input pin carries its whole net as one lumped load. A
+    # port that runs a long wire before its first cell therefore reads late
+    # at the chip, with hold into it optimistic, so every input port needs
+    # its buffer at the pin.
+    # The SDC's own mode leaves both scan controls free, so the model holds
+    # the paths of func and shift mode alike. Setup from host_rst_n reads
+    # pessimistic in func timing for that reason, through the test-mode
+    # reset path to every host register.
     set ::env(FLOW_ABSTRACT) 1
     unset -nocomplain ::env(SIGNOFF_MODE)
     load_stage final [list $view] final
