@@ -467,7 +467,10 @@ if {$step eq "abstract"} {
 } else {
     # Wrapper with the top's ports around one instance of the hand-off model
     # Its ports take the SDC as the top's own would, and its nets are ideal,
-    # since the model's arcs start and end at the top's pins.
+    # since the model's arcs start and end at the top's pins. The SDC's driver
+    # charges each pin's capacitance as one lumped load, as a chip-level timer
+    # would. A port whose net runs far before its first cell then reads later
+    # than in flat timing, which is a fault of the model, not of the wrapper.
     set ports {}
     set channel [open $top_netlist]
     set in_top 0
