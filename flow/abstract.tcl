@@ -12,8 +12,8 @@ if {$view eq "lef"} {
 } else {
     # One corner per session: with several loaded, every view would get the
     # slow corner's clock-to-output, which hides hold at the top. The SDC
-    # leaves out the input driver here (FLOW_ABSTRACT), since the model would
-    # count its delay into every arc.
+    # leaves out the input driver here (FLOW_ABSTRACT), so that the top's own
+    # drivers are the only ones timed at the partition's pins.
     load_stage final [list $view] final
     write_timing_model -corner $view -library_name ${top}_$view $build_dir/abstract/${top}_$view.lib
     mark_layout $build_dir/abstract/${top}_$view.lib "/*" "*/"
