@@ -64,8 +64,11 @@ $(FLOW_ROOT)/$(1)/stamps/setup.hash: FORCE $(if $(filter-out $(FLOW_PARTITION),$
 $(FLOW_ROOT)/$(1)/views.tcl: $(FLOW_ROOT)/$(1)/stamps/setup.hash
 	$$(call run_logged,$(1),setup,tclsh flow/setup.tcl)
 
+# A top's synthesis times the partition by its abstract, so a new abstract
+# synthesizes the top again.
 $(FLOW_ROOT)/$(1)/stamps/synth.hash: FORCE $(FLOW_ROOT)/$(1)/views.tcl
-	$$(call update_stamp,tools/synth.tcl tools/tools.mk constraints/$(1).sdc $(FLOW_ROOT)/$(1)/views.tcl $$(call flow_sources,$(1)))
+	$$(call update_stamp,tools/synth.tcl tools/tools.mk constraints/$(1).sdc $(FLOW_ROOT)/$(1)/views.tcl $$(call flow_sources,$(1)) \
+		$(if $(filter-out $(FLOW_PARTITION),$(1)),$(wildcard $(FLOW_ROOT)/$(FLOW_PARTITION)/abstract/$(FLOW_PARTITION)*)))
 
 $(FLOW_ROOT)/$(1)/synth.v: $(FLOW_ROOT)/$(1)/stamps/synth.hash
 	$$(call run_logged,$(1),synth,$(SYNTH))
