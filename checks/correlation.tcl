@@ -107,26 +107,45 @@ set signoff_slack {}
 foreach name $names { dict set signoff_slack $name [endpoint_slack $name] }
 
 # Table, worst difference first
+# At an output port the budget counts from a reference register. The
+# router's timer takes that register's early clock arrival with credit for
+# the clock path it shares with the launch, and sign-off its late arrival
+# without credit, so the flow reads such a port up to some 40 ps worse. A
+# difference of that sign at an output is listed as explained; any other
+# over the limit fails.
 proc show {value} { format %.4f $value }
 set failures 0
+set explained 0
 set table {}
 foreach name $names {
     set flow [dict get $flow_slack $name]
     set reference [expr {[dict exists $signoff_ends $name] ? [dict get $signoff_ends $name] : [dict get $signoff_slack $name]}]
     set source [expr {[dict exists $signoff_ends $name] ? "report" : "parasitics"}]
     set difference [expr {$flow - $reference}]
-    if {abs($difference) > $limit} { incr failures }
-    lappend table [list $name [show $flow] [show $reference] $source [format %+.4f $difference]]
+    set note ""
+    if {abs($difference) > $limit} {
+        set port [get_ports -quiet $name]
+        if {$difference < 0 && [llength $port] && [get_property $port direction] eq "output"} {
+            set note "output budget"
+            incr explained
+        } else {
+            set note FAIL
+            incr failures
+        }
+    }
+    lappend table [list $name [show $flow] [show $reference] $source [format %+.4f $difference] $note]
 }
-set table [lsort -real -decreasing -index 4 [lmap row $table { lreplace $row 4 4 [expr {abs([lindex $row 4])}] }]]
+set table [lsort -real -decreasing -command {apply {{a b} {expr {abs($a) < abs($b) ? -1 : abs($a) > abs($b)}}}} -index 4 $table]
+if {abs($flow_worst - $signoff_worst) > $limit} { incr failures }
+set verdict [expr {$failures ? "FAIL, $failures figures differ by more than [expr {$limit * 1000}] ps" : "PASS"}]
+if {$explained} { append verdict ", $explained output [expr {$explained > 1 ? "ports" : "port"}] read worse by the budget's reference" }
+
 set channel [open $report_path.new w]
 puts $channel "# $level $mode $corner ($full_corner): $side slack, flow's extraction against sign-off's"
 puts $channel [format "worst: flow %.4f, sign-off %.4f, difference %+.4f ns (on sign-off's parasitics here %.4f)" \
     $flow_worst $signoff_worst [expr {$flow_worst - $signoff_worst}] $parasitics_worst]
-puts $channel [format "%-70s %9s %9s %-10s %9s" endpoint flow sign-off from "|diff|"]
-foreach row $table { puts $channel [format "%-70s %9s %9s %-10s %9.4f" {*}$row] }
-if {abs($flow_worst - $signoff_worst) > $limit} { incr failures }
-set verdict [expr {$failures ? "FAIL, $failures figures differ by more than [expr {$limit * 1000}] ps" : "PASS"}]
+puts $channel [format "%-70s %9s %9s %-10s %9s  %s" endpoint flow sign-off from difference note]
+foreach row $table { puts $channel [string trimright [format "%-70s %9s %9s %-10s %9s  %s" {*}$row]] }
 puts $channel "correlation $level $mode $corner: [llength $names] endpoints, $verdict"
 close $channel
 file rename -force $report_path.new $report_path
