@@ -496,6 +496,116 @@ standard-cell area without fill, with the utilization of the core.
      - 0
      - record compared
      - `so-top-08.rst`_
+   * - pw-02
+     - both
+     - f81743a
+     - grid current of the supply pin straps, fed at their ends
+     -
+     -
+     -
+     -
+     -
+     - top TopMetal2 strap 8.6% of its limit; partition TopMetal1 at most 4.5%, an upper bound
+     - `pw-02.rst`_
+   * - ab-01
+     - both
+     - f81743a
+     - timing views against flat timing, release 1.0: FAIL
+     -
+     -
+     -
+     -
+     -
+     - partition abstract up to 197 ps, top's model up to 664 ps optimistic
+     - `ab-01.rst`_
+   * - mut-02
+     - balaguer_rte
+     - 1a9efbf
+     - sign-off's proofs of top mutant 5 under load
+     -
+     -
+     -
+     -
+     -
+     - 30 of 30 in three runs; the proofs need 26 to 40 s of CPU time against 31 s
+     - `mut-02.rst`_
+   * - so-pc-08
+     - packet_core
+     - ed7d363
+     - make signoff, whole sign-off with --record: SIGNOFF PASS
+     - +0.554 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     -
+     - 0
+     - 308,058 um2, 52.0%; mutants 28 of 30 and 19 of 20
+     - `so-top-09.rst`_
+   * - so-top-09
+     - balaguer_rte
+     - ed7d363
+     - make signoff, whole sign-off with --record: SIGNOFF PASS
+     - +0.137 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     -
+     - 0
+     - 382,568 um2; mutants 30 of 30 and 20 of 20
+     - `so-top-09.rst`_
+   * - chk-04
+     - both
+     - ed7d363, 7f37d62
+     - own checks in make signoff, then again after the correlation check's change: all pass
+     - +0.135 (flat, sign-off's parasitics)
+     - 0
+     - +0.064 (flat)
+     -
+     -
+     - flow against sign-off within 2.1 ps; views at most 4.2 ps optimistic
+     - `so-top-09.rst`_
+   * - cc-01
+     - both
+     - f81743a, ed7d363
+     - the flow's final timing against sign-off's, before and after
+     - +0.1353 (flow), +0.1375 (sign-off)
+     -
+     - +0.0636 (flow and sign-off)
+     -
+     -
+     - release 1.0 read 0.24 ns (partition) and 0.60 ns (top) kinder
+     - `cc-01.rst`_
+   * - ab-02
+     - both
+     - ed7d363
+     - timing views against flat timing, release 1.1: PASS
+     -
+     -
+     -
+     -
+     -
+     - partition abstract at most 1.7 ps, top's model at most 4.2 ps optimistic
+     - `ab-02.rst`_
+   * - rel-pc-11
+     - packet_core
+     - be15ec8
+     - signoff run --release: SIGNOFF PASS
+     - +0.554 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     -
+     - 0
+     - record compared
+     - `so-top-09.rst`_
+   * - rel-top-11
+     - balaguer_rte
+     - be15ec8
+     - signoff run --release: SIGNOFF PASS
+     - +0.137 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     -
+     - 0
+     - record compared; mutants 30 of 30 and 20 of 20
+     - `so-top-09.rst`_
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
@@ -517,3 +627,9 @@ standard-cell area without fill, with the utilization of the core.
 .. _mut-01.rst: mut-01.rst
 .. _rdc-01.rst: rdc-01.rst
 .. _so-top-08.rst: so-top-08.rst
+.. _pw-02.rst: pw-02.rst
+.. _ab-01.rst: ab-01.rst
+.. _mut-02.rst: mut-02.rst
+.. _cc-01.rst: cc-01.rst
+.. _ab-02.rst: ab-02.rst
+.. _so-top-09.rst: so-top-09.rst
