@@ -79,8 +79,8 @@ and the locked limits bound both dies:
 Release 1.1 is commit `be15ec8`, and the commits after it add run records and
 documents only. It gives the chip team timing views that
 agree with the layout they describe, and a flow whose own timing is sign-off's.
-The RTL is unchanged from release 1.0, and release 1.0 still builds from its
-commit.
+The RTL is unchanged from release 1.0. Release 1.0 stays at its commit with
+its own flow; it was not built again for this release.
 
 * **Sign-off:** `make signoff SIGNOFF_FLAGS=--record`, from a clean checkout
   of `ed7d363` with an empty build folder, gave SIGNOFF PASS at both levels
