@@ -103,6 +103,33 @@ check-correlation-%:
 	done; \
 	exit $$status
 
+# Power by unit, group, clock gate and SRAM on sign-off's workload (outside CI).
+# The power step reads sign-off's database, which only OpenROAD reads. The
+# timing step takes the partition's slow view from POWER_FLOW.
+POWER_STA ?= openroad -no_splash -no_init -exit -threads 2
+POWER_FLOW ?= $(BUILD)/flow
+
+power-breakdown-%:
+	@mkdir -p $(BUILD)/checks/power/$*
+	@rm -f $(BUILD)/checks/power/$*.txt $(BUILD)/checks/power/$*/*.tsv
+	@start=$$(date +%s); status=0; \
+	for step in power timing; do \
+	  POWER_LEVEL=$* POWER_STEP=$$step SIGNOFF_OUT=$(SIGNOFF_OUT_$*) POWER_DATA=$(BUILD)/checks/power/$* \
+	    POWER_FLOW_BUILD=$(POWER_FLOW)/$* $(POWER_STA) checks/power_breakdown.tcl \
+	    > $(BUILD)/checks/power/$*/$$step.log 2>&1 & \
+	  eval "job_$$step=$$!"; \
+	done; \
+	wait $$job_power || status=1; \
+	wait $$job_timing || status=1; \
+	tail -q -n 1 $(BUILD)/checks/power/$*/power.log $(BUILD)/checks/power/$*/timing.log; \
+	if [ $$status -eq 0 ]; then \
+	  $(PYTHON) checks/power_breakdown.py $* $(BUILD)/checks/power/$* $(SIGNOFF_OUT_$*) $(BUILD)/checks/power/$*.txt || status=1; \
+	else \
+	  echo "power breakdown $*: FAIL, see $(BUILD)/checks/power/$*/*.log" | tee $(BUILD)/checks/power/$*.txt; \
+	fi; \
+	echo "power breakdown: $* took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
 # Every level from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks: the partition first, since the top reads its verdict.
 # SIGNOFF_FLAGS passes --record or --release through.
