@@ -105,10 +105,12 @@ def main():
     driver = {}
     loads = collections.defaultdict(list)
     ports = {}
+    port_rate = {}
     for name, pin, direction, net, density, duty, is_clock in rows(f"{data_dir}/pins.tsv"):
         record = dict(net=net, density=float(density), duty=float(duty), clock=is_clock == "1", direction=direction)
         if name == "-":
             ports[net] = pin
+            port_rate[pin] = record["density"] / 2
             continue
         pins[name][pin] = record
         if direction == "output":
@@ -333,10 +335,7 @@ def main():
     out.append("Sign-off's groups (mW, its macro group holding the partitions too): " + ", ".join(comparison))
 
     # Clock gates
-    clock_rate = {}
-    for name in behind:
-        clock_pin = next((info for info in pins[name].values() if info["clock"]), None)
-        clock_rate[name] = clock_pin["density"] / 2 if clock_pin else 0.0
+    clock_rate = {name: port_rate[root] for name, root in roots.items()}
     gates = [name for name, record in instances.items() if record["kind"] == "gate"]
     registers_behind = collections.Counter(gate for gate in behind.values() if gate)
     tree_power = collections.defaultdict(float)
@@ -379,7 +378,7 @@ def main():
     gated_changes = [pins[name]["Q"]["density"] / clock_rate[name] for name, gate in behind.items()
                      if gate and "Q" in pins[name] and clock_rate[name]]
     section(out, "Registers behind no clock gate", len(ungated))
-    out.append("Data changes are Q's transitions per cycle of the register's own clock (its CLK pin's rate),")
+    out.append("Data changes are Q's transitions per cycle of the register's clock, at its port's rate,")
     out.append("averaged over the unit's registers; a register that never changed counts as idle. Enabled counts")
     out.append("those whose synthesized name marks a load enable ($_DFFE_, $_SDFFE_), which a clock gate could take.")
     body = []
