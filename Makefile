@@ -18,6 +18,7 @@ include flow/handoff.mk
 include tools/checks.mk
 include tools/netlist_sim.mk
 include tools/layout_checks.mk
+include tools/port_trace.mk
 
 .PHONY: help ci lock signoff-quick signoff-early signoff equiv-packet_core
 
@@ -26,6 +27,7 @@ help:
 	@echo "make bench           every testbench run on the RTL"
 	@echo "make firmware        assemble the firmware images"
 	@echo "make model           the protocol models (outside CI)"
+	@echo "make trace-compare   every port of both levels against release 1.1, cycle by cycle (outside CI)"
 	@echo "make signoff-quick   sign-off lock, design, bench, coverage and mutant checks of both levels"
 	@echo "make signoff-early   sign-off early checks of both levels on their placed layouts"
 	@echo "make handoff         hand-off views of both levels in build/handoff, checked, with a manifest"
