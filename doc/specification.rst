@@ -947,3 +947,100 @@ checks, and a script that holds the placed design to the floorplan and scan
 targets of this document (utilization, keep-outs, pin sides, macro
 orientation, chains, routing layers). The design review's findings and the run
 that covers each of them are listed in the Balaguer-RTE design review.
+
+Port traces against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power changes such as clock gating and register enables must leave every port
+of both levels as it was in release 1.1, cycle by cycle.
+``make trace-compare`` shows this. It takes ``rtl/`` at commit ``be15ec8`` out
+of git into ``build/trace``, builds the bench once on that RTL and once on the
+working tree's ``rtl/``, and runs all twelve runs on both with the same seed
+and core period. The bench, the reference model and the firmware are the same
+locked files on both sides. A sampling top instantiates the testbench and
+records, at every rising edge of the clock, the value each port held just
+before that edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Sampled at
+   * - ``top_core``
+     - ``balaguer_rte`` ports other than the clocks and the host group
+     - ``core_clk``
+   * - ``top_host``
+     - ``axi_*``, ``reg_*`` and ``host_rst_n``
+     - ``host_clk``
+   * - ``u_core0`` to ``u_core3``
+     - every port of the partition instance but its clock
+     - the instance's own ``core_clk`` pin
+
+The port lists are read from each side's RTL, so a port that is added, removed
+or resized shows up as a difference. A partition's inputs are outputs of the
+top, so the top's internal nets to and from each core are compared as well.
+Because a partition is sampled at its own clock pin, a clock that the top
+gates shows up as a moved edge.
+
+Handshakes, valids, readies, resets, scan, events, ``reg_ack``, ``reg_irq``
+and ``reg_rdata`` (0 outside the ack cycle) must be equal in every cycle, and
+so must the top's inputs, which come from the bench. Data ports may differ only
+in a cycle where the interface specification leaves them unused, which is when
+their qualifier reads 0 in both traces. The rules are kept as one table,
+``checks/port_trace/masks.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Qualifier
+   * - ``balaguer_rte``
+     - ``p*_out_data``, ``p*_out_flags``
+     - ``p*_out_valid``
+   * - ``balaguer_rte``
+     - ``axi_bid``, ``axi_bresp``
+     - ``axi_bvalid | !host_rst_n``
+   * - ``balaguer_rte``
+     - ``axi_rid``, ``axi_rdata``, ``axi_rresp``, ``axi_rlast``
+     - ``axi_rvalid | !host_rst_n``
+   * - ``packet_core``
+     - ``mac_in_data``, ``mac_in_flags``
+     - ``mac_in_valid``
+   * - ``packet_core``
+     - ``mac_out_data``, ``mac_out_flags``
+     - ``mac_out_valid``
+   * - ``packet_core``
+     - ``shm_req_write``, ``shm_req_addr``, ``shm_req_wdata``, ``shm_req_strb``, ``shm_req_ctx``
+     - ``shm_req_valid``
+   * - ``packet_core``
+     - ``shm_rsp_data``
+     - ``shm_rsp_valid``
+   * - ``packet_core``
+     - ``host_write``, ``host_addr``, ``host_wdata``, ``host_strb``
+     - ``host_req``
+   * - ``packet_core``
+     - ``host_rdata``
+     - ``host_rvalid``
+
+The AXI payload is compared while ``host_rst_n`` is low, because every AXI
+output is 0 in a host reset. A qualifier that reads x or z keeps its ports
+compared.
+
+The report, ``build/trace/report.txt``, gives each run's exit and verdict on
+both sides, then for every run and group the cycles compared, the cycles in
+which some port was masked, the cycles that differ and the first difference
+with its time, port and both values. A last table lists the bits that each
+qualifier masked and in how many cycles. The target exits non-zero on any
+difference, on a run that failed or is missing, on a trace that is cut short
+or cannot be read, on a mask row that matches no port, and when it cannot find
+or build the reference. For example, with ``mac_out_valid`` of the partition
+delayed by one register, the workload run reads::
+
+   workload     u_core1      24351    24351       1637  111987.345 ns, balaguer_rte.u_core1.mac_out_valid, reference 1, candidate 0
+
+``TRACE_RTL`` points the candidate side at another RTL folder, ``TRACE_REF``
+names another reference commit, and ``TRACE_SEED`` sets the seed of both
+sides. The comparison runs outside CI. It takes about two minutes on four
+threads and leaves about 1.2 GB of traces in ``build/trace``.

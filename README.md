@@ -238,6 +238,8 @@ project's own checks. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release`
 passes that flag through (sign-off refuses the two together). `make handoff` builds the hand-off views alone into `build/handoff/`
 with a manifest, and `make handoff-views` copies the text views into
 `views/`. `make model` and `make model-full` run the protocol models.
+`make trace-compare` runs the bench on release 1.1's RTL and on the working
+RTL and compares every port of both levels cycle by cycle, outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools that
