@@ -3,6 +3,13 @@
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set hardened {}
 
+# Register enables become scan-enabled clock gates in synthesis, and the scan
+# stage ties each gate's test enable to scan_en
+set inferred_clock_gate sg13g2_slgcp_1
+# The fetch PC loads in nearly every running cycle, so its gate would only add
+# delay to the instruction RAM's address path
+set inferred_clock_gate_except {u_fetch.f_pc}
+
 # Routing
 set min_signal_layer Metal2
 set max_signal_layer Metal5

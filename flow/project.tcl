@@ -33,8 +33,11 @@ set allowed_macros {
 set withdrawn_macros {RM_IHPSG13_1P_2048x64_c2_bm_bist}
 
 # Cells kept out of synthesis and repair
-# The clock gates are instantiated by hand behind the clock_gate wrapper.
+# The clock gates are instantiated behind the clock_gate wrapper, or inferred
+# by synthesis where a level names inferred_clock_gate.
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set inferred_clock_gate {}
+set inferred_clock_gate_except {}
 
 # Fill and antenna cells
 # Decap cells are left out of the fill, since they break the Metal1 spacing

@@ -44,9 +44,42 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan flops: $swapped swapped, $kept synchronizer stages left plain"
+
+proc tied_low {net} {
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tielo* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# Test enables of the clock gates that synthesis inferred arrive tied low.
+# Every gate must pass the clock in shift, so each joins scan_en.
+set gates_joined 0
+set gates 0
+set inferred 0
+foreach inst [$block getInsts] {
+    set test_pin [$inst findITerm SCE]
+    if {$test_pin eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    incr gates
+    if {[string match {clockgate$*} [$inst getName]]} { incr inferred }
+    if {[tied_low [$test_pin getNet]]} {
+        $test_pin disconnect
+        $test_pin connect $scan_enable
+        incr gates_joined
+    }
+}
+puts "clock gates: $gates, $gates_joined test enables joined to scan_en"
+if {$gates_joined != $inferred} {
+    puts stderr "Error: $inferred inferred clock gates, but $gates_joined test enables joined"
+    exit 1
+}
 set report [open $build_dir/reports/scan_swap.txt w]
 puts $report "scan flops $swapped"
 puts $report "plain synchronizer flops $kept"
+puts $report "clock gates $gates"
+puts $report "clock gate test enables joined $gates_joined"
 close $report
 
 run_hook scan_swap

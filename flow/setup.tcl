@@ -73,7 +73,7 @@ foreach {corner cell_suffix sram_suffix} $corner_views {
 
 file mkdir $build_dir
 set channel [open $build_dir/views.tcl.new w]
-foreach name {top rtl_files include_dirs hardened macros tech_lef cell_lef macro_lefs gds_files dont_use} {
+foreach name {top rtl_files include_dirs hardened macros tech_lef cell_lef macro_lefs gds_files dont_use inferred_clock_gate inferred_clock_gate_except} {
     puts $channel [list set $name [set $name]]
 }
 foreach corner [lsort [array names lib_files]] {
