@@ -29,6 +29,16 @@ set wrappers [get_cells -hierarchical -quiet -filter "ref_name =~ clock_gate* ||
 if {[llength $wrappers]} { set_dont_touch $wrappers }
 
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Clock gates from register enables, where the level asks for them. The
+# gate's test enable is tied low here and joined to scan_en in the scan stage.
+if {$inferred_clock_gate ne ""} {
+    unset_dont_use $inferred_clock_gate
+    set gating_options [list -cells $inferred_clock_gate -max_bits 64]
+    if {[llength $inferred_clock_gate_except]} { lappend gating_options -except $inferred_clock_gate_except }
+    set_clock_gating {*}$gating_options
+}
+
 synthesize -stages $build_dir/stages
 
 file mkdir $build_dir/reports
