@@ -190,7 +190,11 @@ module core_event_unit
         mask_reg <= '0;
         cause_reg <= '0;
       end else begin
-        mask_reg <= pack_events(mask_next[k]);
+        if (start) begin
+          mask_reg <= '0;
+        end else if (write_mask && ctx_sel == k[CTX_BITS-1:0]) begin
+          mask_reg <= pack_events(write_value);
+        end
         if (start) begin
           cause_reg <= '0;
         end else if (waking[k]) begin
