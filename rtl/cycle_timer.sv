@@ -7,6 +7,7 @@ module cycle_timer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] line_edge,
 
   // Writes, decoded by the register window
@@ -67,20 +68,40 @@ module cycle_timer
 
   assign load_low = low_direct ? low_value : staged_low;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The holding registers are written a few times in a thousand cycles, so
+  // each sits behind a clock gate that opens only for its own write.
+  logic host_staging_clk;
+
+  clock_gate u_host_staging_gate (
+    .clk         (clk),
+    .enable      (stage_write & write_source[4]),
+    .test_enable (scan_en),
+    .gated_clk   (host_staging_clk)
+  );
+
+  always_ff @(posedge host_staging_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_staging <= '0;
-      for (int h = 0; h < HOLDS; h++) begin
-        staging[h] <= '0;
-      end
     end else begin
-      if (stage_write && write_source[4]) begin
-        host_staging <= low_value;
-      end
-      for (int h = 0; h < HOLDS; h++) begin
-        if (stage_write && write_hold[h]) begin
-          staging[h] <= low_value;
-        end
+      host_staging <= low_value;
+    end
+  end
+
+  for (genvar h = 0; h < HOLDS; h++) begin : g_staging
+    logic staging_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_write & write_hold[h]),
+      .test_enable (scan_en),
+      .gated_clk   (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        staging[h] <= '0;
+      end else begin
+        staging[h] <= low_value;
       end
     end
   end
@@ -138,7 +159,6 @@ module cycle_timer
       capture_enable <= '0;
       for (int i = 0; i < 4; i++) begin
         capture_line[i] <= '0;
-        capture[i] <= '0;
       end
     end else begin
       for (int i = 0; i < 4; i++) begin
@@ -146,9 +166,25 @@ module cycle_timer
           capture_enable[i] <= high_value[8*i + 7];
           capture_line[i] <= high_value[8*i +: 4];
         end
-        if (capture_enable[i] && line_edge[capture_line[i]]) begin
-          capture[i] <= timer;
-        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_capture
+    logic capture_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_enable[i] & line_edge[capture_line[i]]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture[i] <= '0;
+      end else begin
+        capture[i] <= timer;
       end
     end
   end
@@ -161,19 +197,30 @@ module cycle_timer
   logic [63:0] compare [4];
   logic [3:0]  match;
 
+  for (genvar i = 0; i < 4; i++) begin : g_compare
+    logic compare_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (compare_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (compare_clk)
+    );
+
+    always_ff @(posedge compare_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        compare[i] <= '0;
+      end else begin
+        compare[i] <= {high_value, load_low};
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_control <= '0;
       compare_event <= '0;
-      for (int i = 0; i < 4; i++) begin
-        compare[i] <= '0;
-      end
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (compare_load[i]) begin
-          compare[i] <= {high_value, load_low};
-        end
-      end
       if (compare_control_write) begin
         compare_control <= low_value[3:0];
       end
@@ -206,16 +253,21 @@ module cycle_timer
   // Shadows of every context of the four cores; the host reads both halves in one access
   logic [31:0] shadow [HOLDS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int h = 0; h < HOLDS; h++) begin
+  for (genvar h = 0; h < HOLDS; h++) begin : g_shadow
+    logic shadow_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (shadow_latch & read_hold[h]),
+      .test_enable (scan_en),
+      .gated_clk   (shadow_clk)
+    );
+
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
+      if (!rst_n) begin
         shadow[h] <= '0;
-      end
-    end else begin
-      for (int h = 0; h < HOLDS; h++) begin
-        if (shadow_latch && read_hold[h]) begin
-          shadow[h] <= pair_high;
-        end
+      end else begin
+        shadow[h] <= pair_high;
       end
     end
   end
