@@ -24,11 +24,18 @@ module async_fifo #(
   input  logic                  read_far_run,
   input  logic                  read_pop,
   output logic                  read_valid,
-  output logic [WIDTH-1:0]      read_data
+  output logic [WIDTH-1:0]      read_data,
+
+  input  logic                  scan_en
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int PW = DEPTH_LOG2 + 1;
+
+  // Words of 8 bits and more sit behind clock gates, since they are written
+  // and read a few times in a thousand cycles. A narrower word would save
+  // less than its gate draws.
+  localparam bit GATED = WIDTH >= 8;
 
   function automatic logic [PW-1:0] to_gray(logic [PW-1:0] value);
     return value ^ (value >> 1);
@@ -70,9 +77,26 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_push) begin
-      storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+  if (GATED) begin : g_gated_storage
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic entry_clk;
+
+      clock_gate u_gate (
+        .clk         (write_clk),
+        .enable      (write_push & (write_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(i))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        storage[i] <= write_data;
+      end
+    end
+  end else begin : g_storage
+    always_ff @(posedge write_clk) begin
+      if (write_push) begin
+        storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+      end
     end
   end
 
@@ -148,9 +172,24 @@ module async_fifo #(
   end
 
   // Output word, taken under a load that a synchronized pointer qualifies
-  always_ff @(posedge read_clk) begin
-    if (load) begin
+  if (GATED) begin : g_gated_output
+    logic output_clk;
+
+    clock_gate u_gate (
+      .clk         (read_clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
       read_data <= storage[read_binary[DEPTH_LOG2-1:0]];
+    end
+  end else begin : g_output
+    always_ff @(posedge read_clk) begin
+      if (load) begin
+        read_data <= storage[read_binary[DEPTH_LOG2-1:0]];
+      end
     end
   end
 

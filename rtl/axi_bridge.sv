@@ -6,6 +6,8 @@
 // clears its FIFO ends while the other is down, and no end ever runs against
 // a far end that still holds state from before a reset.
 module axi_bridge (
+  input  logic         scan_en,
+
   // Host side
   input  logic         host_clk,
   input  logic         host_rst_n,
@@ -127,7 +129,8 @@ module axi_bridge (
     .read_far_run (host_up_seen),
     .read_pop     (aw_pop),
     .read_valid   (aw_valid),
-    .read_data    (aw_out)
+    .read_data    (aw_out),
+    .scan_en      (scan_en)
   );
 
   // The slave holds at most four bursts, so this FIFO never fills
@@ -145,7 +148,8 @@ module axi_bridge (
     .read_far_run (host_up_seen),
     .read_pop     (ar_pop),
     .read_valid   (ar_valid),
-    .read_data    (ar_out)
+    .read_data    (ar_out),
+    .scan_en      (scan_en)
   );
 
   async_fifo #(.WIDTH(72)) u_w_fifo (
@@ -162,7 +166,8 @@ module axi_bridge (
     .read_far_run (host_up_seen),
     .read_pop     (w_pop),
     .read_valid   (w_valid),
-    .read_data    (w_out)
+    .read_data    (w_out),
+    .scan_en      (scan_en)
   );
 
   // FIFOs towards the host
@@ -186,7 +191,8 @@ module axi_bridge (
     .read_far_run (core_run_seen),
     .read_pop     (r_pop),
     .read_valid   (r_valid),
-    .read_data    (r_word)
+    .read_data    (r_word),
+    .scan_en      (scan_en)
   );
 
   // One entry for each write burst that the slave holds, at most four
@@ -204,7 +210,8 @@ module axi_bridge (
     .read_far_run (core_run_seen),
     .read_pop     (b_pop),
     .read_valid   (b_valid),
-    .read_data    (b_resp)
+    .read_data    (b_resp),
+    .scan_en      (scan_en)
   );
 
   // Core-side engine

@@ -470,6 +470,7 @@ module balaguer_rte (
   cycle_timer u_timer (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
+    .scan_en               (scan_en),
     .line_edge             (line_rising),
     .write_source          (window_write_source),
     .write_ctx             (window_write_ctx),
@@ -570,6 +571,7 @@ module balaguer_rte (
   );
 
   axi_bridge u_bridge (
+    .scan_en        (scan_en),
     .host_clk       (host_clk),
     .host_rst_n     (host_reset_n),
     .core_alive     (core_alive),
