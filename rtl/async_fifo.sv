@@ -50,8 +50,10 @@ module async_fifo #(
     return result;
   endfunction
 
-  // Storage, written in the write domain only
-  logic [WIDTH-1:0] storage [DEPTH];
+  // Storage, written in the write domain only. It is packed, so that a
+  // netlist reader sees registers rather than a memory with one write clock
+  // per word.
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   // Pointers
   logic [PW-1:0] read_binary;
