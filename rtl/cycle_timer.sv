@@ -69,12 +69,19 @@ module cycle_timer
   assign load_low = low_direct ? low_value : staged_low;
 
   // The holding registers are written a few times in a thousand cycles, so
-  // each sits behind a clock gate that opens only for its own write.
+  // each sits behind a clock gate that opens only for its own write. The
+  // gates are also open in reset, so that a clock edge applies the
+  // asynchronous reset as well. A simulation that starts with the reset
+  // already low sees no reset edge and would otherwise keep its start values.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
   logic host_staging_clk;
 
   clock_gate u_host_staging_gate (
     .clk         (clk),
-    .enable      (stage_write & write_source[4]),
+    .enable      (stage_write & write_source[4] | in_reset),
     .test_enable (scan_en),
     .gated_clk   (host_staging_clk)
   );
@@ -92,7 +99,7 @@ module cycle_timer
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage_write & write_hold[h]),
+      .enable      (stage_write & write_hold[h] | in_reset),
       .test_enable (scan_en),
       .gated_clk   (staging_clk)
     );
@@ -175,7 +182,7 @@ module cycle_timer
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (capture_enable[i] & line_edge[capture_line[i]]),
+      .enable      (capture_enable[i] & line_edge[capture_line[i]] | in_reset),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
     );
@@ -202,7 +209,7 @@ module cycle_timer
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (compare_load[i]),
+      .enable      (compare_load[i] | in_reset),
       .test_enable (scan_en),
       .gated_clk   (compare_clk)
     );
@@ -258,7 +265,7 @@ module cycle_timer
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (shadow_latch & read_hold[h]),
+      .enable      (shadow_latch & read_hold[h] | in_reset),
       .test_enable (scan_en),
       .gated_clk   (shadow_clk)
     );
