@@ -4,7 +4,7 @@ FLOW_ROOT := build/flow
 FLOW_LEVELS := packet_core balaguer_rte
 FLOW_PARTITION := packet_core
 FLOW_STAGES := setup synth floorplan scan_swap pdn place_global scan_stitch place_detail
-FLOW_ROUTE_STAGES := cts route_global route_detail eco final
+FLOW_ROUTE_STAGES := cts route_global route_detail eco eco_electrical final
 LAYOUT_VIEWER ?= openroad
 KLAYOUT ?= klayout
 PYTHON ?= python3
@@ -96,8 +96,10 @@ $(eval $(call pnr_stage,$(1),cts,place_detail))
 $(eval $(call pnr_stage,$(1),route_global,cts))
 $(eval $(call pnr_stage,$(1),route_detail,route_global))
 $(eval $(call extract_stage,$(1),route_detail))
-$(eval $(call pnr_stage,$(1),eco,route_detail,$(foreach corner,slow fast,$(FLOW_ROOT)/$(1)/route_detail_$(corner).spef)))
-$(eval $(call pnr_stage,$(1),final,eco))
+$(eval $(call pnr_stage,$(1),eco,route_detail,flow/eco_repair.tcl $(foreach corner,slow fast,$(FLOW_ROOT)/$(1)/route_detail_$(corner).spef)))
+$(eval $(call extract_stage,$(1),eco))
+$(eval $(call pnr_stage,$(1),eco_electrical,eco,flow/eco_repair.tcl $(foreach corner,slow fast,$(FLOW_ROOT)/$(1)/eco_$(corner).spef)))
+$(eval $(call pnr_stage,$(1),final,eco_electrical))
 $(eval $(call extract_stage,$(1),final))
 
 $(FLOW_ROOT)/$(1)/stamps/final_report.hash: FORCE $(FLOW_ROOT)/$(1)/final_slow.spef $(FLOW_ROOT)/$(1)/final_fast.spef
