@@ -130,12 +130,31 @@ dict for {clock flops} $flops_by_clock {
     puts "reset of $clock: [$best getName], [dict get $counts $best] scan flops"
 }
 
+# A flop whose clock passes a clock gate, traced back through buffers and inverters
+proc behind_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "NULL"} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*lgcp_* $master]} { return 1 }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # Chains
 # Each clock's scan flops are cut into as many columns as it has chains. A
 # chain runs down the west half of its column and back up the east half, so
 # both its ends lie near the scan ports on the north edge. Each chain ends on
-# the last of its flops that the level's reset clears, so that scan_out is
-# known once reset has been applied in functional mode.
+# the last of its flops that the level's reset clears and whose clock no gate
+# stops, so that scan_out is known once reset has been applied in functional
+# mode. Behind a closed gate, a simulation that starts with the reset already
+# low gives such a flop neither a reset edge nor a clock edge.
 set chains {}
 dict for {clock indexes} $scan_chains {
     set flops [lsort -real -index 1 [dict get $flops_by_clock $clock]]
@@ -155,7 +174,8 @@ proc reset_positions {chain reset} {
     set positions {}
     set position 0
     foreach entry $chain {
-        if {[reset_root [lindex $entry 0]] eq $reset} { lappend positions $position }
+        set inst [lindex $entry 0]
+        if {[reset_root $inst] eq $reset && ![behind_gate $inst]} { lappend positions $position }
         incr position
     }
     return $positions
@@ -180,7 +200,7 @@ dict for {index value} $chains {
         }
     }
     if {$donor < 0} {
-        puts stderr "Error: chain $index has no flop on the reset of $clock, and no other chain can spare one"
+        puts stderr "Error: chain $index has no ungated flop on the reset of $clock, and no other chain can spare one"
         exit 1
     }
     lassign [dict get $chains $donor] donor_clock donor_chain
@@ -205,7 +225,7 @@ dict for {index value} $chains {
     lassign $value clock chain
     set last [lindex [reset_positions $chain [dict get $level_resets $clock]] end]
     if {$last eq ""} {
-        puts stderr "Error: chain $index has no flop on the reset of $clock"
+        puts stderr "Error: chain $index has no ungated flop on the reset of $clock"
         exit 1
     }
     set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
