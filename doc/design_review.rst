@@ -406,6 +406,61 @@ model once it took the core reset in its steps (run model-02).
        through a RUN write's handshake, the run bits then old or written
      - ``+test=protocol`` passed with the change; failed on a copy whose run bits the host reset clears
 
+   * - R24
+     - high
+     - Release 1.2 clock gating: the gates that synthesis infers would not
+       exist, since the gate cell was barred from synthesis, and once
+       allowed, synthesis ties each gate's test enable low and no flow step
+       moves it. In shift a gate with its test enable low clocks its flops only
+       when its functional enable happens to be high, which breaks every chain
+       through the partition's inferred gates.
+     - Synthesis may use the gate only for inference, and repair still may
+       not. The scan stage joins each tied-low test enable to ``scan_en`` and
+       stops when it joined fewer than synthesis inferred.
+     - ``make check-scan-packet_core`` and ``check-scan-balaguer_rte``: every
+       chain shifts a pattern through the final netlist
+     - passed (chk-05); failed on a copy of the partition's final netlist with
+       one inferred gate's test enable tied low (371 of 683 bits wrong in
+       chain 2)
+   * - R25
+     - medium
+     - The proposal gated the fetch PC too, which loads in at least 92% of
+       running cycles, so it saves at most 0.02 mW; and the estimate of about
+       1.5 mW saved per partition left too little margin to the 1.19 mW needed
+       once the gates' own power is counted.
+     - The fetch PC is left ungated. The saving was measured with a workload
+       power run on a routed trial of the change before its RTL was
+       committed (10.23 mW).
+     - Sign-off's power check on the workload, partition
+     - 10.23 mW against at most 10.69 mW (so-pc-09)
+   * - R26
+     - medium
+     - Gating the registers that capture the host and MAC inputs would put
+       the gate's delay (0.11 ns at the fast corner) into their clock. These
+       are the partition's worst hold endpoints in release 1.1 (+0.080 ns), so
+       they would miss hold or take delay cells on up to 83 input nets.
+     - These registers stay in their release 1.1 form, clocked in every
+       cycle. The change gates no register behind a partition input port.
+     - Sign-off's slack and clocks checks, partition
+     - hold +0.077 ns, clocks passed (so-pc-09)
+   * - R27
+     - low
+     - The 2-bit response FIFO's gates would each drive two flops and save
+       about 6 uW in all, for five more clock nets.
+     - FIFOs narrower than 8 bits stay ungated.
+     - The power breakdown's clock gate table
+     - no gate on ``u_b_fifo`` (pw-03)
+   * - R28
+     - low
+     - The crossing list of the top's sign-off configuration names the FIFOs'
+       ``storage`` and ``read_data`` registers, and a name that matches nothing
+       fails it. The proposal also gave the wrong reason for writing the top's
+       gates by hand (the crossing exceptions, which cover no timer enable).
+     - The registers keep their names. The specification gives the measured
+       reason: synthesis infers no gate at the top.
+     - Sign-off's crossings check, top
+     - passed, 10 of 10 (so-top-10)
+
 Found sound
 -----------
 
@@ -427,4 +482,9 @@ The review checked these parts of the plan and found no fault:
 * the split of the static IR drop into 2% in the partition and 1% at the top
 
 A later change to the architecture is reviewed in the same way, and its
-findings are added to this table.
+findings are added to this table. Findings R24 to R28 come from the review of
+release 1.2's clock gating, made before its RTL was written, by a reviewer who
+had the requirements, this specification and the proposed change. That
+review also worked through each gated group against its enable, the resets of
+each domain alone, scan, the FIFO's two clock domains and the top's timing,
+and found no cycle in which a port changes.

@@ -821,6 +821,84 @@ grid-current check, and the run records give them. The SRAMs' share rests on
 their Liberty power at the typical corner and the supply pins of their LEF
 abstract, so figures on the SRAM straps and pins are estimates.
 
+The grid was sized for release 1.1's power, above. Release 1.2 draws less at
+both levels, so every rail, stack and strap carries less current than these
+figures.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is measured by sign-off on the ``+test=workload`` run, at the typical
+corner (1.2 V, 25 C), with the final netlist and its extracted parasitics. The
+top's figure holds its own cells and the four partitions, each at its own
+run's figure. The target of release 1.2 is 10% below release 1.1 at each
+level, at most 10.69 mW for the partition and 68.30 mW for the whole block,
+with no port changing in any cycle.
+
+On release 1.1 a flop drew 4.4 to 5.4 uW whenever its clock ran, almost all
+of it in its clock pin, whatever its data did, and a flop behind a closed
+gate about 0.3 uW. Most of the power went to registers that were clocked in
+every cycle but loaded a few times in a thousand (record pw-03):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers, release 1.1
+     - Clocked in every cycle
+     - Their data change per cycle
+     - Their power
+   * - ``packet_core``
+     - 2,475
+     - 648
+     - 0.019
+     - 3.29 mW of 11.88
+   * - ``balaguer_rte``, own cells
+     - 3,665
+     - 3,409
+     - 0.013
+     - 16.54 mW of 28.37
+
+Release 1.2 puts those registers behind clock gates (section Clock tree and
+clock gating). The partition's gates come from synthesis and the top's from
+the RTL. Nothing else changes: the instruction RAM is already disabled while
+its core stalls, and the data RAM and each bank are enabled only in a cycle
+with an access, so no SRAM enable moves to another cycle.
+
+.. list-table:: Power on the workload (mW)
+   :header-rows: 1
+
+   * - Level and group
+     - Release 1.1
+     - Release 1.2
+   * - ``packet_core``, clock network
+     - 2.23
+     - 1.83
+   * - ``packet_core``, registers
+     - 4.73
+     - 3.46
+   * - ``packet_core``, combinational logic
+     - 1.96
+     - 1.97
+   * - ``packet_core``, SRAMs
+     - 2.97
+     - 2.97
+   * - ``packet_core``, total (target 10.69)
+     - 11.88 (so-pc-08)
+     - 10.23 (so-pc-09), 13.9% less
+   * - ``balaguer_rte``, own cells
+     - 28.37
+     - 15.08
+   * - ``balaguer_rte``, total with the partitions (target 68.30)
+     - 75.89 (so-top-09)
+     - 56.01 (so-top-10), 26.2% less
+
+What is left is listed in record pw-03. The largest are the instruction
+register's gate, which stays open while a core idles (0.57 mW a partition on
+release 1.1), and the clock trees' own buffers. Upsized cells on paths with
+more than 0.5 ns of slack draw under 0.5 mW a partition, so downsizing them
+was not tried.
+
 Clock tree and clock gating
 ---------------------------
 
@@ -830,16 +908,55 @@ four partitions' clock pins and balances the top's registers and the bank
 clock pins against that insertion delay. ``host_clk`` has a tree at the top
 only.
 
-Register file words and idle units are gated through ``clock_gate``, a wrapper
-of sg13g2_slgcp_1. Its test enable follows ``scan_en``, so the gated flops are
-clocked during shift.
+Every clock gate is the kit's scan-enabled integrated gate sg13g2_slgcp_1. Its
+latch holds the enable while the clock is low, so the gated clock cannot
+glitch, and its test enable follows ``scan_en``, so every gated flop is
+clocked during shift and the chains are the same as without gates.
+
+Gates come from two places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gated registers
+     - Gate
+   * - partition
+     - register file words, the instruction register, the load register, the
+       counters and the shared-memory queue's slots
+     - ``clock_gate`` in the RTL
+   * - partition
+     - every register with a load enable but the fetch PC (context PCs,
+       causes and masks, the MAC port's words and flags, the queue's tags),
+       287 flops behind 41 gates
+     - inferred by synthesis
+   * - top
+     - the cycle timer's staging, shadow, capture and compare registers (33
+       gates), each asynchronous FIFO word of 8 bits or more and each FIFO's
+       output word (20 gates), the banks' read data
+     - ``clock_gate`` in the RTL
+
+Synthesis infers a gate from a register's load enable and ties its test enable
+low. The scan stage joins each such test enable to ``scan_en`` and stops if it
+joined fewer than synthesis inferred. The fetch PC is left out because it
+loads in nearly every running cycle, so its gate would save nothing and would
+delay the instruction RAM's address. At the top, synthesis infers no gate from
+these RTL enables, so the top's large register groups have gates written into
+the RTL, one per register with the former load condition as enable. The 2-bit
+response FIFO stays ungated, since a gate draws about 2 uW, about what it
+would save on two flops.
+
+Each gated clock net gets its own subtree from the tree builder, and the gate
+sits at its root, so the subtree stops with the gate.
 
 Scan
 ----
 
 Mux-D scan flops are swapped in after the floorplan, and the chains are
 stitched by location after the first global placement. No chain mixes clocks,
-so no lockup latches are needed.
+so no lockup latches are needed. Each chain ends on a flop that the level's
+reset clears and whose clock no gate stops, so ``scan_out`` is known after
+reset in functional mode.
 
 .. list-table::
    :header-rows: 1
