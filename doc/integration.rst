@@ -10,7 +10,7 @@ The block contains the four ``packet_core`` partitions (``u_core0`` to
 south edge abuts the MAC and fabric bridge block, which carries the broadside
 buses, the wire events and the AXI4 slave. Clocks, resets, scan and the
 register port enter on the north edge. Both levels are signed off (SIGNOFF
-PASS in runs so-pc-08 and so-top-09). Ports and their behaviour are specified
+PASS in runs so-pc-09 and so-top-10, release 1.2). Ports and their behaviour are specified
 in the Balaguer-RTE interface specification, and the architecture and budgets
 in the Balaguer-RTE specification.
 
@@ -33,8 +33,8 @@ Outline and origin
      - 648.48 x 1296.54
      - 3.84, 3.78
 
-The die area is 5.83 mm2 (run so-top-09) and the aspect ratio 1.599:1 (run
-chk-04). The LEF, the GDS and the DEF have their origin at the lower-left
+The die area is 5.83 mm2 (run so-top-10) and the aspect ratio 1.599:1 (run
+chk-05). The LEF, the GDS and the DEF have their origin at the lower-left
 corner of the die, and the GDS's top cell spans (0, 0) to (3052.32, 1908.90).
 The pin order assumes the block in R0, with its south edge against the MAC and
 fabric bridge block. Inside it the partitions stand in R0 along the south edge
@@ -63,8 +63,8 @@ holds the AXI slave and the event router.
      - east-west wires in the gaps between the straps, and its own supply grid joined to the straps
 
 The partitions route signals on Metal1 to Metal5 and the top up to TopMetal1,
-and sign-off's routing check holds both levels to these layers (runs so-pc-08
-and so-top-09).
+and sign-off's routing check holds both levels to these layers (runs so-pc-09
+and so-top-10).
 
 The LEF abstract obstructs each layer from Metal1 to TopMetal1 with one
 rectangle over the whole die, so a router that reads it puts nothing of the
@@ -227,8 +227,8 @@ views name one register at that arrival as the reference pin of each port
 delay. The chip's clock at the bridge's registers should therefore be balanced
 to that arrival, because any offset between the two comes out of the bridge's
 budget. The top's sign-off times the port paths against these budgets, and the
-worst slack over all its paths is +0.137 ns at setup and +0.064 ns at hold (run
-so-top-09).
+worst slack over all its paths is +0.221 ns at setup and +0.053 ns at hold (run
+so-top-10).
 
 The ports on the north edge do not abut. The register port has 5.5 ns of
 ``host_clk`` in and out (55% of the period). Resets, scan ports and test
@@ -300,26 +300,27 @@ the top only. The measured figures are these:
      - ft-01
    * - Mean arrival of each partition and of the banks against the top registers' mean (limit 0.5 ns)
      - slow, fast
-     - worst ``u_core2`` and ``u_core3``, 0.244 ns early at slow and 0.091 ns at fast
-     - chk-04
+     - worst the banks, 0.174 ns early at slow and 0.072 ns at fast
+     - chk-05
    * - Insertion delay and skew of ``core_clk`` inside the partition, as sign-off reports them
      - slow
-     - 1.165 ns, skew 0.093 ns
-     - so-pc-08
+     - 1.234 ns, skew 0.124 ns
+     - so-pc-09
    * - Insertion delay and skew of the top's own registers, as sign-off reports them
      - slow
-     - 2.201 ns, skew 0.363 ns
-     - so-top-09
+     - 2.223 ns, skew 0.378 ns
+     - so-top-10
    * - Mean ``core_clk`` arrival at the top's registers
      - slow, fast
-     - 2.201 ns and 0.950 ns
-     - chk-04
+     - 2.223 ns and 1.004 ns
+     - so-top-10
 
 On these paths a register in ``u_core0`` sees ``core_clk`` about 1.7 to 1.8 ns
 after the block's pin at the slow corner. The insertion delay and skew of ``host_clk`` on its own are in no record and
 have not been measured. Run ft-01 was timed on sign-off's parasitics of the
-layouts built from commit fcd886e, and runs so-pc-08, so-top-09 and chk-04 on
-the signed-off layouts of commit ed7d363.
+layouts built from commit fcd886e, and runs so-pc-09, so-top-10 and chk-05 on
+the signed-off layouts of commit f7b22aa. Sign-off gives ``host_clk`` a mean
+arrival of 1.739 ns at the slow corner (so-top-10).
 
 Resets
 ------
@@ -397,7 +398,7 @@ The block has 22 mux-D scan chains, each with a ``scan_in`` and a
 The lengths are those of the floorplan check's chain trace on the layouts that
 the views come from (2,475 scan flops in each partition and 3,560 at the top).
 The longest chain, 665 flops, takes 26.6 us to load at 25 MHz. The scan shift
-check of run chk-04 shifted a 683-bit and a 729-bit pattern through each
+check of run chk-05 shifted a 683-bit and a 729-bit pattern through each
 chain unchanged.
 
 ``scan_en`` and ``test_mode`` are both 0 in ``func`` and both 1 in
@@ -405,7 +406,7 @@ chain unchanged.
 straight from their pins. The clock gates' test enable follows ``scan_en``,
 so the gated flops are clocked during shift. In the ``shift`` SDC both clocks
 run at 40 ns (25 MHz) and each port has 10 ns. In shift the partition's
-sign-off reads +26.97 ns of setup slack at the slow corner (run so-pc-08), and
+sign-off reads +26.77 ns of setup slack at the slow corner (run so-pc-09), and
 flat timing of both levels reads +31.66 ns between registers at the slow
 corner and +0.067 ns of hold at the fast corner (run ft-01).
 
@@ -427,7 +428,8 @@ below the first one of the regular row. Each net has 39 shapes in the LEF,
 all of them pin shapes with no obstruction over them. The straps take 20% of
 TopMetal2 and join the partitions' and the top's TopMetal1 straps through
 TopVia2. These figures are read from the top's LEF of release 1.1, written from the
-layout of commit ed7d363.
+layout of commit ed7d363, and the supply pins of release 1.2's LEF are the same
+shapes.
 
 The chip's grid connects to the straps on TopMetal2. A chip strap may overlap
 a block strap of the same net anywhere along its length, for example where
@@ -438,9 +440,11 @@ minimum width and spacing that the kit's technology LEF gives for TopMetal2, a
 gap holds up to four such wires, and the two narrow gaps near the south edge
 hold none.
 
-The block draws 75.9 mW at the typical corner with the workload run's
-activity (run so-top-09), or about 63 mA a rail at 1.2 V. One
-partition draws 11.88 mW (run so-pc-08).
+The block draws 56.0 mW at the typical corner with the workload run's
+activity (run so-top-10), or about 47 mA a rail at 1.2 V. One
+partition draws 10.23 mW (run so-pc-09). Release 1.1 drew 75.9 and 11.88 mW;
+release 1.2 gates the clocks of registers that load rarely, and the Balaguer-RTE
+specification (section Power on the workload) gives the breakdown.
 
 The static IR drop limit is 3% of the supply on each rail. The block's budget
 shares it out as 2% inside the partition and 1% at the top, and the measured
@@ -455,32 +459,32 @@ drops use far less.
      - Run
    * - ``packet_core``
      - 2% (24 mV)
-     - 0.079%
-     - so-pc-08
+     - 0.042%
+     - so-pc-09
    * - ``balaguer_rte``
      - 1% (12 mV)
-     - 0.080%
-     - so-top-09
+     - 0.090%
+     - so-top-10
    * - Both, added
      - 3% (36 mV)
-     - 0.159%
+     - 0.132%
      - 
 
-The two measured drops add up to 0.159%, so 2.84% of the 3% (34.1 mV at
+The two measured drops add up to 0.132%, so 2.87% of the 3% (34.4 mV at
 1.2 V) is left for the chip's grid up to the block's TopMetal2 pins. Sign-off
 feeds each TopMetal2 strap as a pin along its whole length, so the drop along
 the straps from the points where the chip feeds them is not in the block's
 figure and falls in what is left. The worst grid
-segment carries 7.8% of the kit's DC current limit in the partition and 9.2%
+segment carries 10.3% of the kit's DC current limit in the partition and 9.4%
 at the top, both on a Metal1 rail, and TopVia2 into the partitions carries
-1.7% (run chk-04). The sizing of both grids is in the Balaguer-RTE
+1.5% (run chk-05). The sizing of both grids is in the Balaguer-RTE
 specification, section Grid sizing.
 
 The block's figures for the straps themselves assume that the chip feeds
 every TopMetal2 strap at both its west end (x = 3.84 um) and its east end
 (x = 3048.48 um), and the south strap of each net, which ends at
 x = 2764.34 um, at its west end. With that feed the worst strap carries
-6.89 mA, 8.6% of the layer's limit (``VSS`` at y = 676.28 um, run chk-04). A
+5.92 mA, 7.4% of the layer's limit (``VSS`` at y = 676.28 um, run chk-05). A
 chip that feeds the straps elsewhere must check their current itself.
 
 Views
@@ -495,7 +499,7 @@ and any missing view or failed check
 fails the target. ``make handoff-views`` copies the text views into
 views/balaguer_rte and views/packet_core, and the partition's sign-off
 compares its committed views with a rebuild at both levels. The committed
-views were written from the layouts that the flow built from commit ed7d363
+views were written from the layouts that the flow built from commit f7b22aa
 in a clean build.
 
 .. list-table:: Views of each level (``balaguer_rte`` shown, ``packet_core`` alike)
@@ -571,12 +575,13 @@ does.
 ``make signoff`` compares both models with flat timing on sign-off's netlists
 and parasitics, pin by pin, setup at the slow corner and hold at the fast
 one in ``func`` mode, and fails on any pin where a model reads more than
-10 ps better than flat timing. On the layouts of release 1.1 the partition's
-abstract is at most 1.7 ps optimistic on any of its pins and the top's model
-at most 4.2 ps on any port (run chk-04, record ab-02). The top's model reads
-setup from ``host_rst_n`` 4.2 ns worse than flat timing, because it is written
-in the SDC's own mode, where the test-mode reset path to every host register
-is open. Shift mode and the typical corner are not compared. Release 1.0's
+10 ps better than flat timing. On the layouts of release 1.2 the partition's
+abstract is at most 3.0 ps optimistic on any of its pins and the top's model
+at most 4.2 ps on any port (run chk-05); on those of release 1.1, 1.7 and
+4.2 ps (run chk-04, record ab-02). The top's model reads setup from
+``host_rst_n`` 27 ps worse than flat timing in chk-05, and 4.2 ns worse in
+chk-04, where it was written with the test-mode reset path to every host
+register open. Shift mode and the typical corner are not compared. Release 1.0's
 models read up to 197 ps (partition) and 664 ps (top) better than flat
 timing (record ab-01).
 
