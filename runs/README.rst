@@ -607,6 +607,84 @@ standard-cell area without fill, with the utilization of the core.
      - record compared; mutants 30 of 30 and 20 of 20
      - `so-top-09.rst`_
 
+   * - pw-03
+     - both
+     - be15ec8, 1dc14ff
+     - power breakdown on sign-off's workload, release 1.1 and 1.2: PASS
+     -
+     -
+     -
+     -
+     -
+     - 11.88 to 10.23 mW a partition, 75.89 to 56.01 mW the block
+     - `pw-03.rst`_
+   * - tr-01
+     - both
+     - 8cb4717
+     - port traces against release 1.1, twelve bench runs: PASS
+     -
+     -
+     -
+     -
+     -
+     - 4,843,394 cycles, no mismatch
+     - `tr-01.rst`_
+   * - so-pc-09
+     - packet_core
+     - f7b22aa
+     - whole sign-off, release 1.2: SIGNOFF PASS
+     - +0.630 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     -
+     - 0
+     - 304,250 um2, 51.6%; 10.23 mW
+     - `so-top-10.rst`_
+   * - so-top-10
+     - balaguer_rte
+     - f7b22aa
+     - whole sign-off, release 1.2: SIGNOFF PASS
+     - +0.221 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     -
+     - 0
+     - 346,780 um2, 75.5% with the partitions; 56.01 mW
+     - `so-top-10.rst`_
+   * - chk-05
+     - both
+     - f7b22aa
+     - every own check on the layouts of so-pc-09 and so-top-10: PASS
+     - +0.221 (flat)
+     - 0
+     - +0.053 (flat)
+     -
+     -
+     -
+     - `so-top-10.rst`_
+   * - rel-pc-12
+     - packet_core
+     - 1dc14ff
+     - signoff run --release: SIGNOFF PASS
+     - +0.630 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     -
+     - 0
+     - record compared; mutants 27 of 30 and 19 of 20
+     - `so-top-10.rst`_
+   * - rel-top-12
+     - balaguer_rte
+     - 1dc14ff
+     - signoff run --release: SIGNOFF PASS
+     - +0.221 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     -
+     - 0
+     - record compared; mutants 30 of 30 and 20 of 20
+     - `so-top-10.rst`_
+
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
 .. _top-01-port-buffers.rst: top-01-port-buffers.rst
@@ -633,3 +711,6 @@ standard-cell area without fill, with the utilization of the core.
 .. _cc-01.rst: cc-01.rst
 .. _ab-02.rst: ab-02.rst
 .. _so-top-09.rst: so-top-09.rst
+.. _pw-03.rst: pw-03.rst
+.. _tr-01.rst: tr-01.rst
+.. _so-top-10.rst: so-top-10.rst

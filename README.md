@@ -13,71 +13,137 @@ the cycle timer and the register port.
 
 ![Routed top level](runs/balaguer_rte_routed.png)
 
-Both levels are **signed off** in release 1.1 (commit `be15ec8`): SIGNOFF PASS
-for `packet_core` in run so-pc-08 and for `balaguer_rte` in run so-top-09,
+Both levels are **signed off** in release 1.2 (commit `1dc14ff`): SIGNOFF PASS
+for `packet_core` in run so-pc-09 and for `balaguer_rte` in run so-top-10,
 whole runs of the installed `signoff` command that `make signoff` started from
 a clean checkout with an empty build folder, and every own check passed on
-those layouts (run chk-04). The `--release` runs of both levels passed as well
-(runs rel-pc-11 and rel-top-11). Release 1.0 is kept below as history.
+those layouts (run chk-05). The `--release` runs of both levels passed as well
+(runs rel-pc-12 and rel-top-12). Release 1.2 draws 10.23 mW a partition and
+56.01 mW for the block on the workload, 13.9% and 26.2% less than release 1.1,
+with every port as in release 1.1 in every cycle. Releases 1.1 and 1.0 are
+kept below as history.
 
 ## Targets
 
-The figures below come from the whole sign-off runs so-pc-08 (partition) and
-so-top-09 (top) of `make signoff SIGNOFF_FLAGS=--record`, started from a clean
-checkout of commit `ed7d363` with an empty build folder, and from the
-project's own checks on those layouts (run chk-04). Commit `be15ec8`, release
-1.1, differs from `ed7d363` only in the correlation check, whose rerun is part
-of chk-04, and in `runs/signoff.csv`, which holds the figures those runs
-recorded. Records are in [runs/](runs/README.rst).
+The figures below come from the whole sign-off runs so-pc-09 (partition) and
+so-top-10 (top) of `make signoff SIGNOFF_FLAGS=--record`, started from a clean
+checkout of commit `f7b22aa` with an empty build folder, and from the
+project's own checks on those layouts (run chk-05). Commit `1dc14ff`, release
+1.2, differs from `f7b22aa` only in `runs/signoff.csv`, which holds the
+figures those runs recorded. Records are in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 117.5 MHz (8.51 ns), setup uncertainty 0.26 ns | setup slack +0.554 ns partition, +0.137 ns top, TNS 0 | so-pc-08, so-top-09 |
-| Host clock | 100 MHz, uncertainty 0.30 ns | in the top's slack above | so-top-09 |
-| Hold, fast corner | 50 ps uncertainty | +0.080 ns partition, +0.064 ns top, TNS 0 | so-pc-08, so-top-09 |
-| Flat timing across both levels | no miss, both modes, slow and fast, on sign-off's parasitics | setup +0.135 ns, hold +0.064 ns; +1.027 and +0.310 ns top to partition, +1.132 and +0.303 ns partition to top | chk-04 |
-| Flow against sign-off | the flow's final timing within 10 ps of sign-off's, or the cause named | worst setup and hold within 2.1 ps at both levels; every endpoint within 10 ps but one top output, 38.8 ps pessimistic for a named cause | cc-01, chk-04 |
-| Timing views against flat timing | no view more than 10 ps optimistic on any boundary pin | partition abstract at most 1.7 ps, the top's hand-off Liberty at most 4.2 ps | ab-02, chk-04 |
-| Clock levels | each partition's and the banks' mean clock arrival within 0.5 ns of the top registers' mean | worst u_core2 and u_core3, 0.244 ns early at slow, 0.091 ns at fast | chk-04 |
-| Shared-memory load latency | at most 6 cycles | 6 on the RTL (`bench_max_shm_load_latency_cycles`) and 6 on the flat final netlist | so-pc-08, so-top-09, chk-04 |
-| Throughput | at least 4 instructions per nibble | 4.32 (`bench_instructions_per_nibble`) | so-pc-08, so-top-09 |
-| Address map | unchanged | all 2048 words from every core and the host match the model, on the RTL and on the flat final netlist (8,192 words compared, X and two random starts) | so-top-09, chk-04 |
-| Cells | about 16,000 per partition, 13,000 at the top, 77,000 placed | 16,111 and 15,377 at synthesis, 79,821 in all (74,252 by sign-off's count) | so-pc-08, so-top-09 |
+| Core clock, slow corner, 5% OCV | 117.5 MHz (8.51 ns), setup uncertainty 0.26 ns | setup slack +0.630 ns partition, +0.221 ns top, TNS 0 | so-pc-09, so-top-10 |
+| Host clock | 100 MHz, uncertainty 0.30 ns | in the top's slack above | so-top-10 |
+| Hold, fast corner | 50 ps uncertainty | +0.077 ns partition, +0.053 ns top, TNS 0 | so-pc-09, so-top-10 |
+| Power on the workload, typical corner | 10% below release 1.1: at most 10.69 mW a partition and 68.30 mW for the block | 10.23 mW (-13.9%) and 56.01 mW (-26.2%) | so-pc-09, so-top-10, pw-03 |
+| Ports against release 1.1 | every port of both levels equal in every cycle of every bench run, data masked only while unused | 12 runs, 4,843,394 cycles, no mismatch | tr-01 |
+| Flat timing across both levels | no miss, both modes, slow and fast, on sign-off's parasitics | setup +0.221 ns, hold +0.053 ns; +0.734 and +0.312 ns top to partition, +1.402 and +0.263 ns partition to top | chk-05 |
+| Flow against sign-off | the flow's final timing within 10 ps of sign-off's, or the cause named | worst setup and hold within 0.6 ps at both levels, both modes | chk-05 |
+| Timing views against flat timing | no view more than 10 ps optimistic on any boundary pin | partition abstract at most 3.0 ps, the top's hand-off Liberty at most 4.2 ps | chk-05 |
+| Clock levels | each partition's and the banks' mean clock arrival within 0.5 ns of the top registers' mean | worst the banks, 0.174 ns early at slow, 0.072 ns at fast | chk-05 |
+| Shared-memory load latency | at most 6 cycles | 6 on the RTL (`bench_max_shm_load_latency_cycles`) and 6 on the flat final netlist | so-pc-09, so-top-10, chk-05 |
+| Throughput | at least 4 instructions per nibble | 4.32 (`bench_instructions_per_nibble`) | so-pc-09, so-top-10 |
+| Address map | unchanged | all 2048 words from every core and the host match the model, on the RTL and on the flat final netlist (8,192 words compared, X and two random starts) | so-top-10, chk-05 |
+| Cells | about 16,000 per partition, 13,000 at the top, 77,000 placed | 15,674 and 10,043 at synthesis, 72,739 in all (67,884 by sign-off's count) | so-pc-09, so-top-10 |
 | SRAM macros | 12 | 12 (4 x 512x32, 4 x 256x32, 4 x 512x64) | |
-| Partition utilization, routed | 52% | 52.0% | so-pc-08 |
-| Die area | frozen outline: at most 856,000 um2 and 5,827,000 um2 | 855,698 and 5,826,574 um2 | so-pc-08, so-top-09 |
-| Top aspect ratio | 1.6:1 | 3052.32 x 1908.90 um, 1.599:1 | chk-04 |
-| Channels between partitions | at most 25 um | 20 um | chk-04 |
-| Routing layers | partition Metal1 to Metal5; top to TopMetal1, TopMetal2 for power | held, routing check passes | so-pc-08, so-top-09 |
-| Static IR drop | 2% in the partition, 1% at the top | 0.079% and 0.080% | so-pc-08, so-top-09 |
-| Grid current density | within the kit's DC limits | worst a Metal1 rail at 7.8% (partition) and 9.2% (top) of 1 mA/um; the top's TopMetal2 straps, fed at both ends, 8.6% of 16 mA/um | chk-04 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | so-pc-08, so-top-09 |
-| Mutants | at least 85% of all (26 of 30), 70% in control (14 of 20) | partition 28 of 30 and 19 of 20, top 30 of 30 and 20 of 20, by the design's own bench; the top's figure can read 29 of 30 on a loaded machine (run mut-02) | so-pc-08, so-top-09 |
-| DRC and LVS | clean | 0 and clean at both levels | so-pc-08, so-top-09 |
-| Scan | 4 chains a partition, 22 at the top | all chains shift a 683-bit and a 729-bit pattern unchanged | chk-04 |
-| Reset | no control output unknown after reset | RTL and the partition's netlist, X start and 8 random starts | chk-04 |
-| Core reset crossing | no port takes a transfer while the logic behind it is in reset; outputs move only at host edges | 160 resets swept at both core periods, every edge within the specification | rdc-01, so-top-09 |
+| Partition utilization, routed | 52% | 51.6% | so-pc-09 |
+| Die area | frozen outline: at most 856,000 um2 and 5,827,000 um2 | 855,698 and 5,826,574 um2 | so-pc-09, so-top-10 |
+| Top aspect ratio | 1.6:1 | 3052.32 x 1908.90 um, 1.599:1 | chk-05 |
+| Channels between partitions | at most 25 um | 20 um | chk-05 |
+| Routing layers | partition Metal1 to Metal5; top to TopMetal1, TopMetal2 for power | held, routing check passes | so-pc-09, so-top-10 |
+| Static IR drop | 2% in the partition, 1% at the top | 0.042% and 0.090% | so-pc-09, so-top-10 |
+| Grid current density | within the kit's DC limits | worst a Metal1 rail at 10.3% (partition) and 9.4% (top) of 1 mA/um; the top's TopMetal2 straps, fed at both ends, 7.4% of 16 mA/um | chk-05 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | so-pc-09, so-top-10 |
+| Mutants | at least 85% of all (26 of 30), 70% in control (14 of 20) | partition 27 of 30 and 19 of 20, top 29 of 30 and 20 of 20 (30 of 30 in rel-top-12), by the design's own bench | so-pc-09, so-top-10, rel-top-12 |
+| DRC and LVS | clean | 0 and clean at both levels | so-pc-09, so-top-10 |
+| Scan | 4 chains a partition, 22 at the top | all chains shift a 683-bit and a 729-bit pattern unchanged | chk-05 |
+| Reset | no control output unknown after reset | RTL and the partition's netlist, X start and 8 random starts | chk-05 |
+| Core reset crossing | no port takes a transfer while the logic behind it is in reset; outputs move only at host edges | 160 resets swept at both core periods, every edge within the specification | rdc-01, so-top-10 |
 
 ## RTL
 
-The RTL was frozen at commit `89cffb8`. One change has gone in since, at
-commit `d9b0d97`, for the reasons that its commit names: the core reset's
-crossing into the host domain (design review findings R16 to R23). The bench's
-core_reset run showed the AXI address ready outputs changing between
-`host_clk` edges on the frozen RTL, and the fix was reviewed before it went in.
-It touches only the top's reset and port logic, so the partition's layout is
-unchanged. The frozen outline stands in the flow's settings as fixed figures,
-and the locked limits bound both dies:
+The RTL was frozen at commit `89cffb8`. These changes have gone in since,
+each for the reasons that its commit names:
+
+| Commit | Release | Change | Report line it answers |
+|---|---|---|---|
+| `d9b0d97` | 1.0 | The core reset's crossing into the host domain (design review R16 to R23) | the bench's core_reset run: AXI address readies changing between `host_clk` edges |
+| `d423441` | 1.2 | The event unit's context masks load only on a write or start, so that synthesis gates them | `u_event_unit 253 1.259 0.0003 233` ungated registers (pw-03) |
+| `3015969`, `8cb4717` | 1.2 | A clock gate for each of the cycle timer's holding, capture and compare registers, open in reset | `u_timer 1412 7.135 0.0014 1396 1345` (pw-03) |
+| `246c1fa`, `dfc91af` | 1.2 | A clock gate for each asynchronous FIFO word of 8 bits or more and each FIFO's output word; storage as a packed array | `u_bridge 1332 5.984 0.0025 279 1257` (pw-03) |
+
+The release 1.2 changes were reviewed before their RTL was written (design
+review R24 to R28), and leave every port as it was in release 1.1 in every
+cycle (record tr-01). The frozen outline stands in the flow's settings as
+fixed figures, and the locked limits bound both dies:
 
 | Level | Core | Die | Notes |
 |---|---|---|---|
-| `packet_core` | 648.48 x 1296.54 um | 656.16 x 1304.10 um (855,698 um2, limit 856,000) | 52.0% routed utilization |
+| `packet_core` | 648.48 x 1296.54 um | 656.16 x 1304.10 um (855,698 um2, limit 856,000) | 51.6% routed utilization in release 1.2, 52.0% in 1.1 |
 | `balaguer_rte` | 3044.64 x 1901.34 um | 3052.32 x 1908.90 um (5,826,574 um2, limit 5,827,000) | 1.599:1, 20 um channels, 360 um host region |
+
+## Release 1.2
+
+Release 1.2 is commit `1dc14ff`, and the commits after it add run records and
+documents only. It cuts the power on the workload by clock gating, with every
+port of both levels as in release 1.1 in every cycle. Release 1.1 stays at its
+commit and was not built again.
+
+* **Sign-off:** `make signoff SIGNOFF_FLAGS=--record THREADS=8`, from a clean
+  checkout of `f7b22aa` with an empty build folder, gave SIGNOFF PASS at both
+  levels (so-pc-09, so-top-10), and every own check passed (chk-05).
+  `signoff run --release` at both levels gave SIGNOFF PASS (rel-pc-12,
+  rel-top-12), with the record compared. `1dc14ff` adds only
+  `runs/signoff.csv`, the figures that run recorded. The views under `views/`
+  were renewed from these layouts, and sign-off's `rebuilt` check compared
+  them with the rebuild. `.ci/run` passed on a clean clone of `545277a` with
+  an empty HOME, in 20 minutes beside the release runs.
+* **Power on the workload** (record pw-03), typical corner, sign-off's figure:
+
+  | Level and group | Release 1.1 (so-pc-08, so-top-09) | Release 1.2 (so-pc-09, so-top-10) |
+  |---|---|---|
+  | `packet_core`: clock network | 2.23 mW | 1.83 mW |
+  | `packet_core`: registers | 4.73 mW | 3.46 mW |
+  | `packet_core`: combinational logic | 1.96 mW | 1.97 mW |
+  | `packet_core`: SRAMs | 2.97 mW | 2.97 mW |
+  | `packet_core`: total, target at most 10.69 mW | 11.88 mW | **10.23 mW (-13.9%)** |
+  | `balaguer_rte` own cells: clock network | 6.56 mW | 3.93 mW |
+  | `balaguer_rte` own cells: registers | 16.55 mW | 6.02 mW |
+  | `balaguer_rte` own cells: combinational logic | 1.67 mW | 1.54 mW |
+  | `balaguer_rte` own cells: banks | 3.59 mW | 3.59 mW |
+  | `balaguer_rte`: total with four partitions, target at most 68.30 mW | 75.89 mW | **56.01 mW (-26.2%)** |
+
+* **What changed, and why.** On release 1.1 a flop drew 4.4 to 5.4 uW
+  whenever its clock ran, whatever its data did, and 648 flops of each
+  partition and 3,409 of the top ran ungated, though most were loaded a few
+  times in a thousand cycles (pw-03). Release 1.2 puts them behind clock
+  gates. In the partition, synthesis infers a gate for each register with a
+  load enable, except the fetch PC (41 gates, 287 flops), and the scan stage
+  joins each inferred gate's test enable to `scan_en`. The event unit's
+  context masks were rewritten in enable form so that they get one too. At
+  the top, the RTL has a `clock_gate` for each of the timer's 33 holding,
+  capture and compare registers and for each of the bridge FIFOs' words and
+  output words (20 gates). The change was reviewed before its RTL was
+  written (design review R24 to R28).
+* **Port traces:** `make trace-compare` ran all twelve bench runs on release
+  1.1's RTL and on release 1.2's, and found every port of both levels equal in
+  all 4,843,394 sampled cycles, with data masked only where its valid is low
+  (record tr-01). It fails on an RTL with one output delayed by a cycle.
+* **Flow:** the routed repair runs twice, the second time from the first
+  one's own extraction, and each scan chain ends on an ungated flop that the
+  reset clears. A first whole run from a clean checkout failed on what each
+  of these mends (pw-03).
+* **Held from release 1.1:** setup and hold at both corners in both modes,
+  IR drop, DRC, LVS, coverage, mutants, load latency 6, the address map, 4.32
+  instructions per nibble and the frozen outlines. The partition's routed
+  utilization is 51.6%, within a point of the outline's 52%.
 
 ## Release 1.1
 
-Release 1.1 is commit `be15ec8`, and the commits after it add run records and
-documents only. It gives the chip team timing views that
+Release 1.1 is commit `be15ec8`, and the commits after it up to `4d71d2e` add
+run records and documents only. It gives the chip team timing views that
 agree with the layout they describe, and a flow whose own timing is sign-off's.
 The RTL is unchanged from release 1.0. Release 1.0 stays at its commit with
 its own flow; it was not built again for this release.
@@ -133,8 +199,8 @@ its own flow; it was not built again for this release.
 
 ## Release 1.0
 
-Release 1.0 is commit `f81743a`. The commits after it add run records and
-documents only.
+Release 1.0 is commit `f81743a`, and its run records and documents were
+added in the commits right after it.
 
 * **Sign-off:** `make signoff` from a clean checkout gave SIGNOFF PASS at both
   levels (so-pc-07, so-top-08) and every own check passed (chk-03).
@@ -158,8 +224,9 @@ documents only.
 Closed:
 
 * the specification, the interface specification, the integration notes and
-  the design review table, where each of the 23 findings (R1 to R9, R10 to
-  R15, R16 to R23 from three reviews) has its test or run and its result;
+  the design review table, where each of the 28 findings (R1 to R9, R10 to
+  R15, R16 to R23 and R24 to R28 from four reviews) has its test or run and
+  its result;
 * the two protocol models (`make model`, `make model-full`), with the core
   reset in its steps (run model-02);
 * the RTL of both levels at full size with three contexts per core;
@@ -168,8 +235,12 @@ Closed:
 * constraints of both modes, the flow from synthesis to GDS for both levels
   with its routed timing on sign-off's RC corners, and the hand-off views
   (`make handoff`), each named by its layout's checksum;
-* sign-off of both levels in release 1.1 (SIGNOFF PASS, so-pc-08 and
-  so-top-09), and the release runs of both levels (rel-pc-11, rel-top-11);
+* sign-off of both levels in release 1.2 (SIGNOFF PASS, so-pc-09 and
+  so-top-10), and the release runs of both levels (rel-pc-12, rel-top-12);
+* the power target of release 1.2 at both levels, with its breakdown (record
+  pw-03, `make power-breakdown-LEVEL`), and the port-trace comparison against
+  release 1.1 (record tr-01, `make trace-compare`), which was seen to fail on
+  an RTL with one output delayed by a cycle;
 * the project's own checks, which `make signoff` runs after sign-off:
   floorplan and frozen outline, flat timing on sign-off's netlists and
   parasitics (with the out folders held to the layouts), the timing views
@@ -181,29 +252,32 @@ Closed:
 
 Open, with no row in `signoff/pending` because sign-off does not measure them:
 
+* Partition mutant 25 survives since release 1.2: a bit of the mask value
+  in the event unit's `mask_next`, which after the mask change feeds only the
+  wake-up flags of the write's own cycle. The locked bench writes no mask
+  while that event is pending, and it cannot be changed in this release.
 * Partition mutant 17 (the instruction RAM's read strobe held on) survives.
   No test catches it and no proof settled it: the equivalence checker and the
   open tools gave no answer (run mut-01). Partition mutants 24 and 97 (two
   flops without reset) were proved equivalent by the four-state reset check
   and the equivalence checker, but sign-off still counts them as survivors,
   since its own proof judges the partition's ports under any reset.
-* The top's mutant figure is 30 of 30 in so-top-09, rel-top-11 and so-top-08, and a run
-  from a clean checkout of `1a9efbf`, whose out folder was not kept, was
-  reported at 29 of 30. Sign-off's proofs of mutant 5
+* The top's mutant figure is 29 of 30 in so-top-10, which ran beside the
+  partition's release run, and was 30 of 30 in so-top-09, rel-top-11 and
+  so-top-08. Sign-off's proofs of mutant 5
   (`insn[21]` in the `ctx_mask` decode, which run mut-01 proved equivalent)
   need 26 to 40 s of CPU time against the 31 s it allows each one, so the
   machine's load decides whether the mutant is set aside (run mut-02). No
   setting of sign-off moves that limit.
 * The correlation check lists an output port that the flow reads worse than
-  sign-off, instead of failing on it: the router's timer takes the budget's
-  reference register at its early arrival with credit for the shared clock
-  path, sign-off at its late arrival without. `axi_wready` reads 38.8 ps
-  worse in the flow (cc-01). Every other figure is within 10 ps.
+  sign-off instead of failing on it, for the cause in record cc-01. It listed
+  none on the layouts of release 1.2 (chk-05), and `axi_wready` at 38.8 ps on
+  those of release 1.1.
 * The view check times func mode alone, not shift mode or the typical corner.
   It does not judge the top's `core_rst_n`, whose exceptions name host
   registers that are the whole cell in the model. The top's model reads setup
-  from `host_rst_n` 4.2 ns pessimistic, because it is written in the SDC's own
-  mode with the test-mode reset path open. The clock pins carry their nets as
+  from `host_rst_n` 27 ps pessimistic in chk-05 (4.2 ns in chk-04, where it
+  was written with the test-mode reset path open). The clock pins carry their nets as
   lumped loads of 50 to 60 fF, worth about 5 ps at the ports.
 * The partition's LEF, which only the top's flow reads, obstructs TopMetal1
   over the whole die, its own supply straps included; the top joins them
@@ -220,8 +294,18 @@ Open, with no row in `signoff/pending` because sign-off does not measure them:
   build, so that configuration is checked by neither model nor bench.
 * The R14 check shows the synchronized reset at the ports, but a simulation
   without gate delays cannot show a request mux glitch itself.
-* The cell count is 79,821 at synthesis against the estimate of about 77,000
-  (+3.7%). Three contexts per core come nearest; two would give about 66,000.
+* The cell count is 72,739 at synthesis against the estimate of about 77,000
+  (-5.5%). Three contexts per core come nearest; two would give fewer still.
+  Release 1.1 had 79,821; the registers that release 1.2 gates lost their
+  hold multiplexers.
+* Power left on the table (record pw-03): the instruction register's gate
+  stays open while a core idles (about 0.5 mW a partition), upsized cells
+  with slack were not resized, and the banks' power between accesses (0.9 mW
+  each at 1.2 to 1.8% enable duty) was not traced to its pins.
+* The port-trace comparison runs the RTL in functional mode, in the project's
+  simulator rather than Verilator, from zero start values and with one seed
+  (record tr-01). The partition's inferred gates are not in the RTL; the
+  equivalence checks and sign-off's gate-level runs cover them.
 * The full protocol model (`make model-full`) now takes about 15 minutes and
   stays outside CI, as the other models do.
 
@@ -240,6 +324,9 @@ with a manifest, and `make handoff-views` copies the text views into
 `views/`. `make model` and `make model-full` run the protocol models.
 `make trace-compare` runs the bench on release 1.1's RTL and on the working
 RTL and compares every port of both levels cycle by cycle, outside CI.
+`make power-breakdown-packet_core` and `make power-breakdown-balaguer_rte`
+break sign-off's power down by unit, group, clock gate and SRAM from its out
+folder, also outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools that
