@@ -9,6 +9,18 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$mode ni {func shift flow}} { error "unknown mode $mode" }
 
 # Clocks
+# The block has two speed grades of one layout, with the core clock in func
+# mode at 8.51 ns (117.5 MHz) or 8.0 ns (125 MHz). CORE_PERIOD selects the
+# grade; without it, func mode is the 117.5 MHz grade and the flow's own mode
+# closes the layout at the 125 MHz grade.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set func_period $::env(CORE_PERIOD)
+} elseif {$mode eq "flow"} {
+    set func_period 8.0
+} else {
+    set func_period 8.51
+}
+if {$func_period ni {8.51 8.0}} { error "CORE_PERIOD $func_period is not a speed grade (8.51 or 8.0)" }
 # In shift mode both clocks come from the tester at 40 ns, and both take the
 # host clock's setup uncertainty of 0.30 ns.
 if {$mode eq "shift"} {
@@ -16,7 +28,7 @@ if {$mode eq "shift"} {
     set host_period 40.0
     set core_setup_uncertainty 0.30
 } else {
-    set core_period 8.51
+    set core_period $func_period
     set host_period 10.0
     set core_setup_uncertainty 0.26
 }

@@ -10,10 +10,22 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$mode ni {func shift flow}} { error "unknown mode $mode" }
 
 # Clock
+# The block has two speed grades of one layout, with the core clock in func
+# mode at 8.51 ns (117.5 MHz) or 8.0 ns (125 MHz). CORE_PERIOD selects the
+# grade; without it, func mode is the 117.5 MHz grade and the flow's own mode
+# closes the layout at the 125 MHz grade.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set func_period $::env(CORE_PERIOD)
+} elseif {$mode eq "flow"} {
+    set func_period 8.0
+} else {
+    set func_period 8.51
+}
+if {$func_period ni {8.51 8.0}} { error "CORE_PERIOD $func_period is not a speed grade (8.51 or 8.0)" }
 if {$mode eq "shift"} {
     set core_period 40.0
 } else {
-    set core_period 8.51
+    set core_period $func_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
@@ -80,10 +92,12 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -min 0.0 $mac_outputs
 
     # Shared memory, events and host control
-    # These run from a top register to a partition register in one cycle of
-    # 8.51 ns. We allow 1.0 ns for the top's wire (up to 1.5 mm, buffered)
-    # and split the rest evenly, 3.75 ns to each side, so the partition sees
-    # 4.75 ns outside and keeps 3.76 ns for its own side.
+    # These run from a top register to a partition register in one core
+    # cycle. At 8.51 ns we allow 1.0 ns for the top's wire (up to 1.5 mm,
+    # buffered) and split the rest evenly, 3.75 ns to each side, so the
+    # partition sees 4.75 ns outside and keeps 3.76 ns for its own side. The
+    # 125 MHz grade keeps the same 4.75 ns outside, so the partition's side
+    # keeps 3.25 ns.
     set_input_delay {*}$outside -max 4.75 $bus_inputs
     set_input_delay {*}$outside -min 0.0 $bus_inputs
     set_output_delay {*}$outside -max 4.75 $bus_outputs
