@@ -20,7 +20,7 @@ include tools/netlist_sim.mk
 include tools/layout_checks.mk
 include tools/port_trace.mk
 
-.PHONY: help ci lock signoff-quick signoff-early signoff equiv-packet_core
+.PHONY: help ci lock signoff-quick signoff-early signoff equiv-packet_core slack-classes
 
 help:
 	@echo "make ci              what CI runs on every landing"
@@ -131,6 +131,23 @@ power-breakdown-%:
 	fi; \
 	echo "power breakdown: $* took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# Setup endpoints within SLACK_MARGIN of failing, flat, by path class, with
+# where the worst path of each class spends its time (outside CI). CORE_PERIOD
+# picks the speed grade.
+SLACK_MARGIN ?= 0.3
+SLACK_CORNER ?= slow
+SLACK_DIR ?= $(BUILD)/checks/slack_classes
+
+slack-classes:
+	@mkdir -p $(SLACK_DIR)
+	FLOW_LEVEL=balaguer_rte FLOW_BUILD=$(BUILD)/flow/balaguer_rte SIGNOFF_MODE=func CHECK_CORNER=$(SLACK_CORNER) \
+	  SLACK_MARGIN=$(SLACK_MARGIN) FLAT_PARTITION_OUT=$(FLAT_PARTITION_OUT) FLAT_TOP_OUT=$(FLAT_TOP_OUT) \
+	  CHECK_SDC=$(FLAT_SDC) CHECK_REPORTS=$(SLACK_DIR) $(PNR) checks/slack_classes.tcl > $(SLACK_DIR)/classes.log 2>&1 \
+	  || { tail -n 20 $(SLACK_DIR)/classes.log; exit 1; }
+	$(PYTHON) checks/slack_classes.py --classes $(SLACK_DIR)/classes_func_$(SLACK_CORNER).tsv \
+	  --paths $(SLACK_DIR)/classes_func_$(SLACK_CORNER).paths.txt --top-def $(BUILD)/flow/balaguer_rte/final.def \
+	  --partition-def $(BUILD)/flow/packet_core/final.def --out $(SLACK_DIR)/summary_func_$(SLACK_CORNER).txt
 
 # Every level from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks: the partition first, since the top reads its verdict.
