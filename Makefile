@@ -20,7 +20,7 @@ include tools/netlist_sim.mk
 include tools/layout_checks.mk
 include tools/port_trace.mk
 
-.PHONY: help ci lock signoff-quick signoff-early signoff equiv-packet_core slack-classes
+.PHONY: help ci lock signoff-quick signoff-early signoff equiv-packet_core slack-classes check-grade-125mhz
 
 help:
 	@echo "make ci              what CI runs on every landing"
@@ -31,7 +31,7 @@ help:
 	@echo "make signoff-quick   sign-off lock, design, bench, coverage and mutant checks of both levels"
 	@echo "make signoff-early   sign-off early checks of both levels on their placed layouts"
 	@echo "make handoff         hand-off views of both levels in build/handoff, checked, with a manifest"
-	@echo "make signoff         every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "make signoff         every level from a clean checkout to GDS, then the whole sign-off of both speed grades"
 
 # Locked limits
 lock:
@@ -82,23 +82,27 @@ GRID_IR_DIR ?= $(BUILD)/signoff/$*/ir
 # in its own data, so its straps are held to their whole load.
 GRID_FEED_balaguer_rte := --feed west,east
 
+GRID_CURRENT_DIR ?= $(BUILD)/checks/grid_current
+
 check-grid-current-%:
-	@mkdir -p $(BUILD)/checks/grid_current
+	@mkdir -p $(GRID_CURRENT_DIR)
 	python3 checks/grid_current.py $(GRID_FEED_$*) $* $(BUILD)/flow/$*/final.def $(TECH_LEF) $(GRID_IR_DIR) \
-	  $(BUILD)/checks/grid_current/$*.txt $(GRID_LEFS_$*)
+	  $(GRID_CURRENT_DIR)/$*.txt $(GRID_LEFS_$*)
 
 # The flow's final timing beside sign-off's, by mode and corner
 SIGNOFF_OUT_packet_core ?= $(BUILD)/signoff/packet_core
 SIGNOFF_OUT_balaguer_rte ?= $(BUILD)/signoff/balaguer_rte
 
+CORRELATION_DIR ?= $(BUILD)/checks/correlation
+
 check-correlation-%:
-	@mkdir -p $(BUILD)/checks/correlation
+	@mkdir -p $(CORRELATION_DIR)
 	@status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    base=$(BUILD)/checks/correlation/$*_$${mode}_$$corner; \
+	    base=$(CORRELATION_DIR)/$*_$${mode}_$$corner; \
 	    FLOW_LEVEL=$* FLOW_BUILD=$(BUILD)/flow/$* CHECK_CORNER=$$corner SIGNOFF_MODE=$$mode \
-	      SIGNOFF_OUT=$(SIGNOFF_OUT_$*) CHECK_REPORTS=$(BUILD)/checks/correlation \
+	      SIGNOFF_OUT=$(SIGNOFF_OUT_$*) CHECK_REPORTS=$(CORRELATION_DIR) \
 	      $(PNR) checks/correlation.tcl > $$base.log 2>&1 || status=1; \
 	    if [ -s $$base.txt ]; then tail -n 1 $$base.txt; else echo "correlation: $* $$mode $$corner did not run, see $$base.log"; status=1; fi; \
 	  done; \
@@ -149,21 +153,52 @@ slack-classes:
 	  --paths $(SLACK_DIR)/classes_func_$(SLACK_CORNER).paths.txt --top-def $(BUILD)/flow/balaguer_rte/final.def \
 	  --partition-def $(BUILD)/flow/packet_core/final.def --out $(SLACK_DIR)/summary_func_$(SLACK_CORNER).txt
 
-# Every level from a clean checkout to GDS, then the whole sign-off and the
-# project's own checks: the partition first, since the top reads its verdict.
-# SIGNOFF_FLAGS passes --record or --release through.
+# The checks of the 125 MHz grade that depend on the period or the power:
+# flat timing, the timing views, correlation and grid current, on that
+# grade's sign-off folders
+GRADE_125MHZ := CORE_PERIOD=8.0
+GRADE_125MHZ_VARS := LAYOUT_CHECK_ROOT=$(BUILD)/checks/125mhz \
+	FLAT_PARTITION_OUT=$(BUILD)/signoff/packet_core_125mhz FLAT_TOP_OUT=$(BUILD)/signoff/balaguer_rte_125mhz \
+	SIGNOFF_OUT_packet_core=$(BUILD)/signoff/packet_core_125mhz SIGNOFF_OUT_balaguer_rte=$(BUILD)/signoff/balaguer_rte_125mhz \
+	CORRELATION_DIR=$(BUILD)/checks/125mhz/correlation GRID_CURRENT_DIR=$(BUILD)/checks/125mhz/grid_current \
+	GRID_IR_DIR='$$(BUILD)/signoff/$$*_125mhz/ir'
+GRADE_125MHZ_CHECKS := check-flat-timing check-abstract-timing \
+	check-grid-current-packet_core check-grid-current-balaguer_rte \
+	check-correlation-packet_core check-correlation-balaguer_rte
+
+check-grade-125mhz:
+	@status=0; \
+	for check in $(GRADE_125MHZ_CHECKS); do \
+	  $(GRADE_125MHZ) $(MAKE) $$check $(GRADE_125MHZ_VARS) || { echo "signoff: $$check at 125 MHz failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Every level from a clean checkout to GDS, then the whole sign-off of both
+# speed grades and the project's own checks. Each partition configuration
+# runs before its top, since the top reads its verdict, and the two grades of
+# a level run side by side. SIGNOFF_FLAGS passes --record or --release
+# through.
+SIGNOFF_GRADES := "" _125mhz
+
 signoff:
 	$(MAKE) flow-packet_core-routed flow-packet_core-abstract
 	$(MAKE) flow-balaguer_rte-routed
 	$(MAKE) handoff
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  jobs=""; \
+	  for grade in $(SIGNOFF_GRADES); do \
+	    signoff run signoff/$$level$$grade.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$level$$grade.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || status=1; done; \
+	  for grade in $(SIGNOFF_GRADES); do cat $(BUILD)/signoff/$$level$$grade.log; done; \
 	done; \
 	for check in check-layout check-scan-packet_core check-scan-balaguer_rte check-reset-x check-netlist-latency \
 	    check-sram-pins-packet_core check-sram-pins-balaguer_rte \
 	    check-grid-current-packet_core check-grid-current-balaguer_rte \
-	    check-correlation-packet_core check-correlation-balaguer_rte; do \
+	    check-correlation-packet_core check-correlation-balaguer_rte check-grade-125mhz; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -197,6 +197,13 @@ def main():
     if set(paths) != set(counts):
         fail(f'classes {sorted(counts)} against paths {sorted(paths)}')
 
+    if not counts:
+        lines = ['no setup endpoint within the margin']
+        with open(args.out, 'w') as handle:
+            handle.write(lines[0] + '\n')
+        print(lines[0])
+        return
+
     lines = ['class               near  fail   worst ns    TNS ns | launch capture  skew   cell   wire  sram  setup stages'
              '  wire um  reach um']
     for name, entry in sorted(counts.items(), key=lambda item: item[1]['worst']):

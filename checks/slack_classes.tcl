@@ -2,7 +2,8 @@
 source checks/flat_design.tcl
 set margin $::env(SLACK_MARGIN)
 set class_base $report_dir/classes_${mode}_$corner
-file delete $class_base.tsv $class_base.paths.txt
+file delete $class_base.tsv
+close [open $class_base.paths.txt w]
 
 proc pin_instance {pin} {
     if {[llength [get_ports -quiet [get_full_name $pin]]]} { return "" }

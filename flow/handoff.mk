@@ -4,7 +4,8 @@ HANDOFF_DIR := build/handoff
 HANDOFF_COMMITTED := views
 HANDOFF_LEVELS := $(FLOW_LEVELS)
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift
+# Each mode at each speed grade: 117.5 MHz first, then 125 MHz
+HANDOFF_MODES := func shift 125mhz_func 125mhz_shift
 
 # Pin groups along each edge, west to east, with alternatives that share a
 # place joined by |. The top's south edge follows the MAC and fabric bridge.

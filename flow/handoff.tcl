@@ -57,9 +57,10 @@ if {$view eq "layout"} {
     head_view $handoff_dir/${top}_$view.lib "/*" "*/"
     mark_layout $handoff_dir/${top}_$view.lib "/*" "*/"
 
-} elseif {$view in {func shift}} {
-    # One mode's constraints, resolved against this layout
-    set ::env(SIGNOFF_MODE) $view
+} elseif {[regexp {^(125mhz_)?(func|shift)$} $view -> grade mode]} {
+    # One mode's constraints at one speed grade, resolved against this layout
+    set ::env(SIGNOFF_MODE) $mode
+    set ::env(CORE_PERIOD) [expr {$grade eq "" ? "8.51" : "8.0"}]
     unset -nocomplain ::env(FLOW_ABSTRACT)
     load_stage final {slow fast} final
     write_sdc $handoff_dir/${top}_$view.sdc

@@ -10,7 +10,8 @@ import sys
 GENERATORS = {"gds": "flow/write_gds.py", "pins": "flow/pin_order.py"}
 DEFAULT_GENERATOR = "flow/handoff.tcl"
 CORNERS = ("slow", "typ", "fast")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "125mhz_func", "125mhz_shift")
+CORE_PERIODS = {"func": "8.5100", "shift": "40.0000", "125mhz_func": "8.0000", "125mhz_shift": "40.0000"}
 SUPPLY_PINS = {"VDD", "VSS"}
 STRAP_LAYER = "TopMetal2"
 
@@ -413,7 +414,8 @@ def check_spef(arguments):
 def check_sdc(arguments):
     level = arguments.level
     found = {}
-    for mode, value in zip(MODES, ("0", "1")):
+    for mode in MODES:
+        value = "1" if mode.endswith("shift") else "0"
         path = os.path.join(arguments.dir, "%s_%s.sdc" % (level, mode))
         text = read(path)
         generator_line(path, text, "# %s")
@@ -425,8 +427,12 @@ def check_sdc(arguments):
                  "%s does not hold %s at %s" % (path, port, value))
         found[mode] = sdc_clocks(path)
         need(found[mode], "%s creates no clock on a port" % path)
+        period = re.search(r"^create_clock -name core_clk -period (\S+) ", text, re.M)
+        need(period and period.group(1) == CORE_PERIODS[mode],
+             "%s gives core_clk a period of %s, not %s" % (path, period.group(1) if period else "none", CORE_PERIODS[mode]))
     need(len({frozenset(clocks) for clocks in found.values()}) == 1, "modes differ in clocks: %s" % found)
-    return "clocks %s in %s" % (" ".join(sorted(found[MODES[0]])), " and ".join(MODES))
+    return "clocks %s in %s, core_clk at %s ns" % (" ".join(sorted(found[MODES[0]])), ", ".join(MODES),
+                                                  ", ".join(sorted(set(CORE_PERIODS.values()))))
 
 
 def report_lines(path):

@@ -43,7 +43,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 [power]
-workload = "test=workload"
+# The workload run at this grade's core period
+workload = "test=workload +period_ns=8.0"
 
 [[allow]]
 what = "unread_input"

@@ -63,7 +63,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 [power]
-workload = "test=workload"
+# The workload run at this grade's core period
+workload = "test=workload +period_ns=8.0"
 
 # Hand-off views, committed and rebuilt by make handoff
 [[rebuilt]]
