@@ -5,7 +5,9 @@ Balaguer-RTE is the real-time Ethernet engine of the SoC. Four packet cores run
 EtherCAT and PROFINET on two 100 Mb/s ports, with one core on the receive side
 and one on the transmit side of each port. The cores share a 16 KB frame and
 process-data memory with the host, which reaches it through a 64-bit AXI4
-slave. The block is built in IHP SG13G2 and runs at 117.5 MHz.
+slave. The block is built in IHP SG13G2 and runs at 117.5 MHz. The same
+layout is also signed off at 125 MHz, as a second speed grade (section Speed
+grades).
 
 This release rebanks the shared memory. The previous design kept it in one
 RM_IHPSG13_1P_2048x64_c2_bm_bist macro, which the current SG13G2 SRAM release
@@ -93,21 +95,26 @@ variation derate that sign-off applies.
      - Clock to output (ns)
      - With 5% OCV (ns)
      - Left of 8.51 ns after 0.4 ns setup and 0.26 ns uncertainty (ns)
+     - Left of 8.0 ns (ns)
    * - Instruction RAM, 512x32
      - 6.45
      - 6.77
      - 1.08
+     - 0.57
    * - Data RAM, 256x32
      - 5.2 to 5.26, by load
      - 5.46 to 5.53
      - 2.32
+     - 1.81
    * - Shared-memory bank, 512x64
      - 6.48
      - 6.80
      - 1.05
+     - 0.54
    * - Withdrawn 2048x64 macro
      - 9.05
      - 9.50
+     - none
      - none
 
 The 1.08 ns left after the instruction RAM covers only the wire to the
@@ -434,8 +441,9 @@ for the doorbell acknowledge bits). The partitions have only ``core_clk``.
      - both
      - each reset synchronized into both clocks
 
-Each crossing path is bounded by a maximum delay of 8.51 ns, the shorter
-period, and its hold check is removed. Each such exception carries its reason
+Each crossing path is bounded by a maximum delay of one core period (8.51 ns,
+or 8.0 ns at the 125 MHz grade), the shorter period, and its hold check is
+removed. Each such exception carries its reason
 in the constraints.
 
 Inside the core domain ``core_rst_n`` is synchronized on both edges, as the
@@ -500,9 +508,14 @@ Clocks and constraints
      - Period
      - Setup uncertainty
      - Hold uncertainty
-   * - ``core_clk``
+   * - ``core_clk``, 117.5 MHz grade
      - 117.5 MHz
      - 8.51 ns
+     - 0.26 ns
+     - 50 ps
+   * - ``core_clk``, 125 MHz grade
+     - 125 MHz
+     - 8.0 ns
      - 0.26 ns
      - 50 ps
    * - ``host_clk``, asynchronous to ``core_clk``
@@ -522,6 +535,29 @@ and in ``shift`` both are 1. Setup and hold are checked at the slow corner
 SRAMs' fast views), with extracted parasitics and a 5% OCV derate, early and
 late.
 
+Speed grades
+~~~~~~~~~~~~
+
+One layout of each level is signed off twice: at 117.5 MHz, the block's
+specified clock, and at 125 MHz, which gives a core five cycles per 40 ns wire
+nibble instead of 4.7. Only the core clock's period in ``func`` differs
+between the grades. The host clock, scan shift, uncertainties, derates, port
+budgets and outlines are the same.
+
+Each level's SDC serves both grades. The environment variable
+``CORE_PERIOD`` (8.51 or 8.0) picks the period, and any other value stops the
+SDC. Sign-off's configurations ``packet_core`` and ``balaguer_rte`` read it
+without the variable, which gives 8.51 ns; ``packet_core_125mhz`` and
+``balaguer_rte_125mhz`` set it to 8.0 in both modes and read the same design,
+netlist and layout. The flow's own mode closes the layout at 8.0 ns, so the
+117.5 MHz grade is met with about 0.5 ns to spare. Run record st-01 shows why
+a single flow target is enough: at 8.0 ns the release 1.2 layouts, closed at
+8.51 ns, missed on one path whose cells the flow had never had cause to size.
+
+Firmware and the cycle timer count core cycles, so every delay counted in
+cycles is 6.4% shorter at 125 MHz. The workload retires 4.57 instructions per
+nibble on the slowest core at 8.0 ns, against 4.32 at 8.51 ns.
+
 Port budgets at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -534,74 +570,76 @@ is the period minus the budget and the setup uncertainty.
    * - Ports
      - Clock
      - Budget in and out
-     - Left inside
+     - Left inside at 117.5 MHz
+     - Left inside at 125 MHz
    * - ``p0rx_``, ``p0tx_``, ``p1rx_``, ``p1tx_``, ``evt_`` (abutted)
      - ``core_clk``
      - 3.0 ns
      - 5.25 ns
+     - 4.74 ns
    * - ``axi_`` (abutted)
      - ``host_clk``
      - 5.0 ns
+     - 4.70 ns
      - 4.70 ns
    * - ``reg_``
      - ``host_clk``
      - 5.5 ns
      - 4.20 ns
+     - 4.20 ns
    * - other ports on ``core_clk``
      - ``core_clk``
-     - 25% of the period, 2.13 ns
+     - 25% of the period, 2.13 or 2.0 ns
      - 6.12 ns
+     - 5.74 ns
    * - other ports on ``host_clk``
      - ``host_clk``
      - 25% of the period, 2.5 ns
      - 7.20 ns
+     - 7.20 ns
    * - all ports in ``shift``
      - 40 ns
      - 25% of the period, 10 ns
+     - 29.7 ns
      - 29.7 ns
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 Partition inputs other than clock and scan are registered inside, and the
-outputs come from registers. The partition's external delays are derived from
-the path outside it at the top, with the wire allowance of 1.0 ns per mm. For
-the MAC groups the top's 3.0 ns is passed down, plus 0.5 ns for the short
-drop from the top's south-edge pins to the partition's south edge. The longest
-route between a top unit and a partition, from the event router in the east
-region to ``u_core0``, is taken as 3.5 mm.
+outputs come from registers. For the MAC groups the top's 3.0 ns is passed
+down, plus 0.5 ns for the short drop from the top's south-edge pins to the
+partition's south edge. The shared-memory, event and host buses run from a top
+register to a partition register in one core cycle. At 8.51 ns we allow
+1.0 ns for the top's wire (up to 1.5 mm, buffered) and split the rest evenly,
+so the partition sees 4.75 ns outside. The 125 MHz grade keeps the same
+external delays, so the partition's own side of those buses shrinks by the
+0.51 ns. Top and partition are both timed on the real paths in the end: the
+top's sign-off reads the partition's timing views, and flat timing times
+both levels together.
 
 .. list-table:: ``packet_core`` port budgets against ``core_clk``
    :header-rows: 1
 
    * - Ports
-     - Path outside the partition
      - External delay
-     - Left inside
+     - Left inside at 117.5 MHz
+     - Left inside at 125 MHz
    * - ``mac_`` in and out
-     - top budget 3.0 ns, drop to the partition 0.5 ns
      - 3.5 ns
      - 4.75 ns
-   * - ``shm_req_*`` out
-     - 1.5 mm of wire, five-way request mux 0.9 ns, setup 0.4 ns
-     - 2.8 ns
-     - 5.45 ns
-   * - ``shm_grant``, ``shm_rsp_*`` in
-     - top register 0.65 ns, 1.5 mm of wire
-     - 2.15 ns
-     - 6.10 ns
-   * - ``evt_in``, ``host_req``, ``host_write``, ``host_addr``, ``host_wdata``,
-       ``host_strb``, ``host_run``, ``core_rst_n`` in
-     - top register 0.65 ns, up to 3.5 mm of wire
-     - 4.15 ns
-     - 4.10 ns
-   * - ``host_rvalid``, ``host_rdata``, ``host_halted`` out
-     - up to 3.5 mm of wire, four-way select 0.5 ns, setup 0.4 ns
-     - 4.4 ns
-     - 3.85 ns
+     - 4.24 ns
+   * - ``shm_``, ``evt_``, ``host_`` in and out
+     - 4.75 ns
+     - 3.50 ns
+     - 2.99 ns
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 25% of the period
+     - 6.12 ns
+     - 5.74 ns
    * - scan ports in ``shift``
-     - as at the top
      - 10 ns
+     - 29.74 ns
      - 29.74 ns
 
 Flat timing across the hierarchy, run by a project script on the routed top
