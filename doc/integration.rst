@@ -9,8 +9,9 @@ The block contains the four ``packet_core`` partitions (``u_core0`` to
 ``u_core3``, hardened once and placed four times) and 12 SRAM macros. Its
 south edge abuts the MAC and fabric bridge block, which carries the broadside
 buses, the wire events and the AXI4 slave. Clocks, resets, scan and the
-register port enter on the north edge. Both levels are signed off (SIGNOFF
-PASS in runs so-pc-09 and so-top-10, release 1.2). Ports and their behaviour are specified
+register port enter on the north edge. Both levels are signed off at
+117.5 MHz and at 125 MHz (SIGNOFF PASS in runs so-pc-10, so-pc125-01,
+so-top-11 and so-top125-01, release 1.3). Ports and their behaviour are specified
 in the Balaguer-RTE interface specification, and the architecture and budgets
 in the Balaguer-RTE specification.
 
@@ -33,8 +34,8 @@ Outline and origin
      - 648.48 x 1296.54
      - 3.84, 3.78
 
-The die area is 5.83 mm2 (run so-top-10) and the aspect ratio 1.599:1 (run
-chk-05). The LEF, the GDS and the DEF have their origin at the lower-left
+The die area is 5.83 mm2 (run so-top-11) and the aspect ratio 1.599:1 (run
+chk-06). The LEF, the GDS and the DEF have their origin at the lower-left
 corner of the die, and the GDS's top cell spans (0, 0) to (3052.32, 1908.90).
 The pin order assumes the block in R0, with its south edge against the MAC and
 fabric bridge block. Inside it the partitions stand in R0 along the south edge
@@ -63,8 +64,8 @@ holds the AXI slave and the event router.
      - east-west wires in the gaps between the straps, and its own supply grid joined to the straps
 
 The partitions route signals on Metal1 to Metal5 and the top up to TopMetal1,
-and sign-off's routing check holds both levels to these layers (runs so-pc-09
-and so-top-10).
+and sign-off's routing check holds both levels to these layers (runs so-pc-10
+and so-top-11).
 
 The LEF abstract obstructs each layer from Metal1 to TopMetal1 with one
 rectangle over the whole die, so a router that reads it puts nothing of the
@@ -215,6 +216,11 @@ uncertainty.
      - 3.0 ns
      - 35%
      - 5.25 ns
+   * - the same, 125 MHz grade
+     - ``core_clk``, 8.0 ns
+     - 3.0 ns
+     - 38%
+     - 4.74 ns
    * - ``axi_``
      - ``host_clk``, 10.0 ns
      - 5.0 ns
@@ -227,13 +233,14 @@ views name one register at that arrival as the reference pin of each port
 delay. The chip's clock at the bridge's registers should therefore be balanced
 to that arrival, because any offset between the two comes out of the bridge's
 budget. The top's sign-off times the port paths against these budgets, and the
-worst slack over all its paths is +0.221 ns at setup and +0.053 ns at hold (run
-so-top-10).
+worst slack over all its paths is +1.002 ns at setup and +0.056 ns at hold at
+117.5 MHz (run so-top-11), and +0.492 ns and +0.056 ns at 125 MHz (run
+so-top125-01).
 
 The ports on the north edge do not abut. The register port has 5.5 ns of
 ``host_clk`` in and out (55% of the period). Resets, scan ports and test
-controls have a quarter of their clock's period (2.13 ns on ``core_clk``,
-2.5 ns on ``host_clk``).
+controls have a quarter of their clock's period (2.13 ns on ``core_clk``, or
+2.0 ns at the 125 MHz grade, and 2.5 ns on ``host_clk``).
 
 Clocks
 ------
@@ -249,8 +256,8 @@ Clocks
      - Hold uncertainty
    * - ``core_clk``
      - north pin at x = 26.40 um
-     - 117.5 MHz
-     - 8.51 ns
+     - 117.5 MHz, or 125 MHz
+     - 8.51 ns, or 8.0 ns
      - 0.26 ns
      - 50 ps
    * - ``host_clk``
@@ -269,8 +276,8 @@ Clocks
 ``host_clk`` is asynchronous to ``core_clk``, and the chip must time the two
 as unrelated. Every crossing is at the top level and runs through a two-stage
 synchronizer or an asynchronous FIFO with Gray-coded pointers. The block's SDC
-bounds each crossing to 8.51 ns without clock latency and removes its hold
-check. The path from the ``core_rst_n`` pin into the ``host_clk``
+bounds each crossing to one core period (8.51 or 8.0 ns) without clock
+latency and removes its hold check. The path from the ``core_rst_n`` pin into the ``host_clk``
 synchronizers has the same bound. Timing is checked with a 5% derate, early and
 late, on cells and nets.
 
@@ -300,27 +307,62 @@ the top only. The measured figures are these:
      - ft-01
    * - Mean arrival of each partition and of the banks against the top registers' mean (limit 0.5 ns)
      - slow, fast
-     - worst the banks, 0.174 ns early at slow and 0.072 ns at fast
-     - chk-05
+     - worst ``u_core2`` and ``u_core3``, 0.255 ns early at slow, and the banks, 0.099 ns early at fast
+     - chk-06
    * - Insertion delay and skew of ``core_clk`` inside the partition, as sign-off reports them
      - slow
-     - 1.234 ns, skew 0.124 ns
-     - so-pc-09
+     - 1.204 ns, skew 0.116 ns
+     - so-pc-10
    * - Insertion delay and skew of the top's own registers, as sign-off reports them
      - slow
-     - 2.223 ns, skew 0.378 ns
-     - so-top-10
+     - 2.575 ns, skew 0.408 ns
+     - so-top-11
    * - Mean ``core_clk`` arrival at the top's registers
      - slow, fast
-     - 2.223 ns and 1.004 ns
-     - so-top-10
+     - 2.575 ns and 1.055 ns
+     - so-top-11
 
 On these paths a register in ``u_core0`` sees ``core_clk`` about 1.7 to 1.8 ns
 after the block's pin at the slow corner. The insertion delay and skew of ``host_clk`` on its own are in no record and
 have not been measured. Run ft-01 was timed on sign-off's parasitics of the
-layouts built from commit fcd886e, and runs so-pc-09, so-top-10 and chk-05 on
-the signed-off layouts of commit f7b22aa. Sign-off gives ``host_clk`` a mean
-arrival of 1.739 ns at the slow corner (so-top-10).
+layouts built from commit fcd886e, and runs so-pc-10, so-top-11 and chk-06 on
+the signed-off layouts of commit 5c15ae8. Sign-off gives ``host_clk`` a mean
+arrival of 1.696 ns at the slow corner (so-top-11).
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout of the block is signed off at two speed grades, with
+``core_clk`` at 117.5 MHz (8.51 ns) or at 125 MHz (8.0 ns) in ``func``. The
+host clock, scan shift and every budget are the same at both. The chip picks
+a grade by the SDC that it reads. The LEF, Liberty, netlists and SPEF serve
+both grades, and the two ``shift`` SDCs are identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk`` in ``func``
+     - SDC of each mode
+   * - 117.5 MHz
+     - 8.51 ns
+     - ``balaguer_rte_func.sdc``, ``balaguer_rte_shift.sdc``
+   * - 125 MHz
+     - 8.0 ns
+     - ``balaguer_rte_125mhz_func.sdc``, ``balaguer_rte_125mhz_shift.sdc``
+
+The partition's views come in the same two sets (``packet_core_func.sdc``
+and ``packet_core_125mhz_func.sdc``, and so on).
+
+Firmware, the cycle timer and the wire-event logic count ``core_clk`` cycles,
+so at 125 MHz every delay counted in cycles is 6.4% shorter. That includes
+the timer's count and compare events, the firmware's delay loops and
+timeouts, and the reset pulse of at least eight cycles. Firmware that needs a
+time in ns must scale its counts by 125/117.5 at the faster grade. A core has
+five cycles per 40 ns wire nibble at 125 MHz, against 4.7 at 117.5 MHz, and
+the workload retires 4.57 instead of 4.32 instructions per nibble on its
+slowest core. The host side runs at 100 MHz in both grades, so AXI and
+register-port timing do not change.
 
 Resets
 ------
@@ -396,9 +438,9 @@ The block has 22 mux-D scan chains, each with a ``scan_in`` and a
      - 455, 455
 
 The lengths are those of the floorplan check's chain trace on the layouts that
-the views come from (2,475 scan flops in each partition and 3,560 at the top).
+the views come from (2,475 scan flops in each partition and 3,568 at the top).
 The longest chain, 665 flops, takes 26.6 us to load at 25 MHz. The scan shift
-check of run chk-05 shifted a 683-bit and a 729-bit pattern through each
+check of run chk-06 shifted a 683-bit and a 729-bit pattern through each
 chain unchanged.
 
 ``scan_en`` and ``test_mode`` are both 0 in ``func`` and both 1 in
@@ -406,7 +448,7 @@ chain unchanged.
 straight from their pins. The clock gates' test enable follows ``scan_en``,
 so the gated flops are clocked during shift. In the ``shift`` SDC both clocks
 run at 40 ns (25 MHz) and each port has 10 ns. In shift the partition's
-sign-off reads +26.77 ns of setup slack at the slow corner (run so-pc-09), and
+sign-off reads +26.99 ns of setup slack at the slow corner (run so-pc-10), and
 flat timing of both levels reads +31.66 ns between registers at the slow
 corner and +0.067 ns of hold at the fast corner (run ft-01).
 
@@ -440,11 +482,13 @@ minimum width and spacing that the kit's technology LEF gives for TopMetal2, a
 gap holds up to four such wires, and the two narrow gaps near the south edge
 hold none.
 
-The block draws 56.0 mW at the typical corner with the workload run's
-activity (run so-top-10), or about 47 mA a rail at 1.2 V. One
-partition draws 10.23 mW (run so-pc-09). Release 1.1 drew 75.9 and 11.88 mW;
-release 1.2 gates the clocks of registers that load rarely, and the Balaguer-RTE
-specification (section Power on the workload) gives the breakdown.
+The block draws 56.1 mW at 117.5 MHz at the typical corner with the
+workload run's activity (run so-top-11), or about 47 mA a rail at 1.2 V, and
+60.4 mW at 125 MHz (run so-top125-01), about 50 mA a rail. One partition
+draws 10.28 mW and 11.18 mW (runs so-pc-10 and so-pc125-01). Release 1.1
+drew 75.9 and 11.88 mW at 117.5 MHz; release 1.2 gates the clocks of
+registers that load rarely, and the Balaguer-RTE specification (section Power
+on the workload) gives the breakdown.
 
 The static IR drop limit is 3% of the supply on each rail. The block's budget
 shares it out as 2% inside the partition and 1% at the top, and the measured
@@ -457,34 +501,36 @@ drops use far less.
      - Budget
      - Measured drop
      - Run
-   * - ``packet_core``
+   * - ``packet_core``, 117.5 and 125 MHz
      - 2% (24 mV)
-     - 0.042%
-     - so-pc-09
-   * - ``balaguer_rte``
+     - 0.052% and 0.055%
+     - so-pc-10, so-pc125-01
+   * - ``balaguer_rte``, 117.5 and 125 MHz
      - 1% (12 mV)
-     - 0.090%
-     - so-top-10
-   * - Both, added
+     - 0.069% and 0.073%
+     - so-top-11, so-top125-01
+   * - Both, added, at 125 MHz
      - 3% (36 mV)
-     - 0.132%
+     - 0.128%
      - 
 
-The two measured drops add up to 0.132%, so 2.87% of the 3% (34.4 mV at
-1.2 V) is left for the chip's grid up to the block's TopMetal2 pins. Sign-off
+The two measured drops add up to 0.128% at 125 MHz, so 2.87% of the 3%
+(34.4 mV at 1.2 V) is left for the chip's grid up to the block's TopMetal2
+pins. Sign-off
 feeds each TopMetal2 strap as a pin along its whole length, so the drop along
 the straps from the points where the chip feeds them is not in the block's
 figure and falls in what is left. The worst grid
-segment carries 10.3% of the kit's DC current limit in the partition and 9.4%
-at the top, both on a Metal1 rail, and TopVia2 into the partitions carries
-1.5% (run chk-05). The sizing of both grids is in the Balaguer-RTE
+segment carries 8.5% of the kit's DC current limit in the partition and
+12.3% at the top at 125 MHz, both on a Metal1 rail, and TopVia2 into the
+partitions carries 1.6% (run chk-06). The sizing of both grids is in the Balaguer-RTE
 specification, section Grid sizing.
 
 The block's figures for the straps themselves assume that the chip feeds
 every TopMetal2 strap at both its west end (x = 3.84 um) and its east end
 (x = 3048.48 um), and the south strap of each net, which ends at
 x = 2764.34 um, at its west end. With that feed the worst strap carries
-5.92 mA, 7.4% of the layer's limit (``VSS`` at y = 676.28 um, run chk-05). A
+6.46 mA at 125 MHz, 8.1% of the layer's limit (``VSS`` at y = 676.28 um, run
+chk-06), and 5.95 mA at 117.5 MHz. A
 chip that feeds the straps elsewhere must check their current itself.
 
 Views
@@ -499,8 +545,8 @@ and any missing view or failed check
 fails the target. ``make handoff-views`` copies the text views into
 views/balaguer_rte and views/packet_core, and the partition's sign-off
 compares its committed views with a rebuild at both levels. The committed
-views were written from the layouts that the flow built from commit f7b22aa
-in a clean build.
+views were written from the layouts that the flow built from commit 4ec4a27,
+which a clean build of commit 5c15ae8 gave again byte for byte.
 
 .. list-table:: Views of each level (``balaguer_rte`` shown, ``packet_core`` alike)
    :header-rows: 1
@@ -575,11 +621,13 @@ does.
 ``make signoff`` compares both models with flat timing on sign-off's netlists
 and parasitics, pin by pin, setup at the slow corner and hold at the fast
 one in ``func`` mode, and fails on any pin where a model reads more than
-10 ps better than flat timing. On the layouts of release 1.2 the partition's
-abstract is at most 3.0 ps optimistic on any of its pins and the top's model
-at most 4.2 ps on any port (run chk-05); on those of release 1.1, 1.7 and
-4.2 ps (run chk-04, record ab-02). The top's model reads setup from
-``host_rst_n`` 27 ps worse than flat timing in chk-05, and 4.2 ns worse in
+10 ps better than flat timing, at 8.51 ns and again at 8.0 ns. On the
+layouts of release 1.3 the partition's abstract is at most 3.4 ps optimistic
+on any of its pins and the top's model at most 5.3 ps on any port, at both
+grades (run chk-06); on those of release 1.2, 3.0 and 4.2 ps (run chk-05),
+and on those of release 1.1, 1.7 and 4.2 ps (run chk-04, record ab-02). The
+top's model reads setup from ``host_rst_n`` 1.4 ps better than flat timing in
+chk-06, 27 ps worse in chk-05, and 4.2 ns worse in
 chk-04, where it was written with the test-mode reset path to every host
 register open. Shift mode and the typical corner are not compared. Release 1.0's
 models read up to 197 ps (partition) and 664 ps (top) better than flat

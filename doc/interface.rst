@@ -25,7 +25,7 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - Core clock, 117.5 MHz (8.51 ns). Cores, shared memory, timer, event router.
+     - Core clock, 117.5 MHz (8.51 ns), or 125 MHz (8.0 ns) in the faster speed grade. Cores, shared memory, timer, event router.
    * - ``host_clk``
      - in
      - Host clock, 100 MHz (10.0 ns), asynchronous to ``core_clk``. AXI slave and register port.

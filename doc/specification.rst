@@ -931,6 +931,12 @@ with an access, so no SRAM enable moves to another cycle.
      - 75.89 (so-top-09)
      - 56.01 (so-top-10), 26.2% less
 
+Release 1.3 keeps the RTL and closes the layout at 8.0 ns. The partition
+then draws 10.28 mW at 117.5 MHz (so-pc-10) and the block 56.12 mW
+(so-top-11), within the same targets. At 125 MHz, with the workload run at
+8.0 ns, they draw 11.18 mW and 60.44 mW (so-pc125-01, so-top125-01). The
+faster grade has no power target.
+
 What is left is listed in record pw-03. The largest are the instruction
 register's gate, which stays open while a core idles (0.57 mW a partition on
 release 1.1), and the clock trees' own buffers. Upsized cells on paths with
