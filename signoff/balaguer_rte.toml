@@ -17,8 +17,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The partition's run of this grade: the 125 MHz grade's run of the same
+# layout also stands under build/signoff, with the power of a faster clock
 [[macro]]
 name = "packet_core"
+report = "build/signoff/packet_core/report.json"
 lef = "build/flow/packet_core/abstract/packet_core.lef"
 gds = "build/flow/packet_core/final.gds"
 lib = { slow = "build/flow/packet_core/abstract/packet_core_slow.lib", typical = "build/flow/packet_core/abstract/packet_core_typ.lib", fast = "build/flow/packet_core/abstract/packet_core_fast.lib" }
