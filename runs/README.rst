@@ -684,6 +684,160 @@ standard-cell area without fill, with the utilization of the core.
      - 0
      - record compared; mutants 30 of 30 and 20 of 20
      - `so-top-10.rst`_
+   * - st-01
+     - both
+     - 4ec4a27
+     - release 1.2 layouts timed at 8.0 ns, then both levels closed at 8.0 ns (build g1)
+     - -0.289, then +0.484 (sign-off, 8.0 ns)
+     - -0.289, then 0
+     - +0.053, then +0.055 (sign-off)
+     -
+     -
+     - 1 failing endpoint, then none
+     - `st-01.rst`_
+   * - bn-01
+     - both
+     - 5c15ae8
+     - bench at 8.0 ns: 11 of 12 runs, protocol stops at R22's frame check
+     -
+     -
+     -
+     -
+     -
+     - 4.57 instructions per nibble
+     - `so-top-11.rst`_
+   * - bn-02
+     - both
+     - 67cbce5
+     - bench copy with R22's 8.0 ns frame, at 8.0 ns: 12 of 12 runs
+     -
+     -
+     -
+     -
+     -
+     - 4.57 instructions per nibble
+     - `so-top-11.rst`_
+   * - so-pc-10
+     - packet_core
+     - 5c15ae8
+     - whole sign-off, release 1.3, 117.5 MHz: SIGNOFF PASS
+     - +0.994 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     -
+     - 0
+     - 305,986 um2, 51.8%; 10.28 mW
+     - `so-top-11.rst`_
+   * - so-pc125-01
+     - packet_core
+     - 5c15ae8
+     - whole sign-off, release 1.3, 125 MHz: SIGNOFF PASS
+     - +0.484 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     -
+     - 0
+     - the same layout; 11.18 mW
+     - `so-top-11.rst`_
+   * - so-top-11
+     - balaguer_rte
+     - 5c15ae8
+     - whole sign-off, release 1.3, 117.5 MHz: SIGNOFF PASS
+     - +1.002 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     -
+     - 0
+     - 343,678 um2, 75.4% with the partitions; 56.12 mW
+     - `so-top-11.rst`_
+   * - so-top125-01
+     - balaguer_rte
+     - 5c15ae8
+     - whole sign-off, release 1.3, 125 MHz: SIGNOFF PASS
+     - +0.492 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     -
+     - 0
+     - the same layout; 60.44 mW
+     - `so-top-11.rst`_
+   * - chk-06
+     - both
+     - 5c15ae8
+     - every own check at both grades on the layouts of so-pc-10 and so-top-11: PASS
+     - +0.994 and +0.484 (flat)
+     - 0
+     - +0.055 (flat)
+     -
+     -
+     -
+     - `so-top-11.rst`_
+   * - tr-02
+     - both
+     - 97e6c12
+     - port traces against 1dc14ff, whose RTL is the same: PASS
+     -
+     -
+     -
+     -
+     -
+     - 4,843,394 cycles, no mismatch
+     - `so-top-11.rst`_
+   * - rel-pc-13
+     - packet_core
+     - 5692d29
+     - signoff run --release, 117.5 MHz: SIGNOFF PASS
+     - +0.994 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     -
+     - 0
+     - record compared; mutants 27 of 30 and 19 of 20
+     - `so-top-11.rst`_
+   * - rel-pc125-13
+     - packet_core
+     - 5692d29
+     - signoff run --release, 125 MHz: SIGNOFF PASS
+     - +0.484 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     -
+     - 0
+     - record compared; mutants 27 of 30 and 19 of 20
+     - `so-top-11.rst`_
+   * - rel-top-13
+     - balaguer_rte
+     - 5692d29
+     - signoff run --release, 117.5 MHz: SIGNOFF FAIL, record (power counted with the 125 MHz partition run)
+     - +1.002 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     -
+     - 0
+     - 59.72 mW against 56.12 recorded
+     - `so-top-11.rst`_
+   * - rel-top-13b
+     - balaguer_rte
+     - 1ab26ac
+     - signoff run --release, 117.5 MHz: SIGNOFF PASS
+     - +1.002 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     -
+     - 0
+     - record compared; mutants 29 of 30 and 20 of 20
+     - `so-top-11.rst`_
+   * - rel-top125-13
+     - balaguer_rte
+     - 5692d29
+     - signoff run --release, 125 MHz: SIGNOFF PASS
+     - +0.492 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     -
+     - 0
+     - record compared; mutants 30 of 30 and 20 of 20
+     - `so-top-11.rst`_
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
@@ -714,3 +868,5 @@ standard-cell area without fill, with the utilization of the core.
 .. _pw-03.rst: pw-03.rst
 .. _tr-01.rst: tr-01.rst
 .. _so-top-10.rst: so-top-10.rst
+.. _st-01.rst: st-01.rst
+.. _so-top-11.rst: so-top-11.rst

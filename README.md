@@ -1,7 +1,7 @@
 # Balaguer-RTE
 
 Balaguer-RTE is the real-time Ethernet engine of a multiprotocol industrial
-communication SoC, in IHP SG13G2 at 117.5 MHz. Four packet cores (RV32E with
+communication SoC, in IHP SG13G2 at 117.5 MHz or 125 MHz. Four packet cores (RV32E with
 bit-field instructions and three hardware task contexts each) run EtherCAT and
 PROFINET on two 100 Mb/s ports and share a 16 KB frame and process-data memory
 with the host, which reaches it over a 64-bit AXI4 slave. This release moves
@@ -13,54 +13,62 @@ the cycle timer and the register port.
 
 ![Routed top level](runs/balaguer_rte_routed.png)
 
-Both levels are **signed off** in release 1.2 (commit `1dc14ff`): SIGNOFF PASS
-for `packet_core` in run so-pc-09 and for `balaguer_rte` in run so-top-10,
-whole runs of the installed `signoff` command that `make signoff` started from
-a clean checkout with an empty build folder, and every own check passed on
-those layouts (run chk-05). The `--release` runs of both levels passed as well
-(runs rel-pc-12 and rel-top-12). Release 1.2 draws 10.23 mW a partition and
-56.01 mW for the block on the workload, 13.9% and 26.2% less than release 1.1,
-with every port as in release 1.1 in every cycle. Releases 1.1 and 1.0 are
-kept below as history.
+Release 1.3 (commit `1ab26ac`) signs off one layout at two speed grades, with
+the core clock at 117.5 MHz (8.51 ns) and at 125 MHz (8.0 ns). Both levels
+gave SIGNOFF PASS at both grades, in runs so-pc-10 and so-pc125-01 for
+`packet_core` and so-top-11 and so-top125-01 for `balaguer_rte`: whole runs
+of the installed `signoff` command that `make signoff` started from a clean
+checkout with an empty build folder. Every own check passed on those layouts
+at both grades (run chk-06), and the `--release` runs of all four
+configurations passed (rel-pc-13, rel-pc125-13, rel-top-13b, rel-top125-13).
+The RTL is release 1.2's. The flow now closes the layout at 8.0 ns, which
+alone closed the one path that missed at the faster grade (record st-01).
+Releases 1.2, 1.1 and 1.0 are kept below as history.
 
 ## Targets
 
-The figures below come from the whole sign-off runs so-pc-09 (partition) and
-so-top-10 (top) of `make signoff SIGNOFF_FLAGS=--record`, started from a clean
-checkout of commit `f7b22aa` with an empty build folder, and from the
-project's own checks on those layouts (run chk-05). Commit `1dc14ff`, release
-1.2, differs from `f7b22aa` only in `runs/signoff.csv`, which holds the
-figures those runs recorded. Records are in [runs/](runs/README.rst).
+The figures below come from the whole sign-off runs of `make signoff
+SIGNOFF_FLAGS=--record THREADS=8`, started from a clean checkout of commit
+`5c15ae8` with an empty build folder, and from the project's own checks on
+those layouts (run chk-06). Commit `5692d29` adds `runs/signoff.csv`, which
+holds the figures those runs recorded, to files that neither the flow nor
+sign-off reads (the make target `bench-125mhz` with its patch, the
+specification and record st-01). Release 1.3 is commit `1ab26ac`, which adds
+documents and one line of the 117.5 MHz top configuration: it names the
+partition run of its grade (`report`), as the 125 MHz configuration already
+did, after the first release run of that configuration took the 125 MHz
+partition run's power. Where a figure differs between the grades, the table
+gives both. Records are in [runs/](runs/README.rst).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 117.5 MHz (8.51 ns), setup uncertainty 0.26 ns | setup slack +0.630 ns partition, +0.221 ns top, TNS 0 | so-pc-09, so-top-10 |
-| Host clock | 100 MHz, uncertainty 0.30 ns | in the top's slack above | so-top-10 |
-| Hold, fast corner | 50 ps uncertainty | +0.077 ns partition, +0.053 ns top, TNS 0 | so-pc-09, so-top-10 |
-| Power on the workload, typical corner | 10% below release 1.1: at most 10.69 mW a partition and 68.30 mW for the block | 10.23 mW (-13.9%) and 56.01 mW (-26.2%) | so-pc-09, so-top-10, pw-03 |
-| Ports against release 1.1 | every port of both levels equal in every cycle of every bench run, data masked only while unused | 12 runs, 4,843,394 cycles, no mismatch | tr-01 |
-| Flat timing across both levels | no miss, both modes, slow and fast, on sign-off's parasitics | setup +0.221 ns, hold +0.053 ns; +0.734 and +0.312 ns top to partition, +1.402 and +0.263 ns partition to top | chk-05 |
-| Flow against sign-off | the flow's final timing within 10 ps of sign-off's, or the cause named | worst setup and hold within 0.6 ps at both levels, both modes | chk-05 |
-| Timing views against flat timing | no view more than 10 ps optimistic on any boundary pin | partition abstract at most 3.0 ps, the top's hand-off Liberty at most 4.2 ps | chk-05 |
-| Clock levels | each partition's and the banks' mean clock arrival within 0.5 ns of the top registers' mean | worst the banks, 0.174 ns early at slow, 0.072 ns at fast | chk-05 |
-| Shared-memory load latency | at most 6 cycles | 6 on the RTL (`bench_max_shm_load_latency_cycles`) and 6 on the flat final netlist | so-pc-09, so-top-10, chk-05 |
-| Throughput | at least 4 instructions per nibble | 4.32 (`bench_instructions_per_nibble`) | so-pc-09, so-top-10 |
-| Address map | unchanged | all 2048 words from every core and the host match the model, on the RTL and on the flat final netlist (8,192 words compared, X and two random starts) | so-top-10, chk-05 |
-| Cells | about 16,000 per partition, 13,000 at the top, 77,000 placed | 15,674 and 10,043 at synthesis, 72,739 in all (67,884 by sign-off's count) | so-pc-09, so-top-10 |
-| SRAM macros | 12 | 12 (4 x 512x32, 4 x 256x32, 4 x 512x64) | |
-| Partition utilization, routed | 52% | 51.6% | so-pc-09 |
-| Die area | frozen outline: at most 856,000 um2 and 5,827,000 um2 | 855,698 and 5,826,574 um2 | so-pc-09, so-top-10 |
-| Top aspect ratio | 1.6:1 | 3052.32 x 1908.90 um, 1.599:1 | chk-05 |
-| Channels between partitions | at most 25 um | 20 um | chk-05 |
-| Routing layers | partition Metal1 to Metal5; top to TopMetal1, TopMetal2 for power | held, routing check passes | so-pc-09, so-top-10 |
-| Static IR drop | 2% in the partition, 1% at the top | 0.042% and 0.090% | so-pc-09, so-top-10 |
-| Grid current density | within the kit's DC limits | worst a Metal1 rail at 10.3% (partition) and 9.4% (top) of 1 mA/um; the top's TopMetal2 straps, fed at both ends, 7.4% of 16 mA/um | chk-05 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | so-pc-09, so-top-10 |
-| Mutants | at least 85% of all (26 of 30), 70% in control (14 of 20) | partition 27 of 30 and 19 of 20, top 29 of 30 and 20 of 20 (30 of 30 in rel-top-12), by the design's own bench | so-pc-09, so-top-10, rel-top-12 |
-| DRC and LVS | clean | 0 and clean at both levels | so-pc-09, so-top-10 |
-| Scan | 4 chains a partition, 22 at the top | all chains shift a 683-bit and a 729-bit pattern unchanged | chk-05 |
-| Reset | no control output unknown after reset | RTL and the partition's netlist, X start and 8 random starts | chk-05 |
-| Core reset crossing | no port takes a transfer while the logic behind it is in reset; outputs move only at host edges | 160 resets swept at both core periods, every edge within the specification | rdc-01, so-top-10 |
+| Target | Specification | 117.5 MHz grade | 125 MHz grade | Run |
+|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV | 117.5 MHz (8.51 ns) and 125 MHz (8.0 ns), setup uncertainty 0.26 ns | setup slack +0.994 ns partition, +1.002 ns top, TNS 0 | +0.484 ns partition, +0.492 ns top, TNS 0 | so-pc-10, so-top-11; so-pc125-01, so-top125-01 |
+| Host clock | 100 MHz, uncertainty 0.30 ns | in the top's slack above | in the top's slack above | so-top-11, so-top125-01 |
+| Hold, fast corner | 50 ps uncertainty | +0.062 ns partition, +0.056 ns top, TNS 0 | the same | so-pc-10, so-top-11; so-pc125-01, so-top125-01 |
+| Shift mode | 25 MHz | setup above +24.39 ns, hold as in func | the same | so-pc-10, so-top-11 |
+| Power on the workload, typical corner | at most 10.69 mW a partition and 68.30 mW for the block (release 1.2's target) | 10.28 mW and 56.12 mW | 11.18 mW and 60.44 mW (reported) | so-pc-10, so-top-11; so-pc125-01, so-top125-01 |
+| Flat timing across both levels | no miss, both modes, slow and fast, on sign-off's parasitics | setup +0.994 ns, hold +0.055 ns; +1.776 and +0.298 ns top to partition, +1.772 and +0.273 ns partition to top | setup +0.484 ns, hold +0.055 ns; +1.266 and +0.298 ns top to partition, +1.262 and +0.273 ns partition to top | chk-06 |
+| Flow against sign-off | the flow's final timing within 10 ps of sign-off's, or the cause named | worst setup and hold within 1.7 ps at both levels, both modes | the same, within 1.7 ps | chk-06 |
+| Timing views against flat timing | no view more than 10 ps optimistic on any boundary pin | partition abstract at most 3.4 ps, the top's hand-off Liberty at most 5.3 ps | the same, 3.4 and 5.3 ps | chk-06 |
+| Clock levels | each partition's and the banks' mean clock arrival within 0.5 ns of the top registers' mean | worst `u_core2` and `u_core3`, 0.255 ns early at slow, and the banks, 0.099 ns early at fast | the same layout | chk-06 |
+| Shared-memory load latency | at most 6 cycles | 6 on the RTL and 6 on the flat final netlist | 6 on the RTL at 8.0 ns | so-top-11, chk-06, bn-02 |
+| Throughput | at least 4 instructions per nibble | 4.32 (`bench_instructions_per_nibble`) | 4.57, the bench at 8.0 ns | so-top-11, bn-01 |
+| Bench runs | all twelve pass | 12 of 12 | 11 of 12 with the bench as locked (R22's frame check stops the protocol run), 12 of 12 with R22's frame for 8.0 ns | so-top-11, bn-01, bn-02 |
+| Address map | unchanged | all 2048 words from every core and the host match the model, on the RTL and on the flat final netlist | the same netlist | so-top-11, chk-06 |
+| Cells | about 16,000 per partition, 13,000 at the top, 77,000 placed | 15,810 and 10,048 at synthesis, 73,288 (68,592 by sign-off's count) in all | the same layout | so-pc-10, so-top-11 |
+| SRAM macros | 12 | 12 (4 x 512x32, 4 x 256x32, 4 x 512x64) | | |
+| Partition utilization, routed | 52% | 51.8% | | so-pc-10 |
+| Die area | frozen outline: at most 856,000 um2 and 5,827,000 um2 | 855,698 and 5,826,574 um2 | | so-pc-10, so-top-11 |
+| Top aspect ratio | 1.6:1 | 3052.32 x 1908.90 um, 1.599:1 | | chk-06 |
+| Channels between partitions | at most 25 um | 20 um | | chk-06 |
+| Routing layers | partition Metal1 to Metal5; top to TopMetal1, TopMetal2 for power | held, routing check passes | | so-pc-10, so-top-11 |
+| Static IR drop | 2% in the partition, 1% at the top | 0.052% and 0.069% | 0.055% and 0.073% | so-pc-10, so-top-11; so-pc125-01, so-top125-01 |
+| Grid current density | within the kit's DC limits | worst a Metal1 rail at 7.9% (partition) and 11.5% (top) of 1 mA/um; the top's TopMetal2 straps, fed at both ends, 7.4% of 16 mA/um | 8.5% and 12.3%; TopMetal2 8.1% | chk-06 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | the same bench | so-pc-10, so-top-11 |
+| Mutants | at least 85% of all (26 of 30), 70% in control (14 of 20) | partition 27 of 30 and 19 of 20, top 29 of 30 and 20 of 20 (mutant 5 set aside at its CPU-time limit; 30 of 30 in rel-top125-13) | the same | so-pc-10, so-top-11, so-pc125-01, so-top125-01, rel-top125-13 |
+| DRC and LVS | clean | 0 and clean at both levels | the same layout | so-pc-10, so-top-11 |
+| Scan | 4 chains a partition, 22 at the top | all chains shift a 683-bit and a 729-bit pattern unchanged | the same layout | chk-06 |
+| Reset | no control output unknown after reset | RTL and the partition's netlist, X start and 8 random starts | the same | chk-06 |
 
 ## RTL
 
@@ -76,13 +84,93 @@ each for the reasons that its commit names:
 
 The release 1.2 changes were reviewed before their RTL was written (design
 review R24 to R28), and leave every port as it was in release 1.1 in every
-cycle (record tr-01). The frozen outline stands in the flow's settings as
+cycle (record tr-01). Release 1.3 changes no RTL. The frozen outline stands in the flow's settings as
 fixed figures, and the locked limits bound both dies:
 
 | Level | Core | Die | Notes |
 |---|---|---|---|
-| `packet_core` | 648.48 x 1296.54 um | 656.16 x 1304.10 um (855,698 um2, limit 856,000) | 51.6% routed utilization in release 1.2, 52.0% in 1.1 |
+| `packet_core` | 648.48 x 1296.54 um | 656.16 x 1304.10 um (855,698 um2, limit 856,000) | 51.8% routed utilization in release 1.3, 51.6% in 1.2, 52.0% in 1.1 |
 | `balaguer_rte` | 3044.64 x 1901.34 um | 3052.32 x 1908.90 um (5,826,574 um2, limit 5,827,000) | 1.599:1, 20 um channels, 360 um host region |
+
+## Release 1.3
+
+Release 1.3 is commit `1ab26ac`. It adds a 125 MHz speed grade of the same
+layout, signed off beside the 117.5 MHz grade. The RTL, the testbench, the
+floorplans and every target but the core period are release 1.2's. Release
+1.2 stays at its commit and was not built again.
+
+* **Sign-off:** `make signoff SIGNOFF_FLAGS=--record THREADS=8`, from a clean
+  checkout of `5c15ae8` with an empty build folder, built both levels once
+  and ran four sign-off configurations on them: `packet_core` and
+  `balaguer_rte` at 8.51 ns, and `packet_core_125mhz` and
+  `balaguer_rte_125mhz` at 8.0 ns. All four gave SIGNOFF PASS (so-pc-10,
+  so-pc125-01, so-top-11, so-top125-01), and every own check passed at both
+  grades (chk-06). `signoff run --release` in that checkout, with
+  `runs/signoff.csv` as recorded, gave SIGNOFF PASS with the record compared
+  for `packet_core`, `packet_core_125mhz` and `balaguer_rte_125mhz`
+  (rel-pc-13, rel-pc125-13, rel-top125-13). For `balaguer_rte` it failed the
+  record check alone (rel-top-13): its power check counted each partition
+  with the 11.18 mW of the 125 MHz partition run, which stands under
+  `build/signoff` beside the 117.5 MHz one, and read 59.72 mW against the
+  recorded 56.12 (its levels check read the right run, and so-top-11 had
+  counted 10.28 mW). The configuration now names its partition run, and the
+  release run with it gave SIGNOFF PASS, 32 passed, with the record compared (rel-top-13b). The views under `views/`
+  were renewed from a build of the same flow inputs, and sign-off's `rebuilt`
+  check compared them with the rebuild at all four. `.ci/run` passed on a
+  clean clone of `5692d29` with an empty HOME, in 23 minutes beside the
+  release runs.
+* **What failed at 8.0 ns, and the fix** (record st-01): timed at 8.0 ns,
+  release 1.2's layouts missed on one endpoint, at the top, by 0.289 ns (the
+  register window's read decode, `u_crossbar.c3_word[3]` to
+  `u_window.rdata[32]`). Its time was cell delay on three drive-1 cells
+  carrying 80 to 180 fF, which the flow had never sized because it closed
+  the layout at 8.51 ns. The partition passed with +0.120 ns. Each level's SDC
+  now takes the period from `CORE_PERIOD` (8.51 by default in the sign-off
+  modes), and the flow's own mode closes the layout at 8.0 ns. Nothing else
+  changed. The top's flow then read +0.429 ns at global route and +0.432 ns
+  at the end, at 8.0 ns.
+* **Speed grades:** the 125 MHz configurations include their own locked
+  limits and read the same design, netlist, layout and partition abstract,
+  with the SDC at 8.0 ns and the workload run at `+period_ns=8.0`. `make
+  handoff` writes an SDC of each mode for each grade
+  (`LEVEL_func.sdc`, `LEVEL_shift.sdc`, `LEVEL_125mhz_func.sdc`,
+  `LEVEL_125mhz_shift.sdc`); the Liberty, LEF, netlists and SPEF serve both.
+  The integration notes say which SDC goes with which grade.
+* **Bench at 8.0 ns:** `make bench BENCH_PERIOD_NS=8.0` passes eleven of the
+  twelve runs (run bn-01). The protocol run stops at the check that opens
+  R22, which builds its test on a frame of 851 host periods, equal to 1000
+  core periods only at 8.51 ns. `make bench-125mhz` runs every run from a
+  copy of the bench whose R22 frame is 4 host periods (5 core periods at
+  8.0 ns), with 10 us left for each set-up; all twelve pass there (run bn-02).
+  The workload retires 4.57 instructions per nibble at 8.0 ns, against 4.32
+  at 8.51 ns, with the load latency at 6 cycles at both.
+* **Port traces:** no RTL file changed since release 1.2 (`git diff 1dc14ff
+  -- rtl` is empty). `make trace-compare TRACE_REF=1dc14ff` passed on all
+  twelve runs, 4,843,394 cycles, which here compares the RTL with itself
+  (run tr-02).
+
+* **Setup and hold, func mode** (sign-off; shift mode has over 24 ns of
+  setup and the same hold):
+
+  | Level and grade | Setup, slow | Setup, fast | Hold, slow | Hold, fast |
+  |---|---|---|---|---|
+  | `packet_core`, 117.5 MHz (so-pc-10) | +0.994 ns | +2.520 ns | +0.257 ns | +0.062 ns |
+  | `packet_core`, 125 MHz (so-pc125-01) | +0.484 ns | +2.010 ns | +0.257 ns | +0.062 ns |
+  | `balaguer_rte`, 117.5 MHz (so-top-11) | +1.002 ns | +3.010 ns | +0.196 ns | +0.056 ns |
+  | `balaguer_rte`, 125 MHz (so-top125-01) | +0.492 ns | +3.010 ns | +0.196 ns | +0.056 ns |
+  | release 1.2 at 117.5 MHz (so-pc-09, so-top-10) | +0.630, +0.221 ns | +2.463, +3.127 ns | +0.278, +0.196 ns | +0.077, +0.053 ns |
+
+* **Power on the workload**, typical corner, sign-off's figure. The 125 MHz
+  runs take the workload at 8.0 ns:
+
+  | Level | Release 1.2 (so-pc-09, so-top-10) | 117.5 MHz (so-pc-10, so-top-11) | 125 MHz (so-pc125-01, so-top125-01) |
+  |---|---|---|---|
+  | `packet_core` (target at most 10.69 mW at 117.5 MHz) | 10.23 mW | 10.28 mW | 11.18 mW |
+  | `balaguer_rte` own cells and banks | 15.08 mW | 15.00 mW | 15.72 mW |
+  | `balaguer_rte` with four partitions (target at most 68.30 mW at 117.5 MHz) | 56.01 mW | 56.12 mW | 60.44 mW |
+
+  The partition draws 0.05 mW more than in release 1.2, since the flow now
+  sizes for 8.0 ns. At 125 MHz the block draws 7.7% more than at 117.5 MHz.
 
 ## Release 1.2
 
@@ -235,13 +323,20 @@ Closed:
 * constraints of both modes, the flow from synthesis to GDS for both levels
   with its routed timing on sign-off's RC corners, and the hand-off views
   (`make handoff`), each named by its layout's checksum;
-* sign-off of both levels in release 1.2 (SIGNOFF PASS, so-pc-09 and
-  so-top-10), and the release runs of both levels (rel-pc-12, rel-top-12);
+* sign-off of both levels at both speed grades in release 1.3 (SIGNOFF PASS,
+  so-pc-10, so-pc125-01, so-top-11 and so-top125-01), and the release runs
+  of all four configurations (rel-pc-13, rel-pc125-13, rel-top-13b,
+  rel-top125-13);
+* the 125 MHz grade's study of release 1.2's layouts at 8.0 ns and its fix
+  (record st-01, `make slack-classes`), and every bench run at 8.0 ns from a
+  copy of the bench with R22's frame for that period (`make bench-125mhz`,
+  run bn-02);
 * the power target of release 1.2 at both levels, with its breakdown (record
   pw-03, `make power-breakdown-LEVEL`), and the port-trace comparison against
   release 1.1 (record tr-01, `make trace-compare`), which was seen to fail on
   an RTL with one output delayed by a cycle;
-* the project's own checks, which `make signoff` runs after sign-off:
+* the project's own checks, which `make signoff` runs after sign-off, with
+  flat timing, the view check, correlation and grid current at both grades:
   floorplan and frozen outline, flat timing on sign-off's netlists and
   parasitics (with the out folders held to the layouts), the timing views
   against flat timing, the flow's timing against sign-off's, clock levels,
@@ -251,6 +346,19 @@ Closed:
   Each was seen to fail once on a bad input.
 
 Open, with no row in `signoff/pending` because sign-off does not measure them:
+
+* The bench as locked passes eleven of its twelve runs at 8.0 ns (run
+  bn-01). Its protocol run stops at the check that opens R22, whose test is
+  built on a frame of 851 host periods, equal to 1000 core periods only at
+  8.51 ns; the rest of that run's checks pass. The copy that `make
+  bench-125mhz` builds changes that frame and the set-up time before each
+  reset, and nothing else, and passes all twelve (run bn-02). The bench
+  cannot be changed in this release.
+* No RTL changed in release 1.3, so the port-trace comparison against
+  release 1.2 (run tr-02) compared the RTL with itself. It shows only that
+  the comparison still runs.
+* The 125 MHz grade has no power target. Its figures (11.18 mW a partition,
+  60.44 mW for the block) are reported only.
 
 * Partition mutant 25 survives since release 1.2: a bit of the mask value
   in the event unit's `mask_next`, which after the mask change feeds only the
@@ -262,22 +370,24 @@ Open, with no row in `signoff/pending` because sign-off does not measure them:
   flops without reset) were proved equivalent by the four-state reset check
   and the equivalence checker, but sign-off still counts them as survivors,
   since its own proof judges the partition's ports under any reset.
-* The top's mutant figure is 29 of 30 in so-top-10, which ran beside the
-  partition's release run, and was 30 of 30 in so-top-09, rel-top-11 and
-  so-top-08. Sign-off's proofs of mutant 5
+* The top's mutant figure is 29 of 30 in so-top-11 and so-top125-01, which
+  ran beside each other and the partitions' release runs, and in rel-top-13b,
+  as in so-top-10. It was 30 of 30 in rel-top125-13, rel-top-12, so-top-09,
+  rel-top-11 and so-top-08. Sign-off's proofs of mutant 5
   (`insn[21]` in the `ctx_mask` decode, which run mut-01 proved equivalent)
   need 26 to 40 s of CPU time against the 31 s it allows each one, so the
   machine's load decides whether the mutant is set aside (run mut-02). No
   setting of sign-off moves that limit.
 * The correlation check lists an output port that the flow reads worse than
   sign-off instead of failing on it, for the cause in record cc-01. It listed
-  none on the layouts of release 1.2 (chk-05), and `axi_wready` at 38.8 ps on
-  those of release 1.1.
+  none on the layouts of releases 1.3 and 1.2 (chk-06, chk-05), and
+  `axi_wready` at 38.8 ps on those of release 1.1.
 * The view check times func mode alone, not shift mode or the typical corner.
   It does not judge the top's `core_rst_n`, whose exceptions name host
-  registers that are the whole cell in the model. The top's model reads setup
-  from `host_rst_n` 27 ps pessimistic in chk-05 (4.2 ns in chk-04, where it
-  was written with the test-mode reset path open). The clock pins carry their nets as
+  registers that are the whole cell in the model; it reads 213 ps
+  pessimistic there in chk-06. The top's model reads setup from `host_rst_n`
+  1.4 ps optimistic in chk-06 and 27 ps pessimistic in chk-05 (4.2 ns in
+  chk-04, where it was written with the test-mode reset path open). The clock pins carry their nets as
   lumped loads of 50 to 60 fF, worth about 5 ps at the ports.
 * The partition's LEF, which only the top's flow reads, obstructs TopMetal1
   over the whole die, its own supply straps included; the top joins them
@@ -294,10 +404,10 @@ Open, with no row in `signoff/pending` because sign-off does not measure them:
   build, so that configuration is checked by neither model nor bench.
 * The R14 check shows the synchronized reset at the ports, but a simulation
   without gate delays cannot show a request mux glitch itself.
-* The cell count is 72,739 at synthesis against the estimate of about 77,000
-  (-5.5%). Three contexts per core come nearest; two would give fewer still.
+* The cell count is 73,288 at synthesis against the estimate of about 77,000
+  (-4.8%). Three contexts per core come nearest; two would give fewer still.
   Release 1.1 had 79,821; the registers that release 1.2 gates lost their
-  hold multiplexers.
+  hold multiplexers, and release 1.3's flow, closing at 8.0 ns, added 549.
 * Power left on the table (record pw-03): the instruction register's gate
   stays open while a core idles (about 0.5 mW a partition), upsized cells
   with slack were not resized, and the banks' power between accesses (0.9 mW
@@ -317,13 +427,18 @@ bench, coverage and mutants) at both levels, takes the partition through
 placement with its floorplan and scan checks, proves the placed partition
 equal to its RTL, runs the early sign-off of both levels and the whole
 testbench. `make signoff` builds both levels from a clean checkout to GDS,
-writes the hand-off views, runs the whole sign-off of both levels and then the
-project's own checks. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release`
+writes the hand-off views, runs the whole sign-off of both levels at both
+speed grades (`signoff/LEVEL.toml` at 117.5 MHz, `signoff/LEVEL_125mhz.toml`
+at 125 MHz) and then the project's own checks. `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release`
 passes that flag through (sign-off refuses the two together). `make handoff` builds the hand-off views alone into `build/handoff/`
 with a manifest, and `make handoff-views` copies the text views into
 `views/`. `make model` and `make model-full` run the protocol models.
-`make trace-compare` runs the bench on release 1.1's RTL and on the working
-RTL and compares every port of both levels cycle by cycle, outside CI.
+`make trace-compare` runs the bench on release 1.1's RTL (or on
+`TRACE_REF`'s) and on the working RTL and compares every port of both levels
+cycle by cycle, outside CI. `make bench-125mhz` runs every bench run at
+8.0 ns, and `make slack-classes` lists the flat design's setup endpoints near
+failing by path class (`CORE_PERIOD=8.0` for the faster grade), both outside
+CI.
 `make power-breakdown-packet_core` and `make power-breakdown-balaguer_rte`
 break sign-off's power down by unit, group, clock gate and SRAM from its out
 folder, also outside CI.
