@@ -345,7 +345,9 @@ Closed:
   included) and the latency and address-map run on the flat final netlist.
   Each was seen to fail once on a bad input.
 
-Open, with no row in `signoff/pending` because sign-off does not measure them:
+Open, with a row of the project's own in `signoff/pending` (key
+`bench_125mhz`, which sign-off does not read, since its bench runs at
+8.51 ns):
 
 * The bench as locked passes eleven of its twelve runs at 8.0 ns (run
   bn-01). Its protocol run stops at the check that opens R22, whose test is
@@ -354,6 +356,9 @@ Open, with no row in `signoff/pending` because sign-off does not measure them:
   bench-125mhz` builds changes that frame and the set-up time before each
   reset, and nothing else, and passes all twelve (run bn-02). The bench
   cannot be changed in this release.
+
+Open, with no row in `signoff/pending` because sign-off does not measure them:
+
 * No RTL changed in release 1.3, so the port-trace comparison against
   release 1.2 (run tr-02) compared the RTL with itself. It shows only that
   the comparison still runs.
