@@ -956,8 +956,8 @@ clock pins against that insertion delay. ``host_clk`` has a tree at the top
 only.
 
 Every clock gate is the kit's scan-enabled integrated gate sg13g2_slgcp_1. Its
-latch holds the enable while the clock is low, so the gated clock cannot
-glitch, and its test enable follows ``scan_en``, so every gated flop is
+latch is open while the clock is low and holds the enable while it is high,
+so the gated clock cannot glitch, and its test enable follows ``scan_en``, so every gated flop is
 clocked during shift and the chains are the same as without gates.
 
 Gates come from two places:
@@ -995,6 +995,100 @@ would save on two flops.
 
 Each gated clock net gets its own subtree from the tree builder, and the gate
 sits at its root, so the subtree stops with the gate.
+
+The instruction register's gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 closes the gate of the instruction register (``insn`` and
+``x_pc``, 64 flops in ``core_fetch``) while its core idles. Up to release 1.4
+its enable was ``~stall`` alone, so it stayed open in every cycle in which X
+did not stall, halted cycles included.
+
+**When a core idles.** Context 0 is always ready, so a running core always
+fetches: with every context above 0 waiting, context 0 runs, and a
+``ctx.wait`` in context 0 refetches its own next instruction. A core does not
+fetch while ``fetch_on`` is low. ``fetch_on`` is ``~halted & ~draining`` in
+``core_host_port``, both flops: it falls in the cycle after the host's RUN bit
+is seen low (``draining`` set), stays low through the drain and while the core
+is halted, and rises in the cycle after ``start``. A core idles in each cycle
+in which ``fetch_on`` is low and the host port is not capturing an instruction
+RAM read. That capture is the cycle after the host's read enables the RAM, in
+which ``stage2_instruction`` in ``core_host_port`` is set: the host port reads
+the instruction RAM through the instruction register.
+
+**The enable.** The gate's enable is ``~stall & (fetch_on |
+stage2_instruction)``, so one term is added: ``fetch_on | stage2_instruction``.
+All three new inputs come straight from flops (``fetch_on`` through one gate).
+The gate's latch holds the enable while the clock is high, so the enable
+decides whether the rising edge at the end of the same cycle reaches the
+register:
+
+* **Closing.** In the first cycle with ``fetch_on`` low, the enable is low and
+  the edge at its end does not load the register. In 1.4 that edge loaded the
+  word in F, which X then dropped: ``x_valid`` is loaded with ``f_valid &
+  fetch_on & ~kill`` and falls at the same edge. If X stalls then, both
+  releases hold the register until the stall ends, and the closing edge is the
+  one that ends the stall.
+* **Reopening.** ``start`` is set while ``halted`` is still high, so the enable
+  is low in the ``start`` cycle, unless a host read's capture falls in it (the
+  gate then opens for that word, which ``host_rdata`` takes one cycle later).
+  The RAM reads address 0 at the end of the ``start`` cycle, ``halted`` falls,
+  and in the next cycle ``fetch_on`` is high and the enable is high (X is
+  empty, so ``stall`` is low). The edge at its end loads the first word, as in
+  1.4.
+
+**What the register holds while closed.** The last word and PC it loaded: the
+last instruction that entered X before the drain (a stalled one, or the word
+killed in the last running cycle), or the word of the last host read. No stage
+uses it then. Every use in the core is qualified by ``x_valid`` (through
+``x_fire``, ``stall``, ``wait_now`` and ``redirect``), or lands in a register
+that is loaded again before it is used (the W stage's destination and data,
+the load register's size and offset, the data RAM's pins while it is
+disabled). ``x_valid`` is low from the closing edge until the first word after
+``start`` is loaded, since it is loaded with ``f_valid & fetch_on & ~kill``.
+The host port reads the register only in the cycle after a capture
+(``stage3_instruction``), and the gate is open for that capture.
+
+**Each way out of idle.**
+
+* *Wake by an event.* A halted core is not woken by events: they only set
+  pending bits, and only RUN restarts it. A running core never idles, so an
+  event that wakes a context meets an open gate, as in 1.4.
+* *A RUN write.* ``run_q`` rises, ``start`` follows, and the register reopens
+  in the cycle after ``start`` (above). The first word loaded is the RAM's
+  word at address 0, read at the ``start`` edge, whatever the register held.
+* *A core reset while idle.* ``core_rst_n`` sets ``halted`` and clears
+  ``draining`` and ``stage2_instruction``, so the enable stays low. The
+  register has no reset and keeps its word. Reset also clears ``x_valid``, so
+  the word is not used, and the next start loads address 0 first. A core
+  reset while running lowers ``fetch_on`` at once. At the top, ``core_rst_n``
+  reaches the partition just after a ``core_clk`` edge (the interface
+  specification, section Clocks and resets), while the latch holds, so no
+  clock pulse is cut short. A reset at another point of the cycle (the
+  partition alone, or the top in test mode) can cut one short, which can
+  corrupt only the register's word, and that word is not used after a
+  reset.
+* *A host write to the instruction RAM while halted.* The gate stays closed,
+  so the register does not load the RAM's output after the write. In 1.4 it
+  loaded the RAM's output in every halted cycle. That output changes only at
+  a read, or at a write if the RAM's read enable were held on, when the RAM
+  passes the written word to its output. Both ways out re-read the RAM before
+  anything uses the register: a host read loads it again in its capture
+  cycle, and a start loads address 0.
+* *Scan shift.* The gate's test enable is ``scan_en``, so during shift the
+  gate passes every clock edge, whatever the enable, and the chains are as in
+  1.4. In capture (``scan_en`` low) the enable is the functional one, so a
+  capture from a loaded state with ``halted`` or ``draining`` set now holds
+  the register where 1.4 loaded it. Capture responses of the netlist differ
+  from 1.4's there, and any test patterns must be generated again.
+
+**What does not change.** In functional operation, the register's value at
+every cycle in which it is used, and so every port of the partition and the
+top, cycle by cycle. The new term only removes loads whose value no stage
+reads. ``make trace-compare`` compares every port of both levels with release
+1.4 on every bench run, once at each core period (``TRACE_REF`` and
+``BENCH_PERIOD_NS``).
+
 
 Scan
 ----
