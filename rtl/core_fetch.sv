@@ -25,6 +25,7 @@ module core_fetch
   input  logic [31:0] target,
 
   input  logic host_enable,
+  input  logic host_capture,
   input  logic host_write,
   input  logic [8:0] host_address,
   input  logic [31:0] host_write_data,
@@ -104,12 +105,13 @@ module core_fetch
     .rdata(ram_read_data)
   );
 
-  // Instruction register, held by its clock gate so the RAM output reaches it directly
+  // Instruction register, held by its clock gate so the RAM output reaches it directly. While
+  // the core does not fetch, only a host read of the RAM loads it, since X is empty then.
   logic hold_clk;
 
   clock_gate u_hold_gate (
     .clk(clk),
-    .enable(~stall),
+    .enable(~stall & (fetch_on | host_capture)),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );

@@ -30,6 +30,7 @@ module core_host_port
   output logic counting,
 
   output logic instruction_ram_enable,
+  output logic instruction_capture,
   output logic data_ram_enable,
   output logic data_read_capture,
   output logic ram_write,
@@ -110,6 +111,7 @@ module core_host_port
 
   assign read_now = take & ~write_q;
   assign data_read_capture = stage2_data;
+  assign instruction_capture = stage2_instruction;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -58,6 +58,7 @@ module packet_core
   logic drained;
   logic host_instruction_enable;
   logic host_data_enable;
+  logic host_instruction_capture;
   logic host_data_capture;
   logic host_ram_write;
   logic [8:0] host_ram_address;
@@ -85,6 +86,7 @@ module packet_core
     .fetch_on(fetch_on),
     .counting(counting),
     .instruction_ram_enable(host_instruction_enable),
+    .instruction_capture(host_instruction_capture),
     .data_ram_enable(host_data_enable),
     .data_read_capture(host_data_capture),
     .ram_write(host_ram_write),
@@ -123,6 +125,7 @@ module packet_core
     .redirect(redirect),
     .target(target),
     .host_enable(host_instruction_enable),
+    .host_capture(host_instruction_capture),
     .host_write(host_ram_write),
     .host_address(host_ram_address),
     .host_write_data(host_ram_data),
