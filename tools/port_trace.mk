@@ -1,6 +1,6 @@
-# Port traces of the bench on release 1.1's RTL and on the working RTL, compared cycle by cycle
+# Port traces of the bench on a reference commit's RTL (release 1.4) and on the working RTL, compared cycle by cycle
 
-TRACE_REF ?= be15ec8
+TRACE_REF ?= 961a991
 TRACE_RTL ?= rtl
 TRACE_DIR ?= $(BUILD)/trace
 TRACE_SEED ?= 1
@@ -21,7 +21,7 @@ trace-compare: $(FW_HEX)
 	  --title "Port traces of $(TRACE_RTL) against rtl/ at $(TRACE_REF), seed $(TRACE_SEED), core clock $(BENCH_PERIOD_NS) ns" \
 	  --report $(TRACE_DIR)/report.txt
 
-# Release 1.1's rtl/ from git, then the bench with the sampling top on each side
+# The reference commit's rtl/ from git, then the bench with the sampling top on each side
 trace-build:
 	@rm -rf $(TRACE_DIR)
 	@mkdir -p $(addprefix $(TRACE_DIR)/,$(TRACE_SIDES))
