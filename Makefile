@@ -20,14 +20,14 @@ include tools/netlist_sim.mk
 include tools/layout_checks.mk
 include tools/port_trace.mk
 
-.PHONY: help ci lock signoff-quick signoff-quick-125mhz signoff-early signoff equiv-packet_core slack-classes check-grade-125mhz
+.PHONY: help ci lock check-start-layout signoff-quick signoff-quick-125mhz signoff-early signoff equiv-packet_core slack-classes check-grade-125mhz
 
 help:
 	@echo "make ci              what CI runs on every landing"
 	@echo "make bench           every testbench run on the RTL"
 	@echo "make firmware        assemble the firmware images"
 	@echo "make model           the protocol models (outside CI)"
-	@echo "make trace-compare   every port of both levels against release 1.1, cycle by cycle (outside CI)"
+	@echo "make trace-compare   every port of both levels against release 1.4, cycle by cycle (outside CI)"
 	@echo "make signoff-quick   sign-off lock, design, bench, coverage and mutant checks of both levels,"
 	@echo "                     and design and bench of both at 125 MHz"
 	@echo "make signoff-early   sign-off early checks of both levels on their placed layouts"
@@ -72,7 +72,8 @@ signoff-early: $(BUILD)/flow/packet_core/placed.def $(BUILD)/flow/balaguer_rte/s
 
 $(BUILD)/flow/packet_core/placed.def: $(BUILD)/flow/packet_core/place_detail.odb
 
-# Continuous integration
+# Continuous integration, with both levels laid out from the RTL
+ci: export LAYOUT_SOURCE := rtl
 ci:
 	$(MAKE) lock
 	$(MAKE) firmware
@@ -82,6 +83,21 @@ ci:
 	$(MAKE) flow-balaguer_rte-synth
 	$(MAKE) signoff-early
 	$(MAKE) bench
+
+# The top's layout is the start's: its DEF equals, byte for byte, the one
+# rebuilt from the start commit and the one that commit's views name
+START_TOP_DEF ?= $(BUILD)/start/tree/build/flow/balaguer_rte/final.def
+START_TOP_LEF ?= $(BUILD)/start/tree/views/balaguer_rte/balaguer_rte.lef
+check-start-layout: $(BUILD)/flow/balaguer_rte/final.def
+	@test -s $(START_TOP_DEF) && test -s $(START_TOP_LEF) || { echo "start layout: FAIL, no start DEF or views"; exit 1; }
+	@final=$$(sha256sum < $<  | cut -d ' ' -f 1); start=$$(sha256sum < $(START_TOP_DEF) | cut -d ' ' -f 1); \
+	named=$$(sed -n 's/^# layout sha256 //p' $(START_TOP_LEF)); \
+	if [ "$$final" = "$$start" ] && [ "$$final" = "$$named" ]; then \
+	  echo "start layout: PASS, the top's DEF is the start's (sha256 $$final)"; \
+	else \
+	  echo "start layout: FAIL, top DEF $$final, start DEF $$start, start views name $$named"; \
+	  cmp $< $(START_TOP_DEF) | head -n 1; exit 1; \
+	fi
 
 # Flops on SRAM address, data and mask pins have their reset tied off
 check-sram-pins-%:
@@ -212,7 +228,7 @@ signoff:
 	  for job in $$jobs; do wait $$job || status=1; done; \
 	  for grade in $(SIGNOFF_GRADES); do cat $(BUILD)/signoff/$$level$$grade.log; done; \
 	done; \
-	for check in check-layout check-scan-packet_core check-scan-balaguer_rte check-reset-x check-netlist-latency \
+	for check in check-start-layout check-layout check-scan-packet_core check-scan-balaguer_rte check-reset-x check-netlist-latency \
 	    check-sram-pins-packet_core check-sram-pins-balaguer_rte \
 	    check-grid-current-packet_core check-grid-current-balaguer_rte \
 	    check-correlation-packet_core check-correlation-balaguer_rte check-grade-125mhz; do \
