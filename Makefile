@@ -32,7 +32,11 @@ help:
 	@echo "                     and design and bench of both at 125 MHz"
 	@echo "make signoff-early   sign-off early checks of both levels on their placed layouts"
 	@echo "make handoff         hand-off views of both levels in build/handoff, checked, with a manifest"
-	@echo "make signoff         every level from a clean checkout to GDS, then the whole sign-off of both speed grades"
+	@echo "make flow-start      release 1.4's layouts, rebuilt from its commit in build/start and checked by checksum"
+	@echo "make signoff         every level from a clean checkout to GDS (the partition as release 1.4's layout with"
+	@echo "                     the functional patch, the top as release 1.4's), then the whole sign-off of both grades"
+	@echo "make power-breakdown-LEVEL, power-before-LEVEL"
+	@echo "                     power by unit and clock gate, on the sign-off run and on the start layout (outside CI)"
 
 # Locked limits
 lock:
@@ -169,6 +173,14 @@ power-breakdown-%:
 	echo "power breakdown: $* took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
+# The same breakdown of the start layout, in the start tree with its own
+# sign-off configuration and its power check alone (outside CI)
+power-before-%: $(BUILD)/start/layout.done
+	cd $(BUILD)/start/tree && signoff run signoff/$*.toml --only power -j $(SIGNOFF_JOBS) --out build/signoff/$*.power \
+	  > build/signoff.$*.power.log 2>&1 || { tail -n 5 build/signoff.$*.power.log; exit 1; }
+	MAKEFLAGS= $(MAKE) -C $(BUILD)/start/tree power-breakdown-$* SIGNOFF_OUT_$*=build/signoff/$*.power
+	cp -f $(BUILD)/start/tree/build/checks/power/$*.txt $(BUILD)/checks/power/$*_before.txt
+
 # Setup endpoints within SLACK_MARGIN of failing, flat, by path class, with
 # where the worst path of each class spends its time (outside CI). CORE_PERIOD
 # picks the speed grade.
@@ -214,7 +226,7 @@ check-grade-125mhz:
 SIGNOFF_GRADES := "" _125mhz
 
 signoff:
-	$(MAKE) flow-packet_core-routed flow-packet_core-abstract
+	$(MAKE) flow-packet_core-routed flow-packet_core-abstract $(if $(filter eco,$(LAYOUT_SOURCE)),flow-packet_core-eco_picture)
 	$(MAKE) flow-balaguer_rte-routed
 	$(MAKE) handoff
 	@mkdir -p $(BUILD)/signoff

@@ -65,6 +65,8 @@ START_ROOT := build/start
 START_TREE := $(START_ROOT)/tree
 START_FLOW := $(START_TREE)/build/flow
 START_DONE := $(START_ROOT)/layout.done
+# Release 1.4's layouts were built, and repeat byte for byte, at 8 threads
+START_THREADS := 8
 from_start = $(and $(filter eco,$(LAYOUT_SOURCE)),$(filter-out $(FLOW_PARTITION),$(1)))
 final_from = $(if $(filter eco,$(LAYOUT_SOURCE)),$(if $(filter $(FLOW_PARTITION),$(1)),eco_function,start),eco_electrical)
 
@@ -81,7 +83,7 @@ $(START_DONE): $(START_ROOT)/stamps/ref.hash
 	git archive $(START_REF) | tar -x -C $(START_TREE)
 	@echo "flow: start layouts from $(START_REF), see $(START_ROOT)/build.log"
 	MAKEFLAGS= $(MAKE) -C $(START_TREE) flow-$(FLOW_PARTITION)-routed flow-$(FLOW_PARTITION)-abstract \
-	  $(foreach level,$(filter-out $(FLOW_PARTITION),$(FLOW_LEVELS)),flow-$(level)-routed) THREADS=$(THREADS) \
+	  $(foreach level,$(filter-out $(FLOW_PARTITION),$(FLOW_LEVELS)),flow-$(level)-routed) THREADS=$(START_THREADS) \
 	  > $(START_ROOT)/build.log 2>&1 || { tail -n 20 $(START_ROOT)/build.log; exit 1; }
 	@for level in $(FLOW_LEVELS); do \
 	  built=$$(sha256sum < $(START_FLOW)/$$level/final.def | cut -d ' ' -f 1); \
@@ -113,12 +115,20 @@ $(FLOW_ROOT)/$(FLOW_PARTITION)/eco_function.odb: $(FLOW_ROOT)/$(FLOW_PARTITION)/
 
 flow-$(FLOW_PARTITION)-eco_function: $(FLOW_ROOT)/$(FLOW_PARTITION)/eco_function.odb
 
+# Pictures of the patched partition with its new cells and rerouted nets
+# highlighted, which only the viewer's window mode draws
+$(FLOW_ROOT)/$(FLOW_PARTITION)/eco.png: $(FLOW_ROOT)/$(FLOW_PARTITION)/final.odb flow/eco_picture.tcl
+	$(call run_logged,$(FLOW_PARTITION),eco_picture,QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -gui -exit -no_splash flow/eco_picture.tcl)
+	@test -s $(FLOW_ROOT)/$(FLOW_PARTITION)/eco_detail.png || { echo "flow: no eco_detail.png"; exit 1; }
+
+flow-$(FLOW_PARTITION)-eco_picture: $(FLOW_ROOT)/$(FLOW_PARTITION)/eco.png
+
 # The top's layout as the start left it
 $(foreach level,$(filter-out $(FLOW_PARTITION),$(FLOW_LEVELS)),$(FLOW_ROOT)/$(level)/start.odb): $(FLOW_ROOT)/%/start.odb: $(START_DONE)
 	@mkdir -p $(@D)
 	cp -f $(START_FLOW)/$*/final.odb $@
 
-.PHONY: flow-start flow-$(FLOW_PARTITION)-eco_function
+.PHONY: flow-start flow-$(FLOW_PARTITION)-eco_function flow-$(FLOW_PARTITION)-eco_picture
 
 define flow_level
 $(FLOW_ROOT)/$(1)/stamps/setup.hash: FORCE $(if $(filter-out $(FLOW_PARTITION),$(1)),$(FLOW_ROOT)/$(FLOW_PARTITION)/abstract/views.done)
