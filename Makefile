@@ -20,7 +20,7 @@ include tools/netlist_sim.mk
 include tools/layout_checks.mk
 include tools/port_trace.mk
 
-.PHONY: help ci lock check-start-layout signoff-quick signoff-quick-125mhz signoff-early signoff equiv-packet_core slack-classes check-grade-125mhz
+.PHONY: help ci lock check-start-layout eco-slack signoff-quick signoff-quick-125mhz signoff-early signoff equiv-packet_core slack-classes check-grade-125mhz
 
 help:
 	@echo "make ci              what CI runs on every landing"
@@ -180,6 +180,20 @@ power-before-%: $(BUILD)/start/layout.done
 	  > build/signoff.$*.power.log 2>&1 || { tail -n 5 build/signoff.$*.power.log; exit 1; }
 	MAKEFLAGS= $(MAKE) -C $(BUILD)/start/tree power-breakdown-$* SIGNOFF_OUT_$*=build/signoff/$*.power
 	cp -f $(BUILD)/start/tree/build/checks/power/$*.txt $(BUILD)/checks/power/$*_before.txt
+
+# Setup and hold slack on the paths that the functional patch touched, on the
+# start layout and the patched one, at each grade (outside CI)
+ECO_SLACK_DIR ?= $(BUILD)/checks/eco_slack
+
+eco-slack: $(BUILD)/flow/packet_core/final.odb $(BUILD)/start/layout.done
+	@mkdir -p $(ECO_SLACK_DIR)
+	@status=0; for period in 8.51 8.0; do for side in start patched; do \
+	  out=$(ECO_SLACK_DIR)/$${side}_$$period.tsv; rm -f $$out; \
+	  CORE_PERIOD=$$period ECO_SIDE=$$side ECO_SLACK_OUT=$$out FLOW_LEVEL=packet_core FLOW_BUILD=$(BUILD)/flow/packet_core \
+	    FLOW_ECO_START=$(BUILD)/start/tree/build/flow/packet_core $(PNR) checks/eco_slack.tcl > $(ECO_SLACK_DIR)/$${side}_$$period.log 2>&1 \
+	    && test -s $$out || { echo "eco slack: $$side at $$period ns did not run, see $(ECO_SLACK_DIR)/$${side}_$$period.log"; status=1; }; \
+	done; done; \
+	[ $$status -eq 0 ] && $(PYTHON) checks/eco_slack.py $(ECO_SLACK_DIR) | tee $(ECO_SLACK_DIR)/summary.txt; exit $$status
 
 # Setup endpoints within SLACK_MARGIN of failing, flat, by path class, with
 # where the worst path of each class spends its time (outside CI). CORE_PERIOD
