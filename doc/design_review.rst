@@ -461,6 +461,111 @@ model once it took the core reset in its steps (run model-02).
        reason: synthesis infers no gate at the top.
      - Sign-off's crossings check, top
      - passed, 10 of 10 (so-top-10)
+   * - R29
+     - medium
+     - Release 1.5's instruction register gate: the specification said the
+       enable is low in the ``start`` cycle, but a host read's capture can
+       fall in that cycle (a read of the instruction RAM just before RUN
+       takes effect), and the gate then opens for the host's word.
+     - The RTL was right. The specification names the exception.
+     - ``make trace-compare`` against release 1.4 at 8.51 and 8.0 ns, which
+       compares every port, ``host_rdata`` included, in every bench run
+     - PASS at both periods, 12 runs each, no mismatch (tr-02)
+   * - R30
+     - medium
+     - In scan capture (``scan_en`` low, ``test_mode`` high) the new enable
+       holds the register for a loaded state with ``halted`` or
+       ``draining`` set, so the netlist's capture response differs from
+       1.4's, and the claim that every port is unchanged held only in
+       functional operation.
+     - The specification limits that claim to functional operation and says
+       that capture responses differ and test patterns must be generated
+       again. Shift is unchanged, since the gate's test enable is
+       ``scan_en``.
+     - ``make check-scan-packet_core`` and ``check-scan-balaguer_rte`` (shift
+       through every chain of the final netlists); capture is not simulated
+     - see eco-01
+   * - R31
+     - low
+     - The specification's existing sentence on the gate cell said its latch
+       holds the enable while the clock is low. The kit's model holds it while
+       the clock is high.
+     - Corrected.
+     - the kit's cell model, read
+     - corrected in the specification
+   * - R32
+     - medium
+     - A core reset at an arbitrary point of the cycle (the partition alone,
+       or the top in test mode, where the reset comes from its pin) can meet
+       the gate's latch near a rising edge and cut a pulse on the
+       register's clock short.
+     - Only the register's word can be corrupted, and no stage reads it
+       after a reset before it is loaded again. At the top in functional
+       mode, ``core_rst_n`` moves just after a clock edge, while the latch
+       holds. The specification says so.
+     - ``+test=core_reset`` under ``make trace-compare``; sign-off's
+       recovery and removal slack on the synchronized reset. A reset at an
+       arbitrary phase is not simulated in the project.
+     - trace compare passed (tr-02); slack see eco-01
+   * - R33
+     - medium
+     - The new term adds a gate level to the stall path into the gate's
+       enable, which is captured at the gate's clock pin at the root of its
+       subtree. No slack figure for that endpoint was in the records.
+     - The patch's stage reports the endpoint's setup and hold slack before
+       and after.
+     - Sign-off's slack check; ``reports/eco_function.txt`` and the final
+       report of the patched partition
+     - see eco-01
+   * - R34
+     - medium
+     - The saving comes only from cycles in which a core does not fetch, and
+       pw-03 gave none for them.
+     - Measured on the patched layout with sign-off's workload, before and
+       after, at both levels and both grades.
+     - Sign-off's power check; ``make power-breakdown-packet_core`` and
+       ``power-before-packet_core``
+     - see eco-01
+   * - R35
+     - low
+     - A mutant that holds the new term at 1 gives back release 1.4's
+       behaviour, which no port shows, and would count against the mutant
+       bar.
+     - Sign-off replaces a mutant that it proves changes no output, which
+       covers a power-saving enable.
+     - Sign-off's mutants check, partition
+     - 28 of 30 and 19 of 20, as release 1.4 (so-pc-12)
+   * - R36
+     - low
+     - The specification said the port traces compare against release 1.4
+       on every run at both periods, but ``make trace-compare`` compared
+       against release 1.1 by default and runs one period at a time.
+     - ``TRACE_REF`` defaults to release 1.4's commit, and the
+       specification names the two runs.
+     - ``make trace-compare`` and ``make trace-compare BENCH_PERIOD_NS=8.0``
+     - both passed (tr-02)
+   * - R37
+     - low
+     - "Every use is qualified by ``x_valid``" was too strong: the W stage's
+       destination and data, the load register's size and offset and the
+       data RAM's pins follow ``insn`` in every cycle and are qualified
+       later.
+     - Reworded: qualified, or loaded again before use.
+     - ``make trace-compare``, which compares ``host_rdata`` in every cycle
+       in which it is valid
+     - passed (tr-02)
+   * - R38
+     - medium
+     - Found in the patch run, not in the review: with the new enable,
+       synthesis gates X's valid bit and context (3 flops on the stall
+       enable), which release 1.4's layout has ungated, so the patch would
+       need a new clock gate and clock branch.
+     - Synthesis leaves ``u_fetch.x_valid`` and ``u_fetch.x_ctx`` ungated,
+       as it leaves the fetch PC.
+     - The patch script, which stops when the two syntheses' registers or
+       clock gates differ
+     - stopped on the first synthesis (``clockgate$_42`` added); passes with
+       the setting (eco-01)
 
 Found sound
 -----------
@@ -489,3 +594,11 @@ had the requirements, this specification and the proposed change. That
 review also worked through each gated group against its enable, the resets of
 each domain alone, scan, the FIFO's two clock domains and the top's timing,
 and found no cycle in which a port changes.
+
+Findings R29 to R37 come from the same kind of review of release 1.5's
+instruction register gate, made on the specification's new section and the
+proposed enable before the RTL was written. That reviewer traced halting with
+and without a stall, restart, every order of host reads and writes, core
+resets while halted, draining and running, scan, and every consumer of the
+register while X is empty, and found no cycle in which a port changes in
+functional operation. R38 came from the patch run.
