@@ -174,9 +174,10 @@ power-breakdown-%:
 	exit $$status
 
 # The same breakdown of the start layout, in the start tree with its own
-# sign-off configuration and its power check alone (outside CI)
+# sign-off configuration, its power check and the parasitics and slack that
+# the breakdown checks its timing against (outside CI)
 power-before-%: $(BUILD)/start/layout.done
-	cd $(BUILD)/start/tree && signoff run signoff/$*.toml --only power -j $(SIGNOFF_JOBS) --out build/signoff/$*.power \
+	cd $(BUILD)/start/tree && signoff run signoff/$*.toml --only parasitics,slack,power -j $(SIGNOFF_JOBS) --out build/signoff/$*.power \
 	  > build/signoff.$*.power.log 2>&1 || { tail -n 5 build/signoff.$*.power.log; exit 1; }
 	MAKEFLAGS= $(MAKE) -C $(BUILD)/start/tree power-breakdown-$* SIGNOFF_OUT_$*=build/signoff/$*.power
 	cp -f $(BUILD)/start/tree/build/checks/power/$*.txt $(BUILD)/checks/power/$*_before.txt
