@@ -566,6 +566,20 @@ compares its committed views with a rebuild at both levels. The committed
 views were written from the layouts that the flow built from commit 4ec4a27,
 which a clean build of commit 5c15ae8 gave again byte for byte.
 
+In release 1.5 the partition's layout is release 1.4's with a functional
+patch of two cells inside the partition (its specification, section How the
+released layout is built), and the top's layout is release 1.4's. Against
+release 1.4's committed views:
+
+* The partition's LEF differs only in its layout checksum line. Pins,
+  obstructions and antenna data are unchanged.
+* The partition's Liberty models move by at most 8.4 ps (the setup of
+  ``shm_grant`` at the slow corner, whose cone now also reaches the new
+  enable) and 2.7 ps at the fast corner. The top's models move by at most
+  5.7 ps.
+* The SDCs and pin-order views of both levels, and the top's LEF, are
+  unchanged byte for byte.
+
 .. list-table:: Views of each level (``balaguer_rte`` shown, ``packet_core`` alike)
    :header-rows: 1
 

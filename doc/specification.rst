@@ -1120,6 +1120,52 @@ Each of the 22 chains has a port pair at the top (``scan_in[21:0]``,
 about 450 flops long. In ``shift`` the SRAMs are disabled and both resets come
 straight from their pins.
 
+How the released layout is built
+--------------------------------
+
+Release 1.5 changes one enable inside the partition, so its layouts are
+release 1.4's with a functional patch, the way a late change reaches a closed
+block. Release 1.4 (commit ``961a991``) stays buildable from its own commit.
+
+``make signoff`` first extracts that commit into ``build/start`` and runs its
+own flow there at 8 threads, the count at which its layouts repeat byte for
+byte. Each rebuilt level's DEF must have the checksum that the commit's views
+name, or the build stops. The partition then takes this route:
+
+1. The new RTL is synthesized with release 1.4's settings, but X's valid bit
+   and context stay ungated, as they are in release 1.4's layout (finding
+   R38).
+2. The patch script compares the two syntheses endpoint by endpoint:
+   register, clock gate and SRAM inputs and the output ports, with registers,
+   SRAMs and inputs as cut points matched by name. Inferred clock gates are
+   matched by the registers they drive. An endpoint whose function differs
+   gets the new synthesis' fan-in cone, cut at every net whose function the
+   routed netlist already has. Gates of the routed netlist that are left with
+   no load are swept. The functions are compared by simulating both sides
+   from the same random cut-point values (4,096 patterns), so a match is a
+   strong hint, not a proof. The script simulates the patched netlist again
+   and stops if any endpoint differs from the new synthesis where the start
+   matched the old one. A register or clock gate that exists on one side only
+   also stops it, since that needs a new layout.
+3. The ECO stage locks every start cell, places each new cell at the middle
+   of the cells it joins and legalizes only the new cells. It removes the
+   wires of the nets whose pins changed, routes them again incrementally,
+   repairs antennas with the start cells still locked, and fills.
+4. The patched layout is extracted at sign-off's RC corners and goes through
+   the same final, view and GDS steps as a layout from the RTL.
+
+Sign-off proves the patched netlist equal to the new synthesis and the RTL,
+and its ``[frozen]`` table compares the patched layout with the start: no
+start cell moved, and ports, pins, pin order, outline, clock tree and the
+TopMetal1 grid are unchanged. The top's layout is release 1.4's as it stands,
+with the partition's new views and GDS. Its DEF equals the start's byte for
+byte (``make check-start-layout``), and its ``[frozen]`` check compares its
+netlist with release 1.4's.
+
+``LAYOUT_SOURCE=rtl`` builds both levels from the RTL instead, and CI takes
+the partition that way through placement, as a check of the full flow on the
+new RTL.
+
 Verification
 ------------
 
