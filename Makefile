@@ -175,12 +175,17 @@ power-breakdown-%:
 
 # The same breakdown of the start layout, in the start tree with its own
 # sign-off configuration, its power check and the parasitics and slack that
-# the breakdown checks its timing against (outside CI)
+# the breakdown checks its timing against (outside CI). POWER_GRADE=_125mhz
+# takes the faster grade, timed at its period.
+POWER_GRADE ?=
+
 power-before-%: $(BUILD)/start/layout.done
-	cd $(BUILD)/start/tree && signoff run signoff/$*.toml --only parasitics,slack,power -j $(SIGNOFF_JOBS) --out build/signoff/$*.power \
-	  > build/signoff.$*.power.log 2>&1 || { tail -n 5 build/signoff.$*.power.log; exit 1; }
-	MAKEFLAGS= $(MAKE) -C $(BUILD)/start/tree power-breakdown-$* SIGNOFF_OUT_$*=build/signoff/$*.power
-	cp -f $(BUILD)/start/tree/build/checks/power/$*.txt $(BUILD)/checks/power/$*_before.txt
+	cd $(BUILD)/start/tree && signoff run signoff/$*$(POWER_GRADE).toml --only parasitics,slack,power -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/$*$(POWER_GRADE).power > build/signoff.$*$(POWER_GRADE).power.log 2>&1 \
+	  || { tail -n 5 build/signoff.$*$(POWER_GRADE).power.log; exit 1; }
+	$(if $(POWER_GRADE),CORE_PERIOD=8.0) MAKEFLAGS= $(MAKE) -C $(BUILD)/start/tree power-breakdown-$* SIGNOFF_OUT_$*=build/signoff/$*$(POWER_GRADE).power
+	@mkdir -p $(BUILD)/checks/power
+	cp -f $(BUILD)/start/tree/build/checks/power/$*.txt $(BUILD)/checks/power/$*$(POWER_GRADE)_before.txt
 
 # Setup and hold slack on the paths that the functional patch touched, on the
 # start layout and the patched one, at each grade (outside CI)
