@@ -145,6 +145,9 @@ $(FLOW_ROOT)/$(1)/stamps/synth.hash: FORCE $(FLOW_ROOT)/$(1)/views.tcl
 	$$(call update_stamp,tools/synth.tcl tools/tools.mk constraints/$(1).sdc $(FLOW_ROOT)/$(1)/views.tcl $$(call flow_sources,$(1)) \
 		$(if $(filter-out $(FLOW_PARTITION),$(1)),$(wildcard $(FLOW_ROOT)/$(FLOW_PARTITION)/abstract/$(FLOW_PARTITION)*)))
 
+# A level taken from the start keeps the start's synthesized netlist, which
+# sign-off's size, equiv and gatesim checks read, so a routed level always
+# has one
 $(if $(call from_start,$(1)),$(FLOW_ROOT)/$(1)/synth.v: $(START_DONE)
 	@mkdir -p $$(@D)
 	cp -f $(START_FLOW)/$(1)/synth.v $$@
@@ -210,7 +213,8 @@ flow-$(1)-floorplan: $(FLOW_ROOT)/$(1)/floorplan.odb
 flow-$(1)-picture: $(FLOW_ROOT)/$(1)/placed.png
 flow-$(1)-gds: $(FLOW_ROOT)/$(1)/final.gds
 flow-$(1): $(FLOW_ROOT)/$(1)/place_detail.odb $(FLOW_ROOT)/$(1)/placed.png
-flow-$(1)-routed: $(FLOW_ROOT)/$(1)/final.gds $(FLOW_ROOT)/$(1)/routed.png $(FLOW_ROOT)/$(1)/reports/final_timing.txt
+flow-$(1)-routed: $(FLOW_ROOT)/$(1)/final.gds $(FLOW_ROOT)/$(1)/routed.png $(FLOW_ROOT)/$(1)/reports/final_timing.txt \
+	$(FLOW_ROOT)/$(1)/synth.v
 
 .PHONY: $(foreach stage,$(FLOW_STAGES) $(FLOW_ROUTE_STAGES) picture gds routed,flow-$(1)-$(stage)) flow-$(1)
 endef
