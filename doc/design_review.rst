@@ -484,7 +484,7 @@ model once it took the core reset in its steps (run model-02).
        ``scan_en``.
      - ``make check-scan-packet_core`` and ``check-scan-balaguer_rte`` (shift
        through every chain of the final netlists); capture is not simulated
-     - see eco-01
+     - shift passed on both levels (chk-08); capture open
    * - R31
      - low
      - The specification's existing sentence on the gate cell said its latch
@@ -506,7 +506,8 @@ model once it took the core reset in its steps (run model-02).
      - ``+test=core_reset`` under ``make trace-compare``; sign-off's
        recovery and removal slack on the synchronized reset. A reset at an
        arbitrary phase is not simulated in the project.
-     - trace compare passed (tr-02); slack see eco-01
+     - trace compare passed (tr-02); recovery +3.376 ns and removal
+       +0.521 ns in the partition (so-pc-12)
    * - R33
      - medium
      - The new term adds a gate level to the stall path into the gate's
@@ -514,9 +515,10 @@ model once it took the core reset in its steps (run model-02).
        subtree. No slack figure for that endpoint was in the records.
      - The patch's stage reports the endpoint's setup and hold slack before
        and after.
-     - Sign-off's slack check; ``reports/eco_function.txt`` and the final
-       report of the patched partition
-     - see eco-01
+     - Sign-off's slack check; ``make eco-slack`` on the start and the
+       patched layout
+     - setup to the enable +1.212 ns at 8.51 ns and +0.702 ns at 8.0 ns, from
+       +1.639 and +1.129; hold +0.618 ns (eco-01); slack passed (so-pc-12)
    * - R34
      - medium
      - The saving comes only from cycles in which a core does not fetch, and
@@ -525,7 +527,9 @@ model once it took the core reset in its steps (run model-02).
        after, at both levels and both grades.
      - Sign-off's power check; ``make power-breakdown-packet_core`` and
        ``power-before-packet_core``
-     - see eco-01
+     - partition 10.28 to 10.05 mW and 11.18 to 10.94 mW, block 56.12 to
+       55.20 and 60.44 to 59.49 mW; enable duty 0.999 to 0.534 (so-pc-12,
+       so-top-14, eco-01)
    * - R35
      - low
      - A mutant that holds the new term at 1 gives back release 1.4's

@@ -10,8 +10,8 @@ The block contains the four ``packet_core`` partitions (``u_core0`` to
 south edge abuts the MAC and fabric bridge block, which carries the broadside
 buses, the wire events and the AXI4 slave. Clocks, resets, scan and the
 register port enter on the north edge. Both levels are signed off at
-117.5 MHz and at 125 MHz (SIGNOFF PASS in runs so-pc-11, so-pc125-02,
-so-top-12 and so-top125-02, release 1.4). Ports and their behaviour are specified
+117.5 MHz and at 125 MHz (SIGNOFF PASS in runs so-pc-12, so-pc125-03,
+so-top-14 and so-top125-04, release 1.5). Ports and their behaviour are specified
 in the Balaguer-RTE interface specification, and the architecture and budgets
 in the Balaguer-RTE specification.
 
@@ -563,8 +563,9 @@ and any missing view or failed check
 fails the target. ``make handoff-views`` copies the text views into
 views/balaguer_rte and views/packet_core, and the partition's sign-off
 compares its committed views with a rebuild at both levels. The committed
-views were written from the layouts that the flow built from commit 4ec4a27,
-which a clean build of commit 5c15ae8 gave again byte for byte.
+views were written from release 1.5's layouts, which the clean build of
+commit 25d0d2b gave again byte for byte (``rebuilt`` passed in so-pc-12 and
+so-top-14).
 
 In release 1.5 the partition's layout is release 1.4's with a functional
 patch of two cells inside the partition (its specification, section How the

@@ -940,11 +940,43 @@ then draws 10.28 mW at 117.5 MHz (so-pc-10) and the block 56.12 mW
 8.0 ns, they draw 11.18 mW and 60.44 mW (so-pc125-01, so-top125-01). The
 faster grade has no power target.
 
-What is left is listed in record pw-03. The largest are the instruction
-register's gate, which stays open while a core idles (0.57 mW a partition on
+Record pw-03 listed what was left. The largest were the instruction
+register's gate, which stayed open while a core idled (0.57 mW a partition on
 release 1.1), and the clock trees' own buffers. Upsized cells on paths with
 more than 0.5 ns of slack draw under 0.5 mW a partition, so downsizing them
 was not tried.
+
+Release 1.5 closes the instruction register's gate while its core does not
+fetch (section The instruction register's gate). The plan was to take the
+0.57 mW that the gate and its 64 flops drew, times the share of the workload
+in which a core is halted. On release 1.4's layout, the cycle counter's gate,
+whose enable is ``~halted``, is open in 0.535 of the workload's cycles, so a
+core is halted in about 46% of them and the estimate was 0.26 mW a partition.
+``make power-breakdown-packet_core`` on sign-off's run, and
+``make power-before-packet_core`` on release 1.4's layout, give:
+
+.. list-table:: The instruction register's gate on the workload
+   :header-rows: 1
+
+   * - Grade
+     - Enable duty, 1.4 / 1.5
+     - Gate and its 64 flops, 1.4 / 1.5 (mW)
+     - Partition, 1.4 / 1.5 (mW)
+     - Block, 1.4 / 1.5 (mW)
+   * - 117.5 MHz
+     - 0.999 / 0.534
+     - 0.565 / 0.333
+     - 10.28 / 10.05 (so-pc-12)
+     - 56.12 / 55.20 (so-top-14)
+   * - 125 MHz
+     - 0.999 / 0.548
+     - 0.602 / 0.363
+     - 11.18 / 10.94 (so-pc125-03)
+     - 60.44 / 59.49 (so-top125-04)
+
+The saving is 0.23 to 0.24 mW a partition, all of it in the clock network
+and the registers behind the gate. The instruction RAM's enable does not
+change, since the RAM was already disabled while its core does not fetch.
 
 Clock tree and clock gating
 ---------------------------
