@@ -992,6 +992,160 @@ standard-cell area without fill, with the utilization of the core.
      - 0
      - record compared; mutants 30 of 30 and 20 of 20
      - `so-top-12.rst`_
+   * - tr-02
+     - both
+     - 8e45b15
+     - port traces of the twelve bench runs against release 1.4 (961a991), 8.51 and 8.0 ns: PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,875,049 and 4,722,037 cycles, no mismatch
+     - `eco-01.rst`_
+   * - eco-t1
+     - packet_core
+     - 8875d39
+     - whole sign-off of the first patched layout, 117.5 MHz: SIGNOFF FAIL on rebuilt (views not yet renewed) and record (power 2.2% below the csv), all else passed
+     - +0.995 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 
+     - 0
+     - 10.051 mW; frozen 9 of 9
+     - `eco-01.rst`_
+   * - eco-01
+     - packet_core
+     - 25d0d2b
+     - functional ECO on release 1.4's routed partition, rebuilt from 961a991 in the clean checkout
+     - +0.702 at the gate's enable (flow, 8.0 ns)
+     - 0
+     - +0.618 there (flow)
+     - 
+     - 0 (router)
+     - 2 cells added, 1 removed, 6 nets rerouted
+     - `eco-01.rst`_
+   * - so-pc-12
+     - packet_core
+     - 25d0d2b
+     - whole sign-off, release 1.5, 117.5 MHz: SIGNOFF PASS
+     - +0.995 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 
+     - 0
+     - 305,993 um2; 10.05 mW; frozen 9 of 9; mutants 28 of 30 and 19 of 20
+     - `so-top-14.rst`_
+   * - so-pc125-03
+     - packet_core
+     - 25d0d2b
+     - whole sign-off, release 1.5, 125 MHz: SIGNOFF PASS
+     - +0.485 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 
+     - 0
+     - the same layout; 10.94 mW; frozen 9 of 9; mutants 28 of 30 and 19 of 20
+     - `so-top-14.rst`_
+   * - so-top-13
+     - balaguer_rte
+     - 25d0d2b
+     - whole sign-off, release 1.5, 117.5 MHz: size, equiv and gatesim errored (no files.synth: make had not built the top's netlist); stopped in mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `so-top-14.rst`_
+   * - so-top125-03
+     - balaguer_rte
+     - 25d0d2b
+     - the same at 125 MHz
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `so-top-14.rst`_
+   * - so-top-14
+     - balaguer_rte
+     - 25d0d2b, netlist built as 139f5f7 does
+     - whole sign-off, release 1.5, 117.5 MHz: SIGNOFF PASS
+     - +1.002 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 
+     - 0
+     - 343,678 um2; 55.20 mW; frozen 4 of 4; mutants 29 of 30 and 20 of 20
+     - `so-top-14.rst`_
+   * - so-top125-04
+     - balaguer_rte
+     - 25d0d2b, netlist built as 139f5f7 does
+     - whole sign-off, release 1.5, 125 MHz: SIGNOFF PASS
+     - +0.492 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 
+     - 0
+     - the same layout; 59.49 mW; frozen 4 of 4; mutants 29 of 30 and 20 of 20
+     - `so-top-14.rst`_
+   * - chk-08
+     - both
+     - 139f5f7
+     - every own check at both grades on the layouts of so-pc-12 and so-top-14: PASS
+     - +0.995 flat at 8.51 ns, +0.485 at 8.0 ns
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - `so-top-14.rst`_
+   * - rel-pc-15
+     - packet_core
+     - 25d0d2b, csv of 63ea539
+     - signoff run --release, 117.5 MHz: SIGNOFF PASS
+     - +0.995 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 
+     - 0
+     - record compared
+     - `so-top-14.rst`_
+   * - rel-pc125-15
+     - packet_core
+     - 25d0d2b, csv of 63ea539
+     - signoff run --release, 125 MHz: SIGNOFF PASS
+     - +0.485 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 
+     - 0
+     - record compared
+     - `so-top-14.rst`_
+   * - rel-top-15
+     - balaguer_rte
+     - 139f5f7, csv of 63ea539
+     - signoff run --release, 117.5 MHz: SIGNOFF PASS
+     - +1.002 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 
+     - 0
+     - record compared; mutants 29 of 30 and 20 of 20
+     - `so-top-14.rst`_
+   * - rel-top125-15
+     - balaguer_rte
+     - 139f5f7, csv of 63ea539
+     - signoff run --release, 125 MHz: SIGNOFF PASS
+     - +0.492 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 
+     - 0
+     - record compared; mutants 29 of 30 and 20 of 20
+     - `so-top-14.rst`_
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
@@ -1028,3 +1182,5 @@ standard-cell area without fill, with the utilization of the core.
 .. _mut-03.rst: mut-03.rst
 .. _ab-03.rst: ab-03.rst
 .. _so-top-12.rst: so-top-12.rst
+.. _eco-01.rst: eco-01.rst
+.. _so-top-14.rst: so-top-14.rst
