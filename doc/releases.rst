@@ -5,6 +5,64 @@ Each release below names its commit, the runs that signed it off and the
 reasons for each change. Run names refer to the run table in the runs folder.
 The current release and its figures are in the README.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit ``63ea539``, the sign-off figures of ``25d0d2b``, and the
+commits after it add documents and records only. It closes the instruction
+register's clock gate while a core does not fetch, and makes that change as
+a functional ECO on release 1.4's routed partition. The top's layout is
+release 1.4's. Release 1.4 stays buildable from ``961a991``, and the
+release 1.5 flow rebuilds its layouts from that commit.
+
+* **The change:** the gate's enable gains the term ``fetch_on |
+  stage2_instruction``, so the 64 flops of ``insn`` and ``x_pc`` take no
+  clock while the core drains or is halted, except for the capture of a host
+  read of the instruction RAM. The specification defined idle, the closing
+  and reopening cycles and every way out before the RTL was written, and a
+  reviewer who had no part in it worked cases through it (findings R29 to
+  R37). ``make trace-compare`` against ``961a991`` found no port of either
+  level differing in any cycle of the twelve bench runs, at 8.51 ns (4,875,049
+  cycles) and at 8.0 ns (4,722,037 cycles) (tr-02).
+* **The patch** (record eco-01): the new RTL's synthesis and release 1.4's
+  differ at one endpoint, the gate's enable. The patch script copied the new
+  cone, an inverter and an a21oi, reusing the layout's own ``~fetch_on`` and
+  stall nets, and swept the buffer that had driven the old enable. The ECO
+  stage placed the two cells with every start cell locked and rerouted 6
+  nets. Synthesis now leaves X's valid bit and context ungated, as release
+  1.4's layout has them (R38). Sign-off's ``[frozen]`` check found no start
+  cell moved and ports, pins, pin order, outline, clock tree and the
+  TopMetal1 grid unchanged (cells_added 2, cells_removed 1, nets_rerouted 8).
+  The top's DEF is release 1.4's byte for byte.
+* **Sign-off:** ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran from a
+  clean checkout of ``25d0d2b`` with an empty build folder, the start's
+  rebuild included. Both partition configurations gave SIGNOFF PASS
+  (so-pc-12, so-pc125-03). Both top runs failed (so-top-13, so-top125-03):
+  the top's layout came from the start, and make had not built the top's
+  synthesized netlist, which sign-off's size, equiv and gate-level checks
+  read. ``139f5f7`` fixes the rule. In the same checkout, with the netlist
+  built, both top configurations ran again and gave SIGNOFF PASS (so-top-14,
+  so-top125-04), and every own check passed at both grades (chk-08).
+  ``signoff run --release`` then gave SIGNOFF PASS with the record compared
+  at all four (rel-pc-15, rel-pc125-15, rel-top-15, rel-top125-15). ``63ea539`` adds ``runs/signoff.csv``. ``.ci/run`` on a
+  clean clone of ``51e7240`` exited 0 after 34 minutes, beside the
+  sign-off.
+* **Power:** the partition draws 10.05 mW at 117.5 MHz (10.28 in release
+  1.4) and 10.94 mW at 125 MHz (11.18), and the block 55.20 and 59.49 mW
+  (56.12 and 60.44). The gate is
+  now open in 0.534 of the workload's cycles (0.999 before) at 117.5 MHz. A
+  core is halted in about 46% of that run: the cycle counter's gate, whose
+  enable is ``~halted``, is open in 0.535. The gate with its 64 flops draws
+  0.333 mW (0.565 before).
+* **Held:** every other figure of release 1.4 but one. Setup moved by at
+  most 1.2 ps and hold by under 0.1 ps. Coverage, the partition's mutants
+  (28 of 30 and 19 of 20, the same draw), IR drop, LVS, DRC, throughput,
+  latency, the address map, die areas and the top's layout are release
+  1.4's. The top's mutant 5 was not decided within sign-off's CPU-time
+  limit, so the top reads 29 of 30 where release 1.4 read 30 of 30
+  (mut-02). Sign-off's bench took 39 to 42 s of the 40 s that the
+  specification allows.
+
 Release 1.4
 -----------
 
