@@ -148,5 +148,7 @@ CI
 ``.ci/run`` on a clean clone of ``51e7240`` with an empty HOME exited 0 after
 33 minutes 53 seconds. It ran beside this sign-off's partition runs; release
 1.4's took 13 minutes on an idle machine. Its log ends with all twelve bench
-runs passing. The commits after ``51e7240`` change the flow's make rules
-outside CI's targets, a check outside CI, the records and the documents.
+runs passing. On a clean clone of ``52cbd99``, the README's commit, with an
+empty HOME and nothing else running, it exited 0 after 23 minutes 19
+seconds, over the 20 minutes aimed at. This machine also ran sign-off's bench
+slower than the one before it.
