@@ -47,7 +47,8 @@ module axi_bridge (
   output logic [3:0]   ram_strb,
   input  logic [3:0]   ram_rvalid,
   input  logic [127:0] ram_rdata,
-  input  logic [3:0]   ram_halted
+  input  logic [3:0]   ram_halted,
+  input  logic [3:0]   ram_run
 );
 
   // Link handshake, core side
@@ -249,7 +250,8 @@ module axi_bridge (
     .ram_strb       (ram_strb),
     .ram_rvalid     (ram_rvalid),
     .ram_rdata      (ram_rdata),
-    .ram_halted     (ram_halted)
+    .ram_halted     (ram_halted),
+    .ram_run        (ram_run)
   );
 
 endmodule

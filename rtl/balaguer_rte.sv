@@ -608,7 +608,8 @@ module balaguer_rte (
     .ram_strb       (ram_strb),
     .ram_rvalid     (ram_rvalid),
     .ram_rdata      (ram_rdata),
-    .ram_halted     (halted)
+    .ram_halted     (halted),
+    .ram_run        (run)
   );
 
   // Register port, doorbells and run control

@@ -45,7 +45,8 @@ module host_engine (
   output logic [3:0]   ram_strb,
   input  logic [3:0]   ram_rvalid,
   input  logic [127:0] ram_rdata,
-  input  logic [3:0]   ram_halted
+  input  logic [3:0]   ram_halted,
+  input  logic [3:0]   ram_run
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -101,6 +102,23 @@ module host_engine (
   logic        ram_start;
   logic        ram_done;
 
+  // A core may start in the cycle after its run bit rises, and its first
+  // request register then refuses what the slot sent. We therefore serve a
+  // core only while it is halted and its run bit was clear in this cycle and
+  // the one before. Its start then waits for our requests.
+  logic [3:0]  run_before;
+  logic [3:0]  ram_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_before <= '0;
+    end else begin
+      run_before <= ram_run;
+    end
+  end
+
+  assign ram_ready = ram_halted & ~ram_run & ~run_before;
+
   // Burst choice, alternating when both channels wait
   assign take_read = ~busy & ~armed & ~ram_busy & ar_valid & (~aw_valid | prefer_read);
   assign take_write = ~busy & ~armed & ~ram_busy & aw_valid & ~take_read;
@@ -152,7 +170,7 @@ module host_engine (
 
   // Core RAM beat: lanes to access, and the end
   assign ram_lanes = burst_write ? {|slot_strb[7:4], |slot_strb[3:0]} : 2'b11;
-  assign ram_start = slot_taken & (beat_kind == BEAT_RAM) & ram_halted[slot_addr[10:9]] & (ram_lanes != 2'b00);
+  assign ram_start = slot_taken & (beat_kind == BEAT_RAM) & ram_ready[slot_addr[10:9]] & (ram_lanes != 2'b00);
   assign ram_done = ram_busy & (ram_got == ram_expect);
 
   // Beat answered at its slot without an access
@@ -169,7 +187,7 @@ module host_engine (
         end
         BEAT_RAM: begin
           slot_answer = ~ram_start;
-          slot_answer_resp = ram_halted[slot_addr[10:9]] ? OKAY : SLVERR;
+          slot_answer_resp = ram_ready[slot_addr[10:9]] ? OKAY : SLVERR;
         end
         default: begin
           slot_answer = 1'b1;
