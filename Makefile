@@ -20,7 +20,7 @@ include tools/netlist_sim.mk
 include tools/layout_checks.mk
 include tools/port_trace.mk
 
-.PHONY: help ci lock check-start-layout eco-slack signoff-quick signoff-quick-125mhz signoff-early signoff equiv-packet_core slack-classes check-grade-125mhz
+.PHONY: help ci lock signoff-quick signoff-quick-125mhz signoff-early signoff equiv-packet_core slack-classes check-grade-125mhz
 
 help:
 	@echo "make ci              what CI runs on every landing"
@@ -32,11 +32,9 @@ help:
 	@echo "                     and design and bench of both at 125 MHz"
 	@echo "make signoff-early   sign-off early checks of both levels on their placed layouts"
 	@echo "make handoff         hand-off views of both levels in build/handoff, checked, with a manifest"
-	@echo "make flow-start      release 1.4's layouts, rebuilt from its commit in build/start and checked by checksum"
-	@echo "make signoff         every level from a clean checkout to GDS (the partition as release 1.4's layout with"
-	@echo "                     the functional patch, the top as release 1.4's), then the whole sign-off of both grades"
-	@echo "make power-breakdown-LEVEL, power-before-LEVEL"
-	@echo "                     power by unit and clock gate, on the sign-off run and on the start layout (outside CI)"
+	@echo "make signoff         every level from a clean checkout to GDS, then the whole sign-off of both grades"
+	@echo "make power-breakdown-LEVEL"
+	@echo "                     power by unit and clock gate, on the sign-off run (outside CI)"
 
 # Locked limits
 lock:
@@ -76,8 +74,7 @@ signoff-early: $(BUILD)/flow/packet_core/placed.def $(BUILD)/flow/balaguer_rte/s
 
 $(BUILD)/flow/packet_core/placed.def: $(BUILD)/flow/packet_core/place_detail.odb
 
-# Continuous integration, with both levels laid out from the RTL
-ci: export LAYOUT_SOURCE := rtl
+# Continuous integration
 ci:
 	$(MAKE) lock
 	$(MAKE) firmware
@@ -87,21 +84,6 @@ ci:
 	$(MAKE) flow-balaguer_rte-synth
 	$(MAKE) signoff-early
 	$(MAKE) bench
-
-# The top's layout is the start's: its DEF equals, byte for byte, the one
-# rebuilt from the start commit and the one that commit's views name
-START_TOP_DEF ?= $(BUILD)/start/tree/build/flow/balaguer_rte/final.def
-START_TOP_LEF ?= $(BUILD)/start/tree/views/balaguer_rte/balaguer_rte.lef
-check-start-layout: $(BUILD)/flow/balaguer_rte/final.def
-	@test -s $(START_TOP_DEF) && test -s $(START_TOP_LEF) || { echo "start layout: FAIL, no start DEF or views"; exit 1; }
-	@final=$$(sha256sum < $<  | cut -d ' ' -f 1); start=$$(sha256sum < $(START_TOP_DEF) | cut -d ' ' -f 1); \
-	named=$$(sed -n 's/^# layout sha256 //p' $(START_TOP_LEF)); \
-	if [ "$$final" = "$$start" ] && [ "$$final" = "$$named" ]; then \
-	  echo "start layout: PASS, the top's DEF is the start's (sha256 $$final)"; \
-	else \
-	  echo "start layout: FAIL, top DEF $$final, start DEF $$start, start views name $$named"; \
-	  cmp $< $(START_TOP_DEF) | head -n 1; exit 1; \
-	fi
 
 # Flops on SRAM address, data and mask pins have their reset tied off
 check-sram-pins-%:
@@ -173,34 +155,6 @@ power-breakdown-%:
 	echo "power breakdown: $* took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-# The same breakdown of the start layout, in the start tree with its own
-# sign-off configuration, its power check and the parasitics and slack that
-# the breakdown checks its timing against (outside CI). POWER_GRADE=_125mhz
-# takes the faster grade, timed at its period.
-POWER_GRADE ?=
-
-power-before-%: $(BUILD)/start/layout.done
-	cd $(BUILD)/start/tree && signoff run signoff/$*$(POWER_GRADE).toml --only parasitics,slack,power -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/$*$(POWER_GRADE).power > build/signoff.$*$(POWER_GRADE).power.log 2>&1 \
-	  || { tail -n 5 build/signoff.$*$(POWER_GRADE).power.log; exit 1; }
-	$(if $(POWER_GRADE),CORE_PERIOD=8.0) MAKEFLAGS= $(MAKE) -C $(BUILD)/start/tree power-breakdown-$* SIGNOFF_OUT_$*=build/signoff/$*$(POWER_GRADE).power
-	@mkdir -p $(BUILD)/checks/power
-	cp -f $(BUILD)/start/tree/build/checks/power/$*.txt $(BUILD)/checks/power/$*$(POWER_GRADE)_before.txt
-
-# Setup and hold slack on the paths that the functional patch touched, on the
-# start layout and the patched one, at each grade (outside CI)
-ECO_SLACK_DIR ?= $(BUILD)/checks/eco_slack
-
-eco-slack: $(BUILD)/flow/packet_core/final.odb $(BUILD)/start/layout.done
-	@mkdir -p $(ECO_SLACK_DIR)
-	@status=0; for period in 8.51 8.0; do for side in start patched; do \
-	  out=$(ECO_SLACK_DIR)/$${side}_$$period.tsv; rm -f $$out; \
-	  CORE_PERIOD=$$period ECO_SIDE=$$side ECO_SLACK_OUT=$$out FLOW_LEVEL=packet_core FLOW_BUILD=$(BUILD)/flow/packet_core \
-	    FLOW_ECO_START=$(BUILD)/start/tree/build/flow/packet_core $(PNR) checks/eco_slack.tcl > $(ECO_SLACK_DIR)/$${side}_$$period.log 2>&1 \
-	    && test -s $$out || { echo "eco slack: $$side at $$period ns did not run, see $(ECO_SLACK_DIR)/$${side}_$$period.log"; status=1; }; \
-	done; done; \
-	[ $$status -eq 0 ] && $(PYTHON) checks/eco_slack.py $(ECO_SLACK_DIR) | tee $(ECO_SLACK_DIR)/summary.txt; exit $$status
-
 # Setup endpoints within SLACK_MARGIN of failing, flat, by path class, with
 # where the worst path of each class spends its time (outside CI). CORE_PERIOD
 # picks the speed grade.
@@ -246,7 +200,7 @@ check-grade-125mhz:
 SIGNOFF_GRADES := "" _125mhz
 
 signoff:
-	$(MAKE) flow-packet_core-routed flow-packet_core-abstract $(if $(filter eco,$(LAYOUT_SOURCE)),flow-packet_core-eco_picture)
+	$(MAKE) flow-packet_core-routed flow-packet_core-abstract
 	$(MAKE) flow-balaguer_rte-routed
 	$(MAKE) handoff
 	@mkdir -p $(BUILD)/signoff
@@ -260,7 +214,7 @@ signoff:
 	  for job in $$jobs; do wait $$job || status=1; done; \
 	  for grade in $(SIGNOFF_GRADES); do cat $(BUILD)/signoff/$$level$$grade.log; done; \
 	done; \
-	for check in check-start-layout check-layout check-scan-packet_core check-scan-balaguer_rte check-reset-x check-netlist-latency \
+	for check in check-layout check-scan-packet_core check-scan-balaguer_rte check-reset-x check-netlist-latency \
 	    check-sram-pins-packet_core check-sram-pins-balaguer_rte \
 	    check-grid-current-packet_core check-grid-current-balaguer_rte \
 	    check-correlation-packet_core check-correlation-balaguer_rte check-grade-125mhz; do \

@@ -2,7 +2,7 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 set layout_margins 0
-load_stage $::env(FLOW_FINAL_FROM)
+load_stage eco_electrical
 
 save_stage final
 write_def $build_dir/final.def

@@ -55,81 +55,6 @@ $(foreach corner,$(FLOW_CORNERS),$(FLOW_ROOT)/$(1)/$(2)_$(corner).spef) &: $(FLO
 	$$(call run_logged,$(1),$(2)_extract,FLOW_STAGE=$(2) $(EXTRACT) flow/extract.tcl)
 endef
 
-# Release 1.5's layouts start from release 1.4's, rebuilt from that commit
-# by its own flow in a tree of its own. The partition gets a functional patch
-# (the ECO stage below), and the top's layout is taken as it stands, with the
-# partition's new views. LAYOUT_SOURCE = rtl builds both levels from the RTL.
-LAYOUT_SOURCE ?= eco
-START_REF ?= 961a991
-START_ROOT := build/start
-START_TREE := $(START_ROOT)/tree
-START_FLOW := $(START_TREE)/build/flow
-START_DONE := $(START_ROOT)/layout.done
-# Release 1.4's layouts were built, and repeat byte for byte, at 8 threads
-START_THREADS := 8
-from_start = $(and $(filter eco,$(LAYOUT_SOURCE)),$(filter-out $(FLOW_PARTITION),$(1)))
-final_from = $(if $(filter eco,$(LAYOUT_SOURCE)),$(if $(filter $(FLOW_PARTITION),$(1)),eco_function,start),eco_electrical)
-
-$(START_ROOT)/stamps/ref.hash: FORCE
-	@mkdir -p $(@D)
-	@git rev-parse -q --verify '$(START_REF)^{commit}' > $@.new \
-	  || { rm -f $@.new; echo "flow: the start commit $(START_REF) is not in this clone"; exit 1; }
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-# Each level's rebuilt layout must be the one that the start commit's views
-# name by checksum
-$(START_DONE): $(START_ROOT)/stamps/ref.hash
-	@rm -rf $(START_TREE) && mkdir -p $(START_TREE)
-	git archive $(START_REF) | tar -x -C $(START_TREE)
-	@echo "flow: start layouts from $(START_REF), see $(START_ROOT)/build.log"
-	MAKEFLAGS= $(MAKE) -C $(START_TREE) flow-$(FLOW_PARTITION)-routed flow-$(FLOW_PARTITION)-abstract \
-	  $(foreach level,$(filter-out $(FLOW_PARTITION),$(FLOW_LEVELS)),flow-$(level)-routed) THREADS=$(START_THREADS) \
-	  > $(START_ROOT)/build.log 2>&1 || { tail -n 20 $(START_ROOT)/build.log; exit 1; }
-	@for level in $(FLOW_LEVELS); do \
-	  built=$$(sha256sum < $(START_FLOW)/$$level/final.def | cut -d ' ' -f 1); \
-	  named=$$(sed -n 's/^# layout sha256 //p' $(START_TREE)/views/$$level/$$level.lef); \
-	  if [ "$$built" != "$$named" ]; then \
-	    echo "flow: start $$level layout $$built, but the views of $(START_REF) name $$named"; exit 1; fi; \
-	  echo "flow: start $$level layout sha256 $$built, as its views name it"; \
-	done | tee $(START_ROOT)/checksums.txt
-	@touch $@
-
-flow-start: $(START_DONE)
-
-# The functional ECO: the patch from the two syntheses, then the layout stage
-START_PARTITION := $(START_FLOW)/$(FLOW_PARTITION)
-ECO_LIBS = $(filter %slow_1p08V_125C.lib,$(shell sed -n 's/^set lib_files(slow) {\(.*\)}$$/\1/p' $(FLOW_ROOT)/$(FLOW_PARTITION)/views.tcl))
-
-$(FLOW_ROOT)/$(FLOW_PARTITION)/stamps/eco_function.hash: FORCE $(START_DONE) $(FLOW_ROOT)/$(FLOW_PARTITION)/synth.v
-	$(call update_stamp,flow/eco_function.tcl flow/eco_patch.py $(call flow_common,$(FLOW_PARTITION)) \
-		$(FLOW_ROOT)/$(FLOW_PARTITION)/views.tcl $(FLOW_ROOT)/$(FLOW_PARTITION)/synth.v \
-		$(addprefix $(START_PARTITION)/,synth.v final.v final.odb final_slow.spef final_fast.spef))
-
-$(FLOW_ROOT)/$(FLOW_PARTITION)/eco_function.odb: $(FLOW_ROOT)/$(FLOW_PARTITION)/stamps/eco_function.hash
-	@echo "flow: $(FLOW_PARTITION) eco_patch"
-	@$(PYTHON) flow/eco_patch.py --top $(FLOW_PARTITION) $(addprefix --lib ,$(ECO_LIBS)) \
-	  --old-synth $(START_PARTITION)/synth.v --new-synth $(FLOW_ROOT)/$(FLOW_PARTITION)/synth.v \
-	  --layout $(START_PARTITION)/final.v --patch $(FLOW_ROOT)/$(FLOW_PARTITION)/eco_patch.tcl \
-	  --report $(FLOW_ROOT)/$(FLOW_PARTITION)/reports/eco_patch.txt
-	$(call run_logged,$(FLOW_PARTITION),eco_function,FLOW_ECO_START=$(START_PARTITION) $(PNR) flow/eco_function.tcl)
-
-flow-$(FLOW_PARTITION)-eco_function: $(FLOW_ROOT)/$(FLOW_PARTITION)/eco_function.odb
-
-# Pictures of the patched partition with its new cells and rerouted nets
-# highlighted, which only the viewer's window mode draws
-$(FLOW_ROOT)/$(FLOW_PARTITION)/eco.png: $(FLOW_ROOT)/$(FLOW_PARTITION)/final.odb flow/eco_picture.tcl
-	$(call run_logged,$(FLOW_PARTITION),eco_picture,QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -gui -exit -no_splash flow/eco_picture.tcl)
-	@test -s $(FLOW_ROOT)/$(FLOW_PARTITION)/eco_detail.png || { echo "flow: no eco_detail.png"; exit 1; }
-
-flow-$(FLOW_PARTITION)-eco_picture: $(FLOW_ROOT)/$(FLOW_PARTITION)/eco.png
-
-# The top's layout as the start left it
-$(foreach level,$(filter-out $(FLOW_PARTITION),$(FLOW_LEVELS)),$(FLOW_ROOT)/$(level)/start.odb): $(FLOW_ROOT)/%/start.odb: $(START_DONE)
-	@mkdir -p $(@D)
-	cp -f $(START_FLOW)/$*/final.odb $@
-
-.PHONY: flow-start flow-$(FLOW_PARTITION)-eco_function flow-$(FLOW_PARTITION)-eco_picture
-
 define flow_level
 $(FLOW_ROOT)/$(1)/stamps/setup.hash: FORCE $(if $(filter-out $(FLOW_PARTITION),$(1)),$(FLOW_ROOT)/$(FLOW_PARTITION)/abstract/views.done)
 	$$(call update_stamp,flow/setup.tcl flow/project.tcl flow/$(1).tcl designs/$(1).json \
@@ -145,15 +70,9 @@ $(FLOW_ROOT)/$(1)/stamps/synth.hash: FORCE $(FLOW_ROOT)/$(1)/views.tcl
 	$$(call update_stamp,tools/synth.tcl tools/tools.mk constraints/$(1).sdc $(FLOW_ROOT)/$(1)/views.tcl $$(call flow_sources,$(1)) \
 		$(if $(filter-out $(FLOW_PARTITION),$(1)),$(wildcard $(FLOW_ROOT)/$(FLOW_PARTITION)/abstract/$(FLOW_PARTITION)*)))
 
-# A level taken from the start keeps the start's synthesized netlist, which
-# sign-off's size, equiv and gatesim checks read, so a routed level always
-# has one
-$(if $(call from_start,$(1)),$(FLOW_ROOT)/$(1)/synth.v: $(START_DONE)
-	@mkdir -p $$(@D)
-	cp -f $(START_FLOW)/$(1)/synth.v $$@
-,$(FLOW_ROOT)/$(1)/synth.v: $(FLOW_ROOT)/$(1)/stamps/synth.hash
+$(FLOW_ROOT)/$(1)/synth.v: $(FLOW_ROOT)/$(1)/stamps/synth.hash
 	$$(call run_logged,$(1),synth,$(SYNTH))
-)
+
 # A top's layout holds the partition's abstract as it was read here, so a
 # new abstract starts it again from the floorplan.
 $(FLOW_ROOT)/$(1)/stamps/floorplan.hash: FORCE $(FLOW_ROOT)/$(1)/synth.v
@@ -181,13 +100,11 @@ $(eval $(call pnr_stage,$(1),eco,route_detail,flow/eco_repair.tcl $(foreach corn
 $(eval $(call extract_stage,$(1),eco))
 $(eval $(call pnr_stage,$(1),eco_electrical,eco,flow/eco_repair.tcl $(foreach corner,slow fast,$(FLOW_ROOT)/$(1)/eco_$(corner).spef)))
 
-# The final stage takes the level's last routed stage: its own repair, the
-# functional ECO on the start layout, or the start layout itself
-$(FLOW_ROOT)/$(1)/stamps/final.hash: FORCE $(FLOW_ROOT)/$(1)/views.tcl $(FLOW_ROOT)/$(1)/$(call final_from,$(1)).odb
-	$$(call update_stamp,flow/final.tcl $(call flow_common,$(1)) $(FLOW_ROOT)/$(1)/views.tcl $(FLOW_ROOT)/$(1)/$(call final_from,$(1)).odb)
+$(FLOW_ROOT)/$(1)/stamps/final.hash: FORCE $(FLOW_ROOT)/$(1)/views.tcl $(FLOW_ROOT)/$(1)/eco_electrical.odb
+	$$(call update_stamp,flow/final.tcl $(call flow_common,$(1)) $(FLOW_ROOT)/$(1)/views.tcl $(FLOW_ROOT)/$(1)/eco_electrical.odb)
 
 $(FLOW_ROOT)/$(1)/final.odb: $(FLOW_ROOT)/$(1)/stamps/final.hash
-	$$(call run_logged,$(1),final,FLOW_FINAL_FROM=$(call final_from,$(1)) $(PNR) flow/final.tcl)
+	$$(call run_logged,$(1),final,$(PNR) flow/final.tcl)
 
 flow-$(1)-final: $(FLOW_ROOT)/$(1)/final.odb
 $(eval $(call extract_stage,$(1),final))
@@ -220,7 +137,6 @@ flow-$(1)-routed: $(FLOW_ROOT)/$(1)/final.gds $(FLOW_ROOT)/$(1)/routed.png $(FLO
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
-$(eval $(call extract_stage,$(FLOW_PARTITION),eco_function))
 
 # Partition views for the top, from its routed layout, each corner in a
 # session of its own

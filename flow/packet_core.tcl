@@ -8,9 +8,7 @@ set hardened {}
 set inferred_clock_gate sg13g2_slgcp_1
 # The fetch PC loads in nearly every running cycle, so its gate would only add
 # delay to the instruction RAM's address path. X's valid bit and context load
-# on the stall alone, and release 1.4's layout keeps them ungated; with the
-# new instruction register enable, synthesis gates them, which the patch on
-# that layout could only follow with a new clock branch.
+# whenever the core does not stall, so their gate would hardly ever close.
 set inferred_clock_gate_except {u_fetch.f_pc u_fetch.x_valid u_fetch.x_ctx}
 
 # Routing

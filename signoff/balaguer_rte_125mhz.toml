@@ -12,16 +12,6 @@ synth = "build/flow/balaguer_rte/synth.v"
 def = "build/flow/balaguer_rte/final.def"
 gds = "build/flow/balaguer_rte/final.gds"
 
-# Release 1.5 keeps release 1.4's top layout, rebuilt from that commit, with
-# the partition's new views and GDS. The check is started from that layout's
-# netlist: it refuses a start DEF equal to the final one ("frozen.start is the
-# final layout itself"), and the top's DEF is release 1.4's byte for byte,
-# which check-start-layout shows for placement, pins and outline.
-[frozen]
-start = "build/start/tree/build/flow/balaguer_rte/final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the top is not laid out again for a change inside the partition"
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

@@ -7,16 +7,6 @@ synth = "build/flow/packet_core/synth.v"
 def = "build/flow/packet_core/final.def"
 gds = "build/flow/packet_core/final.gds"
 
-# Release 1.5's layout is release 1.4's, rebuilt from that commit, with a
-# functional patch: start cells, pins and clock tree stay as they were, and
-# the grid's top layers keep every shape (the patch's nets reach Metal5)
-[frozen]
-start = "build/start/tree/build/flow/packet_core/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1"]
-except = ["rebuffer6336"]
-reason = "the patch sweeps rebuffer6336, a buffer whose only load was the old enable of the instruction register's clock gate"
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
