@@ -102,10 +102,11 @@ event falls within a first stage's aperture.
   edge RUN_STATUS bit 8 reads 0 and CORE_RESET reads 1. At the next edge the
   slave cuts the bursts it holds, the doorbell request bits clear and a pending
   RUN request is dropped. An R beat or B response that leaves its FIFO at the
-  cut edge goes out with its own response, and every later beat of a cut burst
-  is SLVERR. W beats taken before the cut are carried to the core domain and
-  may be written while it still runs. Later ones are dropped. A cut write is
-  answered SLVERR after its last beat even if its data was already written.
+  cut edge, and so is offered from just after that edge, goes out with its own
+  response, and every later beat of a cut burst is SLVERR. W beats taken
+  before the cut are carried to the core domain and may be written while it
+  still runs. Later ones are dropped. A cut write is answered SLVERR after its
+  last beat even if its data was already written.
 * **Return.** ``core_alive`` rises just after host edge 2 (or 3) after the core
   logic leaves reset, and the bridge's link on the host side with it.
   ``core_accept`` rises just after host edge 3 (or 4) after core edge 4 (or 5)
@@ -301,7 +302,7 @@ as at any other time.
      - IRQ_STATUS
      - R, W1C
      - 0
-     - Bit n is set when DB_PENDING bit n falls from 1 to 0.
+     - Bit n is set when DB_PENDING bit n falls from 1 to 0. A bit that is set in the cycle of a W1C clear of it stays set.
    * - 0x1C
      - IRQ_ENABLE
      - RW
@@ -311,7 +312,7 @@ as at any other time.
      - RESET_FLAGS
      - R, W1C
      - see Doorbells
-     - Bit 0 (CORE_RESET) is set while the core domain's reset is seen in ``host_clk`` (``core_alive`` low). Writing 1 clears it once that reset is no longer seen. While it is set, writes to DB_REQ are acknowledged and ignored. A pulse on ``core_rst_n`` that leaves the core domain running does not set it.
+     - Bit 0 (CORE_RESET) is set while the core domain's reset is seen in ``host_clk`` (``core_alive`` low). Writing 1 clears it once that reset is no longer seen. A write while that reset is still seen has no effect. While it is set, writes to DB_REQ are acknowledged and ignored. A pulse on ``core_rst_n`` that leaves the core domain running does not set it.
 
 Any other offset reads 0 and ignores writes.
 
@@ -378,7 +379,9 @@ A host 64-bit write of a LO and HI pair loads both halves from the beat itself.
 A register-window lane with any strobe set is written whole.
 
 The slave takes W beats only after their AW, counts them from AWLEN and does
-not read WLAST. It holds at most four bursts outstanding in each direction.
+not read WLAST. It holds at most five bursts outstanding in each direction:
+four queued, and one whose B response or last R beat waits for BREADY or
+RREADY.
 The bridge serves one beat in each host slot (every fifth core cycle) for the
 shared memory and the register window. A beat to a core's RAM takes two slots,
 with the second 32-bit access two cycles after its slot. From AR accepted to
@@ -545,7 +548,7 @@ at 0x04000 to 0x040FF. Registers are 32 bits wide.
      - HOST_RESET
      - R, W1C
      - see Doorbells
-     - Bit 0 is set in every core's copy while the host domain's reset is seen in ``core_clk``. A core's store of 1 clears its own copy once that reset is no longer seen. While a core's copy is set, its DB_ACK stores are ignored. The host reads 0.
+     - Bit 0 is set in every core's copy while the host domain's reset is seen in ``core_clk``. A core's store of 1 clears its own copy once that reset is no longer seen. A write while that reset is still seen has no effect. While a core's copy is set, its DB_ACK stores are ignored. The host reads 0.
 
 Any other offset reads 0 and ignores writes. There is one shadow register and
 one staging register for each context of each core, and one staging register
@@ -563,11 +566,12 @@ both halves in one 64-bit access and does not use a shadow.
 The timer counts from 0 after the core domain leaves reset. A compare matches
 in a cycle where the timer equals the compare value and its enable is set. A
 match raises event 24 + i in every core and ``evt_out[i]`` for one cycle. A
-capture takes the timer value in the cycle after a rising edge of its line is
-registered. A compare raises its event in every cycle in which the timer equals
-it and it is enabled, so a stopped timer that sits on the compare value raises
-it in every cycle. A wire event line that is high when the core domain leaves
-reset counts as a rising edge.
+read returns the timer's value in c3 of its slot. ``evt_out[i]`` is high in the
+cycle after the match. A capture takes the timer value in the cycle after a
+rising edge of its line is registered. A compare raises its event in every
+cycle in which the timer equals it and it is enabled, so a stopped timer that
+sits on the compare value raises it in every cycle. A wire event line that is
+high when the core domain leaves reset counts as a rising edge.
 
 Doorbells
 ~~~~~~~~~
@@ -612,7 +616,8 @@ Packet core
 
 Each core is a three-stage RV32E pipeline (fetch, execute, write-back) that
 retires at most one instruction per cycle. It executes the RV32E base
-instructions and the Zicsr instructions. FENCE executes as a no-operation.
+instructions and the Zicsr instructions. FENCE executes as a no-operation
+whatever its fm, rd and rs1 fields hold.
 ECALL, EBREAK, any instruction that names a register above x15, and any
 encoding not listed here also execute as a no-operation and set bit 0 of the
 CSR ``ctx_fault``.
@@ -631,7 +636,7 @@ Pipeline timing seen by firmware
      - one cycle
    * - Data RAM or local I/O load followed at once by its user
      - one cycle
-   * - Data RAM or local I/O load whose load register would be written in the cycle of a shared-memory return
+   * - Data RAM or local I/O load in X in the cycle before a shared-memory return crosses to the core (c4 of a slot-aligned load)
      - one cycle
    * - Shared-memory load, slot-aligned, followed at once by its user
      - five cycles (value usable in c6)
@@ -662,7 +667,9 @@ Core address map
 ~~~~~~~~~~~~~~~~
 
 Bits [31:16] of a data address are ignored. Instruction fetch uses PC bits
-[10:2], so the 2 KB of instruction RAM repeat through the address space.
+[10:2], so the 2 KB of instruction RAM repeat through the address space. A
+jump or branch to an address with bit 1 set raises no fault. The PC keeps bit
+1, so AUIPC and the link carry it, and fetch ignores it.
 
 .. list-table::
    :header-rows: 1
@@ -689,9 +696,10 @@ Bits [31:16] of a data address are ignored. Instruction fetch uses PC bits
 Address bits below the access size are ignored, so a misaligned access is
 aligned down. A shared-memory store carries byte strobes, so only the bytes of
 the store are written. Byte and half accesses to the register window carry
-their strobes too and are aligned like shared-memory accesses. A store of any
-size to a MAC register writes the whole of rs2, and a load from one is aligned
-like a memory load.
+their strobes too and are aligned like shared-memory accesses. A byte or half
+store writes the whole register, with the byte or half repeated across its four
+bytes. A store of any size to a MAC register writes the whole of rs2, and a
+load from one is aligned like a memory load.
 
 A shared-memory access that finds the queue full enters it in the cycle in
 which the head is granted.
@@ -726,6 +734,9 @@ MAC broadside registers
      - TX_STATUS
      - RO
      - Bit 0: a word is offered and not yet taken. Bit 8: overrun, cleared by a read.
+
+A core reset clears RX_STATUS bits 0 and 8, TX_FLAGS and TX_STATUS. RX_DATA
+and RX_STATUS bits [4:1] are not reset.
 
 Custom instructions
 ~~~~~~~~~~~~~~~~~~~
@@ -769,16 +780,19 @@ runs.
 
 Events are single-cycle pulses that set bits of the core's pending register
 (CSR ``evt_pending``). A waiting context becomes ready when its mask and the
-pending register have a common bit. When it is switched in, those common bits
-are cleared from the pending register and copied into ``ctx_cause``. If two
-waiting contexts share a bit, the higher one takes it. The order of event and
-mask does not matter. A ``ctx_mask`` write is compared with the pending
-register as it stands at the end of the write's cycle, so an event that was
-pending before the write, or that arrives in the write's own cycle, makes the
-context ready in the cycle after the write, and a later event makes it ready
-in the cycle after its own. A ready context runs from its PC. ``ctx.wait``
-makes the running context above 0 wait, with its PC at the instruction after
-``ctx.wait``. In context 0 it is a no-operation that costs one cycle.
+pending register have a common bit. It is ready in a cycle when they had a
+common bit at the end of the cycle before, so a mask write that removes the
+common bits before the context is switched in leaves it waiting with the events
+pending. When it is switched in, those common bits are cleared from the pending
+register and copied into ``ctx_cause``. If two waiting contexts share a bit,
+the higher one takes it. The order of event and mask does not matter. A
+``ctx_mask`` write is compared with the pending register as it stands at the
+end of the write's cycle, so an event that was pending before the write, or
+that arrives in the write's own cycle, makes the context ready in the cycle
+after the write, and a later event makes it ready in the cycle after its own. A
+ready context runs from its PC. ``ctx.wait`` makes the running context above 0
+wait, with its PC at the instruction after ``ctx.wait``. In context 0 it is a
+no-operation that costs one cycle.
 
 .. list-table:: Event numbers
    :header-rows: 1
@@ -850,7 +864,7 @@ CSRs
    * - 0x7C4
      - ``ctx_fault``
      - R, W1C
-     - Bit 0: an unsupported instruction was executed
+     - Bit 0: an unsupported instruction was executed by any context. The bit is one for the core.
    * - 0x7C5
      - ``ctx_saved_pc``
      - RO
@@ -895,7 +909,8 @@ then clears it. When a core's bit is
 cleared, the core completes the instruction in X, lets its shared-memory queue
 and outstanding loads drain, and then halts. When the bit is set again, the
 core starts from reset state: context 0 at PC 0, every other context waiting
-with PC 0 and mask 0, the pending register, ``cycle`` and ``instret`` cleared.
+with PC 0 and mask 0, the pending register, ``cycle``, ``instret``,
+``ctx_sel``, ``ctx_cause`` and ``ctx_fault`` cleared.
 Register contents and the MAC registers are kept. RUN_STATUS shows each core's state after two or
 three ``host_clk`` cycles. The host loads a core's RAMs only while it is halted.
 

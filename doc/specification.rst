@@ -428,9 +428,12 @@ for the doorbell acknowledge bits). The partitions have only ``core_clk``.
    * - Doorbell acknowledge bits
      - core to host
      - one level per bit, each bit through a three-stage synchronizer, one stage more than ``core_alive`` (finding R22)
-   * - Run control and halted state
-     - both
+   * - RUN write
+     - host to core
      - request and acknowledge handshake
+   * - Run and halted bits
+     - core to host
+     - one two-stage synchronizer per bit
    * - Core reset pin (``core_accept``)
      - pin to host
      - three stages, the first cleared by ``core_rst_n``; stops the host ports before the core domain enters reset
