@@ -384,10 +384,18 @@ four queued, and one whose B response or last R beat waits for BREADY or
 RREADY.
 The bridge serves one beat in each host slot (every fifth core cycle) for the
 shared memory and the register window. A beat to a core's RAM takes two slots,
-with the second 32-bit access two cycles after its slot. From AR accepted to
-RVALID a single-beat shared-memory read takes 15 ``host_clk`` cycles, and a
-single-beat write takes 14 from its W beat to BVALID. A host beat enters the
-host slot as c1, and its data is in the return register at the end of c4.
+with the second 32-bit access two cycles after its slot. A host beat enters
+the host slot as c1, and its data is in the return register at the end of c4.
+
+With a 100 MHz host clock and an idle slave, a single-beat shared-memory read
+takes 15 to 19 ``host_clk`` cycles at 117.5 MHz and 14 to 19 at 125 MHz,
+counted from the AR handshake edge to the first edge with RVALID high. A
+single-beat write takes 10 to 15 cycles at 117.5 MHz and 10 to 14 at 125 MHz,
+from its W beat's handshake edge to the first edge with BVALID high. Each
+count is made of a two-stage pointer synchronizer and a FIFO output register
+in each direction, the engine's take, legality and prepare cycles (a write
+whose AW came first needs only the prepare cycle), the wait for the host slot
+(0 to 4 core cycles) and, for a read, c2 to c4 of the slot.
 
 Shared memory
 -------------
