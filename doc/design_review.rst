@@ -570,6 +570,29 @@ model once it took the core reset in its steps (run model-02).
        clock gates differ
      - stopped on the first synthesis (``clockgate$_42`` added); passes with
        the setting (eco-01)
+   * - R39
+     - high
+     - Found after release 1.5, not in a review: core 3 halted, a single-beat
+       AXI write to its data RAM taken at host edge h, and a RUN write that
+       sets bit 3 presented at h + 3. The engine saw the core halted in the
+       beat's host slot S and sent the access, but the run bit rose in S, so
+       the core started in S + 1 and its request register refused the access
+       in S + 2. The partition answers a refused access with the same pulse
+       and zero data as a write, so the beat was answered OKAY and not
+       written. Reads returned 0 with OKAY in the same way, on every core
+       and at both core periods.
+     - The engine serves a core-RAM beat only if the core is halted in S and
+       its run bit was clear in S - 1 and S, and answers SLVERR otherwise. A
+       core starts in the cycle after it first sees its run bit, or later
+       while an access is in its request register, so an access sent under
+       that rule is taken whole.
+     - ``+test=control``: a RUN write that starts the core, swept from 0 to
+       12 host cycles after single-beat reads and writes of both RAMs (full,
+       low-half and high-half strobes) and up to 44 after 4-beat bursts, on
+       every core. Each beat must agree with the RAM, and both answers must
+       occur for every kind.
+     - fails on release 1.5's RTL at both periods (15, 17, 14 and 18 faults
+       on cores 0 to 3 at 8.51 ns); passes with the repair
 
 Found sound
 -----------
@@ -605,4 +628,5 @@ proposed enable before the RTL was written. That reviewer traced halting with
 and without a stall, restart, every order of host reads and writes, core
 resets while halted, draining and running, scan, and every consumer of the
 register while X is empty, and found no cycle in which a port changes in
-functional operation. R38 came from the patch run.
+functional operation. R38 came from the patch run, and R39 from a test of
+release 1.5 after it was signed off.

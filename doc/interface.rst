@@ -355,17 +355,25 @@ word in which the beat lies.
      - OKAY
    * - 0x10000 + 0x1000 n + 0x000 to 0x7FF
      - Instruction RAM of core n (512 words of 32 bits)
-     - OKAY while core n is halted, else SLVERR
+     - OKAY while core n is halted and its run bit is clear, else SLVERR
    * - 0x10000 + 0x1000 n + 0x800 to 0xBFF
      - Data RAM of core n (256 words of 32 bits)
-     - OKAY while core n is halted, else SLVERR
+     - OKAY while core n is halted and its run bit is clear, else SLVERR
    * - anything else
      - none
      - DECERR
 
 A write beat with SLVERR or DECERR writes nothing, and a read beat with either
-returns 0. The B response of a burst is the worst of its beats' responses
-(DECERR above SLVERR above OKAY). Responses are returned in the order in which
+returns 0. A core-RAM beat is decided in its host slot. It is served, and
+answered OKAY, if the core was halted in the slot's cycle and its run bit in
+the core domain was clear in that cycle and the one before. A core does not
+start while such a beat is in progress, so a RUN write that starts the core
+decides only whether a beat racing it is served, never whether a served beat
+is done: a beat answered OKAY was performed whole, both 32-bit words of it,
+and a beat answered SLVERR wrote nothing and returns 0. In a burst that meets
+the start, the beats served form a run from its first beat. The B response of
+a burst is the worst of its beats' responses (DECERR above SLVERR above
+OKAY). Responses are returned in the order in which
 bursts were accepted, on each channel. Whether a read burst and a write burst
 that are both waiting are served in one order or the other is free, so the host
 must wait for a B response before reading what it wrote. Each beat is one
@@ -921,6 +929,8 @@ with PC 0 and mask 0, the pending register, ``cycle``, ``instret``,
 ``ctx_sel``, ``ctx_cause`` and ``ctx_fault`` cleared.
 Register contents and the MAC registers are kept. RUN_STATUS shows each core's state after two or
 three ``host_clk`` cycles. The host loads a core's RAMs only while it is halted.
+An access that meets the RUN write which starts the core is either performed
+and answered OKAY or refused and answered SLVERR (see AXI4 slave).
 
 Firmware budget
 ~~~~~~~~~~~~~~~
@@ -979,4 +989,4 @@ its outputs come from registers.
      - One pulse for each host access, reads and writes alike, exactly four cycles after ``host_req``, with read data (0 for writes and refused accesses)
    * - ``host_run``, ``host_halted``
      - in, out
-     - Run request, and the halted state that answers it
+     - Run request, and the halted state that answers it. A halted core starts in the cycle after it first sees ``host_run`` high, or later while a host access is in its request register, and ``host_halted`` falls in the cycle after the start. So an access on ``host_req`` in cycle t is taken if ``host_halted`` was high in t - 1 and ``host_run`` low in t - 2 and t - 1.

@@ -1158,48 +1158,16 @@ straight from their pins.
 How the released layout is built
 --------------------------------
 
-Release 1.5 changes one enable inside the partition, so its layouts are
-release 1.4's with a functional patch, the way a late change reaches a closed
-block. Release 1.4 (commit ``961a991``) stays buildable from its own commit.
+Both levels are laid out from the RTL by the flow that ``make signoff`` runs,
+at 8 threads, the count at which the layouts repeat byte for byte. The views
+in the repository name the checksum of the DEF that each level's layout came
+from, and sign-off's ``rebuilt`` check compares them with the views it
+rebuilds. CI takes the partition through the same flow to placement.
 
-``make signoff`` first extracts that commit into ``build/start`` and runs its
-own flow there at 8 threads, the count at which its layouts repeat byte for
-byte. Each rebuilt level's DEF must have the checksum that the commit's views
-name, or the build stops. The partition then takes this route:
-
-1. The new RTL is synthesized with release 1.4's settings, but X's valid bit
-   and context stay ungated, as they are in release 1.4's layout (finding
-   R38).
-2. The patch script compares the two syntheses endpoint by endpoint:
-   register, clock gate and SRAM inputs and the output ports, with registers,
-   SRAMs and inputs as cut points matched by name. Inferred clock gates are
-   matched by the registers they drive. An endpoint whose function differs
-   gets the new synthesis' fan-in cone, cut at every net whose function the
-   routed netlist already has. Gates of the routed netlist that are left with
-   no load are swept. The functions are compared by simulating both sides
-   from the same random cut-point values (4,096 patterns), so a match is a
-   strong hint, not a proof. The script simulates the patched netlist again
-   and stops if any endpoint differs from the new synthesis where the start
-   matched the old one. A register or clock gate that exists on one side only
-   also stops it, since that needs a new layout.
-3. The ECO stage locks every start cell, places each new cell at the middle
-   of the cells it joins and legalizes only the new cells. It removes the
-   wires of the nets whose pins changed, routes them again incrementally,
-   repairs antennas with the start cells still locked, and fills.
-4. The patched layout is extracted at sign-off's RC corners and goes through
-   the same final, view and GDS steps as a layout from the RTL.
-
-Sign-off proves the patched netlist equal to the new synthesis and the RTL,
-and its ``[frozen]`` table compares the patched layout with the start: no
-start cell moved, and ports, pins, pin order, outline, clock tree and the
-TopMetal1 grid are unchanged. The top's layout is release 1.4's as it stands,
-with the partition's new views and GDS. Its DEF equals the start's byte for
-byte (``make check-start-layout``), and its ``[frozen]`` check compares its
-netlist with release 1.4's.
-
-``LAYOUT_SOURCE=rtl`` builds both levels from the RTL instead, and CI takes
-the partition that way through placement, as a check of the full flow on the
-new RTL.
+Release 1.5 was made as a functional patch on release 1.4's routed partition,
+with release 1.4's top as it stood. Release 1.6 changes the top's host engine,
+so both levels were laid out again instead. The patch scripts are kept in
+``eco/instruction_gate`` and run at commit ``139f5f7``.
 
 Verification
 ------------
@@ -1258,7 +1226,10 @@ and at 8.0 ns (``make bench BENCH_PERIOD_NS=8.0``).
      - The counter loaded near 2^32 - 3 and read from each core and the host,
        and compares written in both orders around the count.
    * - ``+test=control``
-     - Run control, halt and restart, RAM loading over AXI, the register port.
+     - Run control, halt and restart, RAM loading over AXI, the register port,
+       and a RUN write that starts a core swept across accesses to its RAMs,
+       where every beat answered OKAY must have been performed and every beat
+       answered SLVERR must have done nothing.
 
 Two small Murphi models are checked before the RTL they describe is written,
 and ``make model`` runs both outside CI. The shared-memory protocol model
