@@ -6,6 +6,12 @@ set hardened {packet_core}
 # Routing
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
+# Sign-off's antenna check counts the Metal2 stub at a partition pin into the
+# cumulative ratio, and the router's own check leaves it out (u_core3's
+# evt_in[19] read 200.94 there against 186.60 here, over a limit of 200). The
+# first routed repair therefore adds diodes to nets within this margin, in
+# percent, of the limit.
+set eco_antenna_margin 15
 
 # Outline
 # The four partitions stand in a row along the south edge with 20 um

@@ -65,6 +65,11 @@ if {[sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_cell_moves
 }
 
+# Antenna diodes on the routed wires, where the level sets a margin
+if {!$eco_only_violations && [info exists eco_antenna_margin]} {
+    repair_antennas $antenna_cell -ratio_margin $eco_antenna_margin
+}
+
 # Only new and resized cells move in legalization
 set states_after [cell_states]
 set held {}
