@@ -515,8 +515,8 @@ model once it took the core reset in its steps (run model-02).
        subtree. No slack figure for that endpoint was in the records.
      - The patch's stage reports the endpoint's setup and hold slack before
        and after.
-     - Sign-off's slack check; ``make eco-slack`` on the start and the
-       patched layout
+     - Sign-off's slack check; ``make eco-slack`` at ``139f5f7`` on the
+       start and the patched layout
      - setup to the enable +1.212 ns at 8.51 ns and +0.702 ns at 8.0 ns, from
        +1.639 and +1.129; hold +0.618 ns (eco-01); slack passed (so-pc-12)
    * - R34
@@ -525,8 +525,8 @@ model once it took the core reset in its steps (run model-02).
        pw-03 gave none for them.
      - Measured on the patched layout with sign-off's workload, before and
        after, at both levels and both grades.
-     - Sign-off's power check; ``make power-breakdown-packet_core`` and
-       ``power-before-packet_core``
+     - Sign-off's power check; ``make power-breakdown-packet_core`` and,
+       at ``139f5f7``, ``power-before-packet_core``
      - partition 10.28 to 10.05 mW and 11.18 to 10.94 mW, block 56.12 to
        55.20 and 60.44 to 59.49 mW; enable duty 0.999 to 0.534 (so-pc-12,
        so-top-14, eco-01)

@@ -10,8 +10,8 @@ The block contains the four ``packet_core`` partitions (``u_core0`` to
 south edge abuts the MAC and fabric bridge block, which carries the broadside
 buses, the wire events and the AXI4 slave. Clocks, resets, scan and the
 register port enter on the north edge. Both levels are signed off at
-117.5 MHz and at 125 MHz (SIGNOFF PASS in runs so-pc-12, so-pc125-03,
-so-top-14 and so-top125-04, release 1.5). Ports and their behaviour are specified
+117.5 MHz and at 125 MHz (SIGNOFF PASS in runs so-pc-14, so-pc125-05,
+so-top-16 and so-top125-06, release 1.6). Ports and their behaviour are specified
 in the Balaguer-RTE interface specification, and the architecture and budgets
 in the Balaguer-RTE specification.
 
@@ -64,8 +64,8 @@ holds the AXI slave and the event router.
      - east-west wires in the gaps between the straps, and its own supply grid joined to the straps
 
 The partitions route signals on Metal1 to Metal5 and the top up to TopMetal1,
-and sign-off's routing check holds both levels to these layers (runs so-pc-10
-and so-top-11).
+and sign-off's routing check holds both levels to these layers (runs so-pc-14
+and so-top-16).
 
 The LEF abstract obstructs each layer from Metal1 to TopMetal1 with one
 rectangle over the whole die, so a router that reads it puts nothing of the
@@ -240,9 +240,9 @@ views name one register at that arrival as the reference pin of each port
 delay. The chip's clock at the bridge's registers should therefore be balanced
 to that arrival, because any offset between the two comes out of the bridge's
 budget. The top's sign-off times the port paths against these budgets, and the
-worst slack over all its paths is +1.002 ns at setup and +0.056 ns at hold at
-117.5 MHz (run so-top-11), and +0.492 ns and +0.056 ns at 125 MHz (run
-so-top125-01).
+worst slack over all its paths is +0.991 ns at setup and +0.052 ns at hold at
+117.5 MHz (run so-top-16), and +0.481 ns and +0.052 ns at 125 MHz (run
+so-top125-06).
 
 The ports on the north edge do not abut. The register port has 5.5 ns of
 ``host_clk`` in and out (55% of the period). Resets, scan ports and test
@@ -302,48 +302,41 @@ the four partitions' clock pins and balances the top's registers and the bank
 clock pins against the partitions' insertion delay. ``host_clk`` has a tree at
 the top only. The measured figures are these:
 
-.. list-table:: Clock arrival and skew
+.. list-table:: Clock arrival and skew, release 1.6's layouts
    :header-rows: 1
 
    * - Figure
-     - Corner
-     - Value
+     - Slow corner
+     - Fast corner
      - Run
-   * - ``core_clk`` from the block's pin to ``u_core0``'s clock pin
-     - slow
-     - 0.578 ns
-     - ft-01
-   * - ``core_clk`` from ``u_core0``'s clock pin to the partition registers of three traced paths
-     - slow
-     - 1.101 to 1.217 ns
-     - ft-01
-   * - ``core_clk`` from the clock pin of ``u_core2`` or ``u_core3`` to the registers of two traced paths
-     - fast
-     - 0.479 and 0.523 ns
-     - ft-01
+   * - ``core_clk`` from the block's pin to the partitions' clock pins, mean
+     - 0.826 ns at ``u_core0``, 1.079 to 1.105 ns at ``u_core1`` to ``u_core3``
+     - 0.351 ns, 0.477 to 0.518 ns
+     - chk-09
+   * - ``core_clk`` from the block's pin to the partitions' registers, mean
+     - 1.960 ns in ``u_core0``, 2.213 to 2.238 ns in the others
+     - 0.848 ns, 0.973 to 1.014 ns
+     - chk-09
+   * - ``core_clk`` from the block's pin to the top's registers, mean
+     - 2.381 ns
+     - 1.040 ns
+     - chk-09
    * - Mean arrival of each partition and of the banks against the top registers' mean (limit 0.5 ns)
-     - slow, fast
-     - worst ``u_core2`` and ``u_core3``, 0.255 ns early at slow, and the banks, 0.099 ns early at fast
-     - chk-06
-   * - Insertion delay and skew of ``core_clk`` inside the partition, as sign-off reports them
-     - slow
-     - 1.204 ns, skew 0.116 ns
-     - so-pc-10
-   * - Insertion delay and skew of the top's own registers, as sign-off reports them
-     - slow
-     - 2.575 ns, skew 0.408 ns
-     - so-top-11
-   * - Mean ``core_clk`` arrival at the top's registers
-     - slow, fast
-     - 2.575 ns and 1.055 ns
-     - so-top-11
+     - worst ``u_core0``, 0.421 ns early; banks 0.172 ns early
+     - ``u_core0`` 0.192 ns early; banks 0.096 ns early
+     - chk-09
+   * - Skew of the port registers, as sign-off reports it (limit 0.5 ns)
+     - partition 0.050 ns; top 0.058 ns on ``host_clk``, 0.076 ns on ``core_clk``
+     - 0.023 ns; 0.054 and 0.031 ns
+     - so-pc-14, so-top-16
+   * - ``host_clk`` from the block's pin to the top's port registers, mean
+     - 1.512 ns
+     - 0.727 ns
+     - so-top-16
 
-On these paths a register in ``u_core0`` sees ``core_clk`` about 1.7 to 1.8 ns
-after the block's pin at the slow corner. The insertion delay and skew of ``host_clk`` on its own are in no record and
-have not been measured. Run ft-01 was timed on sign-off's parasitics of the
-layouts built from commit fcd886e, and runs so-pc-10, so-top-11 and chk-06 on
-the signed-off layouts of commit 5c15ae8. Sign-off gives ``host_clk`` a mean
-arrival of 1.696 ns at the slow corner (so-top-11).
+At the slow corner the tree reaches ``u_core0`` about 0.25 ns before the other
+three partitions, within the 0.5 ns that the top allows. The insertion delay and skew of every
+``host_clk`` register, as against the port registers, are in no record.
 
 Speed grades
 ~~~~~~~~~~~~
@@ -456,9 +449,9 @@ The block has 22 mux-D scan chains, each with a ``scan_in`` and a
      - 455, 455
 
 The lengths are those of the floorplan check's chain trace on the layouts that
-the views come from (2,475 scan flops in each partition and 3,568 at the top).
-The longest chain, 665 flops, takes 26.6 us to load at 25 MHz. The scan shift
-check of run chk-06 shifted a 683-bit and a 729-bit pattern through each
+the views come from (2,475 scan flops in each partition and 3,572 at the top).
+The longest chain, 666 flops, takes 26.6 us to load at 25 MHz. The scan shift
+check of run chk-09 shifted a 683-bit and a 730-bit pattern through each
 chain unchanged.
 
 ``scan_en`` and ``test_mode`` are both 0 in ``func`` and both 1 in
@@ -466,9 +459,9 @@ chain unchanged.
 straight from their pins. The clock gates' test enable follows ``scan_en``,
 so the gated flops are clocked during shift. In the ``shift`` SDC both clocks
 run at 40 ns (25 MHz) and each port has 10 ns. In shift the partition's
-sign-off reads +26.99 ns of setup slack at the slow corner (run so-pc-10), and
-flat timing of both levels reads +31.66 ns between registers at the slow
-corner and +0.067 ns of hold at the fast corner (run ft-01).
+sign-off reads +26.97 ns of slack at the slow corner (run so-pc-14), and flat
+timing of both levels reads +32.44 ns of setup between registers at the slow
+corner and +0.062 ns of hold at the fast corner (run chk-09).
 
 No record grades the chains with ATPG, so the block has no fault coverage
 figure. Only shift is constrained, so capture with ``test_mode`` at 1 has not
@@ -500,10 +493,10 @@ minimum width and spacing that the kit's technology LEF gives for TopMetal2, a
 gap holds up to four such wires, and the two narrow gaps near the south edge
 hold none.
 
-The block draws 56.1 mW at 117.5 MHz at the typical corner with the
-workload run's activity (run so-top-11), or about 47 mA a rail at 1.2 V, and
-60.4 mW at 125 MHz (run so-top125-01), about 50 mA a rail. One partition
-draws 10.28 mW and 11.18 mW (runs so-pc-10 and so-pc125-01). Release 1.1
+The block draws 56.3 mW at 117.5 MHz at the typical corner with the
+workload run's activity (run so-top-16), or about 47 mA a rail at 1.2 V, and
+60.7 mW at 125 MHz (run so-top125-06), about 51 mA a rail. One partition
+draws 10.24 mW and 11.14 mW (runs so-pc-14 and so-pc125-05). Release 1.1
 drew 75.9 and 11.88 mW at 117.5 MHz; release 1.2 gates the clocks of
 registers that load rarely, and the Balaguer-RTE specification (section Power
 on the workload) gives the breakdown.
@@ -521,34 +514,34 @@ drops use far less.
      - Run
    * - ``packet_core``, 117.5 and 125 MHz
      - 2% (24 mV)
-     - 0.052% and 0.055%
-     - so-pc-10, so-pc125-01
+     - 0.075% and 0.080%
+     - so-pc-14, so-pc125-05
    * - ``balaguer_rte``, 117.5 and 125 MHz
      - 1% (12 mV)
-     - 0.069% and 0.073%
-     - so-top-11, so-top125-01
+     - 0.093% and 0.096%
+     - so-top-16, so-top125-06
    * - Both, added, at 125 MHz
      - 3% (36 mV)
-     - 0.128%
+     - 0.176%
      - 
 
-The two measured drops add up to 0.128% at 125 MHz, so 2.87% of the 3%
-(34.4 mV at 1.2 V) is left for the chip's grid up to the block's TopMetal2
+The two measured drops add up to 0.176% at 125 MHz, so 2.82% of the 3%
+(33.9 mV at 1.2 V) is left for the chip's grid up to the block's TopMetal2
 pins. Sign-off
 feeds each TopMetal2 strap as a pin along its whole length, so the drop along
 the straps from the points where the chip feeds them is not in the block's
 figure and falls in what is left. The worst grid
 segment carries 8.5% of the kit's DC current limit in the partition and
-12.3% at the top at 125 MHz, both on a Metal1 rail, and TopVia2 into the
-partitions carries 1.6% (run chk-06). The sizing of both grids is in the Balaguer-RTE
+10.7% at the top at 125 MHz, both on a Metal1 rail, and TopVia2 into the
+partitions carries 1.6% (run chk-09). The sizing of both grids is in the Balaguer-RTE
 specification, section Grid sizing.
 
 The block's figures for the straps themselves assume that the chip feeds
 every TopMetal2 strap at both its west end (x = 3.84 um) and its east end
 (x = 3048.48 um), and the south strap of each net, which ends at
 x = 2764.34 um, at its west end. With that feed the worst strap carries
-6.46 mA at 125 MHz, 8.1% of the layer's limit (``VSS`` at y = 676.28 um, run
-chk-06), and 5.95 mA at 117.5 MHz. A
+6.44 mA at 125 MHz, 8.1% of the layer's limit (``VSS`` at y = 676.28 um, run
+chk-09), and 5.92 mA at 117.5 MHz. A
 chip that feeds the straps elsewhere must check their current itself.
 
 Views
@@ -563,23 +556,15 @@ and any missing view or failed check
 fails the target. ``make handoff-views`` copies the text views into
 views/balaguer_rte and views/packet_core, and the partition's sign-off
 compares its committed views with a rebuild at both levels. The committed
-views were written from release 1.5's layouts, which the clean build of
-commit 25d0d2b gave again byte for byte (``rebuilt`` passed in so-pc-12 and
-so-top-14).
+views were written from release 1.6's layouts, which the clean build of
+commit 8a45934 gave again byte for byte (``rebuilt`` passed in so-pc-14 and
+so-top-16).
 
-In release 1.5 the partition's layout is release 1.4's with a functional
-patch of two cells inside the partition (its specification, section How the
-released layout is built), and the top's layout is release 1.4's. Against
-release 1.4's committed views:
-
-* The partition's LEF differs only in its layout checksum line. Pins,
-  obstructions and antenna data are unchanged.
-* The partition's Liberty models move by at most 8.4 ps (the setup of
-  ``shm_grant`` at the slow corner, whose cone now also reaches the new
-  enable) and 2.7 ps at the fast corner. The top's models move by at most
-  5.7 ps.
-* The SDCs and pin-order views of both levels, and the top's LEF, are
-  unchanged byte for byte.
+Release 1.6 lays both levels out from the RTL again. Against release 1.5's
+committed views, the pins and pin order, the pin shapes and the obstructions
+of both LEFs are unchanged. The antenna data of 27 partition pins and 163 top
+pins, the layout checksum line, the Liberty models and the SDCs' reference
+pins follow the new layouts.
 
 .. list-table:: Views of each level (``balaguer_rte`` shown, ``packet_core`` alike)
    :header-rows: 1
@@ -655,9 +640,10 @@ does.
 and parasitics, pin by pin, setup at the slow corner and hold at the fast
 one in ``func`` and ``shift`` mode, and fails on any pin where a model reads
 more than 10 ps better than flat timing, at 8.51 ns and again at 8.0 ns. On
-the layouts of release 1.4, which are release 1.3's, the partition's abstract
-is at most 3.4 ps optimistic on any of its pins and the top's model at most
-5.3 ps on any port, in both modes and at both grades (run chk-07, record
+the layouts of release 1.6, the partition's abstract is at most 2.7 ps
+optimistic on any of its pins and the top's model at most 6.1 ps on any port,
+in both modes and at both grades (run chk-09). On those of release 1.4, which
+are release 1.3's, the figures were 3.4 and 5.3 ps (run chk-07, record
 ab-03). On those of release 1.2 the figures were 3.0 and 4.2 ps (run chk-05),
 and on those of release 1.1, 1.7 and 4.2 ps (run chk-04, record ab-02). The
 top's ``core_rst_n`` is judged by capture clock, as described under clocks

@@ -955,8 +955,9 @@ fetch (section The instruction register's gate). The plan was to take the
 in which a core is halted. On release 1.4's layout, the cycle counter's gate,
 whose enable is ``~halted``, is open in 0.535 of the workload's cycles, so a
 core is halted in about 46% of them and the estimate was 0.26 mW a partition.
-``make power-breakdown-packet_core`` on sign-off's run, and
-``make power-before-packet_core`` on release 1.4's layout, give:
+``make power-breakdown-packet_core`` on sign-off's run, and the same
+breakdown on release 1.4's layout (``make power-before-packet_core`` at
+commit ``139f5f7``), give:
 
 .. list-table:: The instruction register's gate on the workload
    :header-rows: 1
@@ -980,6 +981,12 @@ core is halted in about 46% of them and the estimate was 0.26 mW a partition.
 The saving is 0.23 to 0.24 mW a partition, all of it in the clock network
 and the registers behind the gate. The instruction RAM's enable does not
 change, since the RAM was already disabled while its core does not fetch.
+
+Release 1.6 lays both levels out from the RTL again. On the new layouts the
+partition draws 10.24 mW at 117.5 MHz and 11.14 mW at 125 MHz, and the block
+56.31 and 60.67 mW (so-pc-14, so-pc125-05, so-top-16 and so-top125-06). The partition's figure is 0.18 mW above
+release 1.5's patched layout of the same RTL, which kept release 1.4's
+placement.
 
 Clock tree and clock gating
 ---------------------------
@@ -1261,16 +1268,16 @@ the placed design to the floorplan and scan targets of this document
 layers). The design review's findings and the run that covers each of them are
 listed in the Balaguer-RTE design review.
 
-Port traces against release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Port traces against an earlier release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Power changes such as clock gating and register enables must leave every port
-of both levels as it was in release 1.1, cycle by cycle.
-``make trace-compare`` shows this. It takes ``rtl/`` at commit ``be15ec8`` out
-of git into ``build/trace``, builds the bench once on that RTL and once on the
-working tree's ``rtl/``, and runs all twelve runs on both with the same seed
-and core period. The bench, the reference model and the firmware are the same
-locked files on both sides. A sampling top instantiates the testbench and
+of both levels as it was in the release before, cycle by cycle.
+``make trace-compare`` shows this. It takes ``rtl/`` at commit ``TRACE_REF``
+(release 1.4's ``961a991`` unless set) out of git into ``build/trace``, builds
+the bench once on that RTL and once on the working tree's ``rtl/``, and runs
+all twelve runs on both with the same seed and core period. The bench, the
+reference model and the firmware are the same files on both sides. A sampling top instantiates the testbench and
 records, at every rising edge of the clock, the value each port held just
 before that edge:
 
