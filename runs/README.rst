@@ -1146,6 +1146,182 @@ standard-cell area without fill, with the utilization of the core.
      - 0
      - record compared; mutants 29 of 30 and 20 of 20
      - `so-top-14.rst`_
+   * - race-01
+     - both
+     - d3b38b6 on 27c2ce2 and 97a5192
+     - control run with the start sweep: FAIL on release 1.5's RTL at 8.51 and 8.0 ns (15, 17, 14, 18 and 19, 13, 17, 21 faults on cores 0 to 3), PASS with the repair; all twelve runs PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `race-01.rst`_
+   * - lay-16a
+     - both
+     - 5002ee8
+     - new run of both levels from the RTL, 8 threads, to GDS and views
+     - +0.499 partition, +0.493 top (flow, 8.0 ns)
+     - 0
+     - +0.044, +0.053 (flow)
+     - 
+     - 
+     - 15,818 and 10,084 cells at synthesis
+     - `race-01.rst`_
+   * - t16-pc
+     - packet_core
+     - c0030b2
+     - whole sign-off of lay-16a's partition before the start sweep joined the bench, both grades: SIGNOFF FAIL on record alone (wire length 2.8% over release 1.5's csv), all else passed
+     - +1.012, +0.502 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 
+     - 0
+     - 10.236 and 11.142 mW
+     - `race-01.rst`_
+   * - ci16
+     - both
+     - aadf18f
+     - ``.ci/run`` on a clean clone, empty HOME, beside the sign-off: exit 0 in 1264 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `race-01.rst`_
+   * - tr-03
+     - both
+     - aadf18f
+     - port traces of the twelve bench runs against release 1.5 (139f5f7), 8.51 and 8.0 ns: eleven runs equal in every cycle; control differs from its first start-race trial on, and fails on release 1.5's RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,120,206 and 4,973,774 cycles compared
+     - `race-01.rst`_
+   * - so-pc-13
+     - packet_core
+     - aadf18f
+     - whole sign-off, 117.5 MHz: SIGNOFF PASS
+     - +1.012 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 
+     - 0
+     - 306,717 um2; 10.24 mW; mutants 28 of 30 and 19 of 20
+     - `race-01.rst`_
+   * - so-pc125-04
+     - packet_core
+     - aadf18f
+     - whole sign-off, 125 MHz: SIGNOFF PASS
+     - +0.502 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 
+     - 0
+     - the same layout; 11.14 mW; mutants 28 of 30 and 19 of 20
+     - `race-01.rst`_
+   * - so-top-15
+     - balaguer_rte
+     - aadf18f
+     - whole sign-off, 117.5 MHz: SIGNOFF FAIL on antenna alone (net4865 at u_core3/evt_in[19], ratio 200.94 against 200), 30 passed
+     - +1.002 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 
+     - 0
+     - 347,637 um2; 56.31 mW; mutants 30 of 30 and 20 of 20
+     - `race-01.rst`_
+   * - so-top125-05
+     - balaguer_rte
+     - aadf18f
+     - the same at 125 MHz: SIGNOFF FAIL on antenna alone
+     - +0.492 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 
+     - 0
+     - the same layout; 60.67 mW; mutants 30 of 30 and 20 of 20
+     - `race-01.rst`_
+   * - lay-16b
+     - balaguer_rte
+     - 7934a0e
+     - the top again with antenna diodes within 15% of the limit in its first routed repair; the partition byte for byte as lay-16a
+     - +0.482 (flow, 8.0 ns)
+     - 0
+     - +0.052 (flow)
+     - 
+     - 
+     - 19 diodes added
+     - `race-01.rst`_
+   * - ant-t2
+     - balaguer_rte
+     - 7934a0e
+     - sign-off antenna and routing checks alone on lay-16b: PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `race-01.rst`_
+   * - so-pc-14
+     - packet_core
+     - 8a45934
+     - whole sign-off, release 1.6, 117.5 MHz: SIGNOFF PASS
+     - +1.012 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 
+     - 0
+     - 306,717 um2; 10.24 mW; mutants 28 of 30 and 19 of 20
+     - `race-01.rst`_
+   * - so-pc125-05
+     - packet_core
+     - 8a45934
+     - whole sign-off, release 1.6, 125 MHz: SIGNOFF PASS
+     - +0.502 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 
+     - 0
+     - the same layout; 11.14 mW; mutants 28 of 30 and 19 of 20
+     - `race-01.rst`_
+   * - so-top-16
+     - balaguer_rte
+     - 8a45934
+     - whole sign-off, release 1.6, 117.5 MHz: SIGNOFF PASS
+     - +0.991 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 
+     - 0
+     - 347,735 um2; 56.31 mW; mutants 30 of 30 and 20 of 20
+     - `race-01.rst`_
+   * - so-top125-06
+     - balaguer_rte
+     - 8a45934
+     - whole sign-off, release 1.6, 125 MHz: SIGNOFF PASS
+     - +0.481 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 
+     - 0
+     - the same layout; 60.67 mW; mutants 30 of 30 and 20 of 20
+     - `race-01.rst`_
+   * - chk-09
+     - both
+     - 8a45934
+     - every own check at both grades on the layouts of so-pc-14 and so-top-16: PASS
+     - +0.992 flat at 8.51 ns, +0.482 at 8.0 ns
+     - 0
+     - +0.062 flat
+     - 
+     - 
+     - views 2.7 and 6.1 ps optimistic at most
+     - `race-01.rst`_
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst
@@ -1184,3 +1360,4 @@ standard-cell area without fill, with the utilization of the core.
 .. _so-top-12.rst: so-top-12.rst
 .. _eco-01.rst: eco-01.rst
 .. _so-top-14.rst: so-top-14.rst
+.. _race-01.rst: race-01.rst
