@@ -5,6 +5,57 @@ Each release below names its commit, the runs that signed it off and the
 reasons for each change. Run names refer to the run table in the runs folder.
 The current release and its figures are in the README.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit ``7f5e8ed``, the sign-off figures of ``8a45934``,
+and the commits after it add documents and records only. It repairs a race
+between a host access to a core's RAMs and the RUN write that starts the
+core, and lays both levels out from the RTL again. Release 1.5 stays at
+``139f5f7``, where its patch scripts, now kept in ``eco/instruction_gate``,
+run.
+
+* **The change:** the top's host engine reads the core-domain run bits and
+  keeps them for one cycle. It serves a core-RAM beat only if the core is
+  halted in the beat's slot cycle and its run bit was clear in that cycle
+  and the one before, and answers SLVERR at once otherwise. The core then
+  cannot start before the access is in its request register, so every beat
+  answered OKAY is performed whole (finding R39, record race-01). The
+  partition is unchanged. The control run's new sweep failed on release
+  1.5's RTL at both periods and passes. ``make trace-compare
+  TRACE_REF=139f5f7`` found the ports of both levels equal in every cycle of
+  the other eleven runs at 8.51 and 8.0 ns (tr-03).
+* **The layout:** a new run of both levels from the RTL at 8 threads. The
+  first clean sign-off (``aadf18f``) passed both partition configurations
+  (so-pc-13, so-pc125-04), and its top runs failed the antenna check on one
+  net at a ratio of 200.94 against 200, which the router's own check read as
+  186.60 (so-top-15, so-top125-05). The top's first routed repair now adds
+  diodes within 15% of the limit (``7934a0e``, 19 diodes), and the
+  partition's layout is unchanged by it.
+* **Sign-off:** ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran from a
+  clean checkout of ``8a45934`` with an empty build folder, in 97
+  minutes. All four configurations gave SIGNOFF PASS: ``packet_core``
+  (so-pc-14), ``packet_core_125mhz`` (so-pc125-05), ``balaguer_rte``
+  (so-top-16) and ``balaguer_rte_125mhz`` (so-top125-06), and every own
+  check passed at both grades (chk-09). ``signoff run --release`` then gave
+  SIGNOFF PASS with the record compared at all four (rel-pc-16,
+  rel-pc125-16, rel-top-16, rel-top125-16). ``7f5e8ed`` adds
+  ``runs/signoff.csv``. ``.ci/run`` on a clean clone of ``aadf18f`` exited 0
+  after 21 minutes, beside the sign-off (ci16).
+* **Figures against release 1.5:** setup +1.012 ns in the partition and
+  +0.991 ns at the top at 117.5 MHz (+0.995 and +1.002 before), +0.502 and
+  +0.481 ns at 125 MHz. Hold +0.044 and +0.052 ns (+0.062 and +0.056). The
+  partition draws 10.24 mW at 117.5 MHz and 11.14 mW at 125 MHz (10.05 and
+  10.94), and the block 56.31 and 60.67 mW (55.20 and 59.49), within the
+  targets. Cells are 73,340 at synthesis, 10,076 of them at the top (10,048).
+  The top's mutants read 30 of 30 and 20 of 20 again, the partition's 28 of
+  30 and 19 of 20.
+* **Documents:** the interface specification now gives five outstanding
+  AXI bursts a direction, single-beat latency as bounds at each grade, and
+  twelve rules that it had left open. The specification's crossing table
+  gives the RUN write's handshake and the run and halted bits'
+  synchronizers as separate rows.
+
 Release 1.5
 -----------
 

@@ -1322,6 +1322,50 @@ standard-cell area without fill, with the utilization of the core.
      - 
      - views 2.7 and 6.1 ps optimistic at most
      - `race-01.rst`_
+   * - rel-pc-16
+     - packet_core
+     - 8a45934, csv of 7f5e8ed
+     - signoff run --release, 117.5 MHz: SIGNOFF PASS
+     - +1.012 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 
+     - 0
+     - record compared
+     - `race-01.rst`_
+   * - rel-pc125-16
+     - packet_core
+     - 8a45934, csv of 7f5e8ed
+     - signoff run --release, 125 MHz: SIGNOFF PASS
+     - +0.502 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 
+     - 0
+     - record compared
+     - `race-01.rst`_
+   * - rel-top-16
+     - balaguer_rte
+     - 8a45934, csv of 7f5e8ed
+     - signoff run --release, 117.5 MHz: SIGNOFF PASS
+     - +0.991 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 
+     - 0
+     - record compared; mutants 30 of 30 and 20 of 20
+     - `race-01.rst`_
+   * - rel-top125-16
+     - balaguer_rte
+     - 8a45934, csv of 7f5e8ed
+     - signoff run --release, 125 MHz: SIGNOFF PASS
+     - +0.481 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 
+     - 0
+     - record compared; mutants 30 of 30 and 20 of 20
+     - `race-01.rst`_
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst

@@ -196,3 +196,8 @@ above the limit.
 Not checked: a RUN write that falls inside a burst's beats was swept only
 with 4-beat bursts, and only in steps of four host cycles past the first 12.
 The port traces of tr-03 compare the RTL, not the netlists.
+
+``signoff run --release`` in the same checkout, with the recorded figures
+that ``7f5e8ed`` commits, gave SIGNOFF PASS with the record compared at all
+four configurations (rel-pc-16, rel-pc125-16, rel-top-16, rel-top125-16),
+the top's mutants again at 30 of 30 and 20 of 20.
