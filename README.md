@@ -78,9 +78,10 @@ Closed in release 1.6:
   levels equal to release 1.5's in every cycle of the other eleven runs at
   both periods (tr-03).
 * The interface specification corrects the number of outstanding AXI
-  bursts, the single-beat latency (now bounds at each grade, counted from
-  the handshake edge) and the run-control crossing, and states twelve rules
-  that it left open.
+  bursts and the single-beat latency (now bounds at each grade, counted
+  from the handshake edge), and states twelve rules that it left open. The
+  specification's crossing table gives the RUN write's handshake and the
+  run and halted bits' synchronizers as separate rows.
 * Both levels are laid out from the RTL again, so the top's sign-off no
   longer starts from an older layout, and `make signoff` no longer rebuilds
   release 1.4.
