@@ -41,7 +41,8 @@ run.
   SIGNOFF PASS with the record compared at all four (rel-pc-16,
   rel-pc125-16, rel-top-16, rel-top125-16). ``7f5e8ed`` adds
   ``runs/signoff.csv``. ``.ci/run`` on a clean clone of ``aadf18f`` exited 0
-  after 21 minutes, beside the sign-off (ci16).
+  after 21 minutes beside the sign-off (ci16), and on one of ``968dfe4``
+  after 17 minutes on an idle machine (ci16b).
 * **Figures against release 1.5:** setup +1.012 ns in the partition and
   +0.991 ns at the top at 117.5 MHz (+0.995 and +1.002 before), +0.502 and
   +0.481 ns at 125 MHz. Hold +0.044 and +0.052 ns (+0.062 and +0.056). The

@@ -1366,6 +1366,17 @@ standard-cell area without fill, with the utilization of the core.
      - 0
      - record compared; mutants 30 of 30 and 20 of 20
      - `race-01.rst`_
+   * - ci16b
+     - both
+     - 968dfe4
+     - ``.ci/run`` on a clean clone, empty HOME, idle machine: exit 0 in 1041 s; its bench's twelve runs took 56 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `race-01.rst`_
 
 .. _syn-01-contexts.rst: syn-01-contexts.rst
 .. _pc-02-outline.rst: pc-02-outline.rst

@@ -107,8 +107,8 @@ Open, none of them a sign-off item (`signoff/pending` is empty):
 * The 125 MHz grade has no power target, and its figures are reported only.
 * The specification allows the twelve bench runs 40 s together. Sign-off
   gave no time note in the four runs of `8a45934`, but noted 42 s in
-  so-top-15, which ran beside another sign-off, and CI's bench took 61 s
-  beside the sign-off. The start sweep adds about 2 s. The mask-write check
+  so-top-15, which ran beside another sign-off. CI's own bench build took
+  56 s on an idle machine and 61 s beside the sign-off (ci16b, ci16). The start sweep adds about 2 s. The mask-write check
   sweeps only context 2 and wire line 4 (mut-03).
 * The R22 ordering rests on the protocol model alone (rdc-01), and the R14
   glitch cannot be shown without gate delays. Neither model nor bench checks
